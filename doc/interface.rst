@@ -166,7 +166,8 @@ Configuration beat
      - reciprocal of the forgetting factor, unsigned, f = 15
    * - ``[75:52]``
      - ``p_init``
-     - initial diagonal of P, signed 24 bits, f = 16
+     - initial diagonal of P, signed 24 bits, f = 16, at most 16.0 for
+       rank-2 use
    * - ``[91:76]``
      - ``noise``
      - noise power per antenna, unsigned, f = 10
@@ -179,7 +180,14 @@ Configuration beat
      - ignored
 
 The detector software computes ``lambda_inv``. The RTL does not check that it
-matches ``lambda``.
+matches ``lambda``. Above a ``p_init`` of about 16 (rank 2) or 48 (rank 1) the
+gain divisor ``alpha`` saturates on the first tones and P can turn negative.
+The result is still the arithmetic below, bit for bit, but it no longer
+tracks.
+
+A slot with ``prb_count`` 0 has no data beats and takes no soft slot. The
+scatter voids its 14 symbols at once without setting ``void_seen``, and its
+report is the header alone.
 
 Data beat
 ~~~~~~~~~
@@ -395,6 +403,7 @@ hypothesis h::
     score[h] = sum[h] + pen[h]                                       (unsigned, 42 bits)
 
 The pick is the h with the least score, the lowest h on a tie. The penalty
+counts 168 tones a PRB even in a slot that ended short. The penalty
 charges each hypothesis for the noise that its denser constellation or second
 layer absorbs, so that a hypothesis is not picked only because it fits noise.
 The weights are the detector's. The test weights are derived in the plan.
@@ -612,9 +621,13 @@ State SRAM k (k = 0 to 3) holds hypotheses ``2k + j`` (j = 0, 1):
      - metric buffer b: PRB 2w at ``[31:0]`` (j = 0) and ``[63:32]`` (j = 1), PRB 2w + 1 at ``[95:64]`` and ``[127:96]``
 
 Each PRB has a fresh bit. A state fetch of a PRB whose fresh bit is set gives
-the initial state without reading the SRAM. The write-back clears the bit.
-Reset, a configuration beat with ``restart`` and the end of a BIST set every
-fresh bit.
+the initial state, with the ``p_init`` of the slot in progress, without
+reading the SRAM. This holds for a tone of a voided symbol too. The
+write-back clears the bit. An end-of-slot sweep copies zero metrics for a
+fresh PRB and leaves its bit set. Reset, a configuration beat with
+``restart`` and the end of a BIST set every fresh bit. When a configuration
+beat with ``restart`` ends a slot short, the lane sweeps the ended slot first
+and sets the fresh bits after.
 
 Shared resources
 ----------------
