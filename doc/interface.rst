@@ -582,7 +582,9 @@ Fill, void and free pulses refer to symbols in order, 14 to a slot, and never
 carry a number. Every lane gets exactly 14 fill or void pulses for every tone
 slot, including slots where it owns no PRB, and answers with exactly 14 free
 pulses. A lane frees a symbol once it has processed its last tone of that
-symbol, or at once if it owns no tone in it. After a short slot the lane frees
+symbol, or at once if it owns no tone in it. A fill pulse can reach the lane
+while writes sent before it still wait in the write buffer, so the lane takes
+the symbol as filled only once those writes have reached the SRAM. After a short slot the lane frees
 the remaining symbols of that slot as they are filled or voided.
 
 Metric beats
@@ -595,7 +597,8 @@ slot's first state fetch. A lane that owns no PRB in a slot makes no copy.
 A lane has two metric buffers. It stalls a sweep while both are unread.
 
 On ``metric_req`` the lane sends ``4 n_k`` beats of its oldest unread copy,
-PRB 0 first. Beat j of a PRB carries hypothesis ``2j`` in ``[31:0]`` and
+PRB 0 first. A request that comes before that copy exists is held, up to
+three, and served once the copy is made. Beat j of a PRB carries hypothesis ``2j`` in ``[31:0]`` and
 ``2j + 1`` in ``[63:32]``.
 
 Memory maps

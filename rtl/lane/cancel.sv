@@ -1,0 +1,175 @@
+// Serving-signal cancellation of one tone, one antenna a cycle on two complex multipliers.
+module cancel (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         start,
+  input  logic [255:0] tone,
+  input  logic [127:0] soft_word,
+  input  logic [1:0]   tone_in_word,
+  input  logic         void_symbol,
+  output logic         done,
+  output logic [127:0] r
+);
+
+  // OPERANDS
+  logic [95:0]  y_all;
+  logic [159:0] hs_all;
+  logic [31:0]  s_pair;   // layer 0 in [15:0], layer 1 in [31:16]
+  logic [31:0]  s_selected;
+
+  assign s_selected = soft_word[32 * tone_in_word +: 32];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      y_all <= tone[95:0];
+      hs_all <= tone[255:96];
+      s_pair <= void_symbol ? 32'd0 : s_selected;
+    end
+  end
+
+  // ANTENNA SEQUENCE
+  logic [2:0] step;
+  logic       running;
+  logic [1:0] antenna;
+
+  assign running = (step != 3'd0);
+  assign antenna = 2'(step - 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step <= '0;
+    end else if (start) begin
+      step <= 3'd1;
+    end else if (running) begin
+      step <= (step == 3'd4) ? 3'd0 : step + 3'd1;
+    end
+  end
+
+  // OPERANDS OF ONE ANTENNA
+  logic signed [9:0] hs_re [2];
+  logic signed [9:0] hs_im [2];
+  logic signed [7:0] s_re [2];
+  logic signed [7:0] s_im [2];
+  logic              operand_valid;
+  logic [1:0]        operand_antenna;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      hs_re[l] <= hs_all[20 * (2 * int'(antenna) + l) +: 10];
+      hs_im[l] <= hs_all[20 * (2 * int'(antenna) + l) + 10 +: 10];
+    end
+    operand_antenna <= antenna;
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      s_re[l] = s_pair[16 * l +: 8];
+      s_im[l] = s_pair[16 * l + 8 +: 8];
+    end
+  end
+
+  // PARTIAL PRODUCTS
+  // Each product is split at the nibble of the soft value, so a cycle holds a
+  // 10 x 5 multiply and the next one the recombining add.
+  logic signed [14:0] partial_high [2][4];   // by layer: rr, ii, ri, ir
+  logic signed [14:0] partial_low [2][4];
+  logic               partial_valid;
+  logic [1:0]         partial_antenna;
+
+  function automatic logic signed [14:0] high_part(input logic signed [9:0] h, input logic signed [7:0] v);
+    logic signed [4:0] upper;
+    upper = 5'(v >>> 4);
+    return h * upper;
+  endfunction
+
+  function automatic logic signed [14:0] low_part(input logic signed [9:0] h, input logic [3:0] v);
+    logic signed [4:0] lower;
+    lower = {1'b0, v};
+    return h * lower;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      partial_high[l][0] <= high_part(hs_re[l], s_re[l]);
+      partial_high[l][1] <= high_part(hs_im[l], s_im[l]);
+      partial_high[l][2] <= high_part(hs_re[l], s_im[l]);
+      partial_high[l][3] <= high_part(hs_im[l], s_re[l]);
+      partial_low[l][0] <= low_part(hs_re[l], s_re[l][3:0]);
+      partial_low[l][1] <= low_part(hs_im[l], s_im[l][3:0]);
+      partial_low[l][2] <= low_part(hs_re[l], s_im[l][3:0]);
+      partial_low[l][3] <= low_part(hs_im[l], s_re[l][3:0]);
+    end
+    partial_antenna <= operand_antenna;
+  end
+
+  // PRODUCTS
+  logic signed [17:0] product [2][4];
+  logic               product_valid;
+  logic [1:0]         product_antenna;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < 4; i++) begin
+        product[l][i] <= (18'(partial_high[l][i]) <<< 4) + 18'(partial_low[l][i]);
+      end
+    end
+    product_antenna <= partial_antenna;
+  end
+
+  // SERVING SIGNAL
+  logic signed [19:0] c_re;
+  logic signed [19:0] c_im;
+  logic               c_valid;
+  logic [1:0]         c_antenna;
+
+  always_ff @(posedge clk) begin
+    c_re <= 20'(product[0][0]) - 20'(product[0][1]) + 20'(product[1][0]) - 20'(product[1][1]);
+    c_im <= 20'(product[0][2]) + 20'(product[0][3]) + 20'(product[1][2]) + 20'(product[1][3]);
+    c_antenna <= product_antenna;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+      partial_valid <= 1'b0;
+      product_valid <= 1'b0;
+      c_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      operand_valid <= running;
+      partial_valid <= operand_valid;
+      product_valid <= partial_valid;
+      c_valid <= product_valid;
+      done <= c_valid & (c_antenna == 2'd3);
+    end
+  end
+
+  // RESIDUAL
+  function automatic logic [15:0] saturate16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  logic signed [11:0] y_re;
+  logic signed [11:0] y_im;
+  logic signed [17:0] r_re_wide;
+  logic signed [17:0] r_im_wide;
+
+  assign y_re = y_all[24 * c_antenna +: 12];
+  assign y_im = y_all[24 * c_antenna + 12 +: 12];
+  assign r_re_wide = 18'(y_re) - 18'(c_re >>> 5);
+  assign r_im_wide = 18'(y_im) - 18'(c_im >>> 5);
+
+  always_ff @(posedge clk) begin
+    if (c_valid) begin
+      r[32 * c_antenna +: 16] <= saturate16(r_re_wide);
+      r[32 * c_antenna + 16 +: 16] <= saturate16(r_im_wide);
+    end
+  end
+
+endmodule

@@ -1,0 +1,146 @@
+// Soft-symbol store of one lane: six SRAMs, the scatter write buffer and the cancel read port.
+module soft_store (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         hold,   // BIST owns the SRAMs
+
+  // SCATTER WRITES
+  input  logic         write_valid,
+  input  logic [10:0]  write_addr,
+  input  logic [127:0] write_data,
+  output logic         write_credit,
+  output logic         write_pending,
+  output logic         write_drained,
+
+  // CANCEL READ
+  input  logic         read_request,
+  input  logic [10:0]  read_addr,
+  output logic         read_word_valid,
+  output logic [127:0] read_word,
+
+  // BIST
+  input  logic         bist_sel,
+  input  logic [5:0]   bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic [127:0] bist_wd,
+  output logic [127:0] bist_rd [6]
+);
+
+  // WRITE BUFFER
+  localparam int DEPTH = 4;
+
+  logic [138:0] buffer [DEPTH];
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
+  logic [2:0]   count;
+  logic         drain;
+  logic [10:0]  drain_addr;
+  logic [127:0] drain_data;
+
+  assign drain_addr = buffer[read_pointer][138:128];
+  assign drain_data = buffer[read_pointer][127:0];
+  assign write_pending = (count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      buffer[write_pointer] <= {write_addr, write_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      write_credit <= 1'b0;
+    end else begin
+      if (write_valid) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (drain) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + {2'b0, write_valid} - {2'b0, drain};
+      write_credit <= drain;
+    end
+  end
+
+  // PORT ARBITRATION
+  // The cancel read always goes first. The buffered write waits only when it
+  // falls on the SRAM being read.
+  logic [2:0] read_sram;
+  logic [2:0] drain_sram;
+  logic       reading;
+
+  assign reading = read_request & ~hold;
+  assign read_sram = read_addr[10:8];
+  assign drain_sram = drain_addr[10:8];
+  assign drain = write_pending & ~hold & ~(reading & (read_sram == drain_sram));
+  assign write_drained = drain;
+
+  // SRAMS
+  logic [5:0]   sram_ce;
+  logic [5:0]   sram_we;
+  logic [7:0]   sram_addr [6];
+  logic [127:0] sram_rd [6];
+  logic [5:0]   read_last;
+  logic         read_used;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      sram_ce[i] = 1'b0;
+      sram_we[i] = 1'b0;
+      sram_addr[i] = read_addr[7:0];
+      if (reading && read_sram == 3'(i)) begin
+        sram_ce[i] = 1'b1;
+      end else if (drain && drain_sram == 3'(i)) begin
+        sram_ce[i] = 1'b1;
+        sram_we[i] = 1'b1;
+        sram_addr[i] = drain_addr[7:0];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_sram
+    ipt_sram_256x128 u_sram (
+      .clk      (clk),
+      .ce       (sram_ce[i]),
+      .we       (sram_we[i]),
+      .addr     (sram_addr[i]),
+      .wd       (drain_data),
+      .rd_used  (read_used & read_last[i]),
+      .rd       (sram_rd[i]),
+      .bist_sel (bist_sel),
+      .bist_ce  (bist_ce[i]),
+      .bist_we  (bist_we),
+      .bist_addr(bist_addr),
+      .bist_wd  (bist_wd)
+    );
+    assign bist_rd[i] = sram_rd[i];
+  end
+
+  // READ CAPTURE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_last <= '0;
+      read_word_valid <= 1'b0;
+    end else begin
+      read_last <= sram_ce & ~sram_we;
+      read_word_valid <= read_used;
+    end
+  end
+
+  assign read_used = (read_last != 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (read_used) begin
+      read_word <= sram_rd[read_last[0] ? 0 :
+                           read_last[1] ? 1 :
+                           read_last[2] ? 2 :
+                           read_last[3] ? 3 :
+                           read_last[4] ? 4 : 5];
+    end
+  end
+
+endmodule
