@@ -713,8 +713,10 @@ core reset is held for 16 core cycles after its synchroniser releases.
        in progress stops, with the outcome of a BIST end. Function is not
        affected
 
-Integration must hold ``tap_trst_n`` low at power-up while ``tap_tck`` is
-stopped.
+The TAP controller's own reset is synchronised to ``tap_tck``, so the
+controller reaches Test-Logic-Reset once ``tap_tck`` has run three cycles with
+``tap_trst_n`` low. Integration must hold ``tap_trst_n`` low at power-up while
+``tap_tck`` is stopped.
 
 Test access port
 ----------------

@@ -166,9 +166,11 @@ module cancel (
   assign r_im_wide = 18'(y_im) - 18'(c_im >>> 5);
 
   always_ff @(posedge clk) begin
-    if (c_valid) begin
-      r[32 * c_antenna +: 16] <= saturate16(r_re_wide);
-      r[32 * c_antenna + 16 +: 16] <= saturate16(r_im_wide);
+    for (int a = 0; a < 4; a++) begin
+      if (c_valid && c_antenna == 2'(a)) begin
+        r[32 * a +: 16] <= saturate16(r_re_wide);
+        r[32 * a + 16 +: 16] <= saturate16(r_im_wide);
+      end
     end
   end
 

@@ -419,11 +419,15 @@ module state_store (
   // A fresh PRB, or the odd PRB past the end, copies a zero metric.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (engine == ENGINE_SWEEP_READ && sweep_skip) begin
-        sweep_metrics[k][64 * sweep_half +: 64] <= '0;
-      end
-      if (engine == ENGINE_SWEEP_WRITE && granted) begin
-        sweep_metrics[k][64 * sweep_half + 32 * sweep_j +: 32] <= capture[k][127:96];
+      for (int half = 0; half < 2; half++) begin
+        if (engine == ENGINE_SWEEP_READ && sweep_skip && sweep_half == 1'(half)) begin
+          sweep_metrics[k][64 * half +: 64] <= '0;
+        end
+        for (int j = 0; j < 2; j++) begin
+          if (engine == ENGINE_SWEEP_WRITE && granted && sweep_half == 1'(half) && sweep_j == 1'(j)) begin
+            sweep_metrics[k][64 * half + 32 * j +: 32] <= capture[k][127:96];
+          end
+        end
       end
     end
   end
