@@ -1,0 +1,2 @@
+set sdc_mode shift
+source constraints/ipt_lane/ipt_lane.sdc

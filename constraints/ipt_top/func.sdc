@@ -1,0 +1,2 @@
+set sdc_mode func
+source constraints/ipt_top/ipt_top.sdc

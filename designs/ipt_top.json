@@ -1,0 +1,91 @@
+{
+  "top": "ipt_top",
+  "files": [
+    "rtl/ipt_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/lane/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "dec_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "dec_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ipt_top_tb",
+    "files": [
+      "tb/tb_util_pkg.sv",
+      "tb/tb_tone_source.sv",
+      "tb/tb_soft_source.sv",
+      "tb/tb_report_monitor.sv",
+      "tb/tb_tap_driver.sv",
+      "tb/ipt_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case=full_load",
+      "+test=idle",
+      "+test=window +case=two_lanes",
+      "+cases=config_sequence +tone_gap=10 +report_gap=40 +seed=3",
+      "+cases=lane6_one_prb",
+      "+cases=reports_51,reports_273_b +report_hold=12",
+      "+cases=stream_errors,pairing_ahead,pairing_behind,early_config +soft_delay=3000 +soft_gap=30 +report_gap=30 +seed=7",
+      "+cases=identify_h0,identify_h3,identify_h5,identify_h6 +root_gate",
+      "+test=reset_core +cases=pairing_ahead,reports_273_a +report_hold=12",
+      "+test=reset_dec +cases=pairing_behind,pairing_ahead",
+      "+test=bist_trst +case=pairing_behind",
+      "+test=bist +bist_lanes=20 +sram_fault=g_lane[5].u_lane.u_state.g_sram[3] +sram_fault_bit=77 +expect_fail=20"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ipt_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ipt_top/config.mk",
+    "sdc": [
+      "constraints/ipt_top/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,151 @@
+# The clock port that drives a register's clock pin, through buffers, inverters and clock gates.
+proc scan_clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Scan flops, each as {instance x y falling}.
+proc scan_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^SDF([HL])x} $master -> edge]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst [$box xCenter] [$box yCenter] [expr {$edge eq "L"}]]
+  }
+  return $flops
+}
+
+# Orders flops in horizontal bands, alternating direction, so that each link is short.
+# Falling-edge flops go last, so a chain never passes from a falling to a rising edge.
+proc scan_order {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y falling
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $falling $row $along $inst]
+  }
+  # lsort is a stable merge sort, so sorting by the minor keys first gives the full order.
+  set ordered [lsort -integer -index 2 $keyed]
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+  return [lmap entry $ordered {lindex $entry 3}]
+}
+
+# The net behind any buffers that placement put in front of a port.
+proc scan_source_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Turns a chain round when its far end lies nearer to where the chain enters.
+proc scan_start_near {chain x y} {
+  set first [[lindex $chain 0] getBBox]
+  set last [[lindex $chain end] getBBox]
+  set to_first [expr {abs([$first xCenter] - $x) + abs([$first yCenter] - $y)}]
+  set to_last [expr {abs([$last xCenter] - $x) + abs([$last yCenter] - $y)}]
+  if {$to_last < $to_first} {
+    return [lreverse $chain]
+  }
+  return $chain
+}
+
+# A chain must not end on the first stage of a synchroniser, whose output may feed nothing but
+# the second stage. Such a flop is moved one place up the chain.
+proc scan_fix_end {chain pattern} {
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match $pattern [[lindex $chain $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0 || $index == $last} {
+    return $chain
+  }
+  set keep [lindex $chain $index]
+  return [concat [lreplace $chain $index $index] [list $keep]]
+}
+
+# Joins scan_in to the first SI, each QN to the next SI, and the last QN to scan_out through a
+# new buffer, which replaces the tie cell that drove scan_out in the netlist.
+proc scan_q_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_link {block chain in_net out_port name} {
+  [[lindex $chain 0] findITerm SI] connect $in_net
+  for {set index 1} {$index < [llength $chain]} {incr index} {
+    set previous [scan_q_net $block [lindex $chain [expr {$index - 1}]]]
+    [[lindex $chain $index] findITerm SI] connect $previous
+  }
+  set tail [scan_q_net $block [lindex $chain end]]
+
+  set out_bterm [$block findBTerm $out_port]
+  set old_net [$out_bterm getNet]
+  $out_bterm disconnect
+  set out_net [odb::dbNet_create $block "${name}_net"]
+  $out_bterm connect $out_net
+  # Remove the port buffer and tie cell that drove scan_out before, once nothing else reads them.
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [$driver findITerm A]
+    set next_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next_net
+  }
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  [$buffer findITerm A] connect $tail
+  [$buffer findITerm Y] connect $out_net
+  set last_box [[lindex $chain end] getBBox]
+  $buffer setLocation [$last_box xMin] [$last_box yMin]
+  $buffer setPlacementStatus PLACED
+}

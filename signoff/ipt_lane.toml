@@ -1,0 +1,48 @@
+include = "signoff/ipt_lane.limits.toml"
+design = "designs/ipt_lane.json"
+
+[files]
+synth = "build/flow/ipt_lane/synth/ipt_lane.v"
+def = "build/flow/ipt_lane/final.def"
+gds = "build/flow/ipt_lane/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ipt_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ipt_lane/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ipt_lane/bist.sdc"]
+
+# PORT BUDGETS
+# Lane inputs come from spine flops and lane outputs go to spine flops. The budgets are
+# derived in the plan, section Floorplan.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"

@@ -1,0 +1,3 @@
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
