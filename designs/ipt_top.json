@@ -63,7 +63,7 @@
       "+cases=config_sequence +tone_gap=10 +report_gap=40 +seed=3",
       "+cases=lane6_one_prb",
       "+cases=reports_51,reports_273_b +report_hold=12",
-      "+cases=stream_errors,pairing_ahead,pairing_behind,early_config +soft_delay=3000 +soft_gap=30 +report_gap=30 +seed=7",
+      "+cases=stream_errors,pairing_ahead,pairing_behind,early_config,short_late_soft +soft_delay=3000 +soft_gap=30 +report_gap=30 +seed=7",
       "+cases=identify_h0,identify_h3,identify_h5,identify_h6 +root_gate",
       "+test=reset_core +cases=pairing_ahead,reports_273_a +report_hold=12",
       "+test=reset_dec +cases=pairing_behind,pairing_ahead",

@@ -433,6 +433,13 @@ def slot_cases():
     case.add_slot(case.config(4, 0, 33), 0, lambda prb: 2, soft=False)
     cases[case.name] = case
 
+    # a slot ended by the next configuration before any data, whose soft data comes late
+    case = Scenario("short_late_soft")
+    case.add_slot(case.config(2, 0, 7), 0, lambda prb: 2)
+    case.add_slot(case.config(2, 0, 8), 2 * 24, lambda prb: 2)
+    case.add_slot(case.config(2, 0, 9), 0, lambda prb: 2, soft=False)
+    cases[case.name] = case
+
     # sustained workloads, which end inside their slot
     case = Scenario("full_load")
     case.add_slot(case.config(273, 0, 0, inr_db=20.0), 3 * 3276, lambda prb: 3, inr_db=20.0)

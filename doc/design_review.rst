@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by readers who had no part in it, and again by a second reading that worked
+further cases through it. Each finding below names the failing case, its
+severity, the fix now in the plan or the interface specification, and the
+test or run that covers it. Bench runs are named by their plusargs in the
+designs' bench lists; "lane bench" and "top bench" are the two benches.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - 273/51/273 PRBs with 4/32/4 subbands back to back: the selection
+       sums a slot with the next slot's configuration, then hangs
+     - high
+     - three-entry configuration queue in the selection, filled in stream
+       order, popped when the report leaves; the distributor holds a
+       configuration beat while it is full
+     - top bench ``+cases=config_sequence``, lane bench
+       ``+cases=config_sequence +lane=0`` and ``+lane=7``
+   * - O2
+     - a lane with one PRB (217 PRBs, lane 6) prefetches its PRB before the
+       write-back and follows two interleaved chains
+     - high
+     - no prefetch of a PRB before its own write-back; the state stays in the
+       bank when the next PRB is the active one
+     - top bench ``+cases=lane6_one_prb``, lane bench ``+cases=lane6_one_prb
+       +lane=6`` and ``+cases=lane1_two_prbs +lane=1``
+   * - O3
+     - 273 PRBs at 4-PRB subbands need 207 bits of picks, more than one beat
+     - medium
+     - header beat and one or two pick beats
+     - top bench ``+cases=reports_51,reports_273_b +report_hold=12`` and the
+       core-reset run with ``reports_273_a``
+   * - O4, B1
+     - cycles per stream beat at 273 PRBs read 6.33, not 6, because lane 7
+       owns 21 PRBs
+     - medium
+     - the figure is ``tone_cycles`` of lane 0; slot time is 6,048 x
+       ``tone_cycles`` / 1,200 MHz
+     - top bench ``+test=workload +case=full_load`` prints ``FIGURE
+       tone_cycles`` and fails above 8 II + 1%
+   * - L1
+     - a core reset while lanes 2 to 7 are gated never reaches them; at
+       power-up the root gate's enable is unknown
+     - high
+     - every clock gate enable ORed with its domain's reset; the core reset
+       is held 16 cycles after release
+     - top bench ``+test=reset_core``; the four-state power-up simulation is
+       not yet a project script (open)
+   * - L2
+     - the TAP reset needs ``tap_tck``; a stopped BIST leaves March data as
+       hypothesis state
+     - high
+     - ``tap_trst_n`` also synchronised into the core clock; after a BIST
+       every fresh bit is set, soft symbols voided, metric buffers emptied,
+       ``state_lost`` reported
+     - top bench ``+test=bist_trst``, lane bench ``+test=bist``
+   * - L3
+     - a decoder reset alone resets one side of the Gray-coded FIFO
+     - high
+     - the decoder reset keeps both pointers; flush handshake through
+       synchronisers; the core side voids the rest of the slot
+     - top bench ``+test=reset_dec``
+   * - L4
+     - after a reset the streams pair slot n + 1 with soft slot n + 2
+     - high
+     - soft slots carry their number and are paired modulo 256
+     - top bench run with ``pairing_ahead`` and ``pairing_behind``, lane
+       bench ``+cases=pairing_ahead,pairing_behind``
+   * - L5
+     - an early configuration beat leaves the metrics uncopied and the
+       scoreboard waiting for ever
+     - high
+     - end-of-slot sweep on an early configuration beat; the short slot's
+       remaining symbols are freed as they arrive
+     - top bench run with ``stream_errors`` and ``early_config``, lane bench
+       ``+cases=early_config +lane=0``
+   * - B2
+     - at-speed BIST draws about eleven times the full-load macro power, on
+       one macro per lane
+     - medium
+     - static IR analysis repeated with BIST's macro power against the same
+       shares
+     - not run yet: needs the routed levels (open)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - picking the least raw error favours 256QAM rank 2, which absorbs
+       noise, for almost any interferer
+     - high
+     - a per-hypothesis penalty, ``weight[h] x noise``, from the
+       configuration beat, added before the minimum
+     - ``scripts/check_identification.py`` on the model's
+       ``identify_h0`` to ``identify_h7`` cases, whose reports the benches
+       match bit for bit. Still open: types 2, 3 and 6 are picked as 1, 2
+       and 7
+   * - R2
+     - with H starting at zero a rank-2 hypothesis never separates its two
+       layers
+     - high
+     - H starts with distinct unit columns (``H[0][0] = H[1][1] = 0.5``)
+     - rank-2 identification cases ``identify_h4`` to ``identify_h7``
+       (types 4, 5 and 7 converge; 6 is picked as 7, see R1)
+   * - R3
+     - the root clock stops while a report beat waits, so the detector takes
+       it again in every cycle
+     - medium
+     - the root gate stays open while the report port holds a beat or a
+       BIST request is pending
+     - top bench run with ``+root_gate``
+   * - R4
+     - voided symbols train H and P on the serving signal, and later
+       unflagged reports are wrong
+     - medium
+     - no state or metric changes on a voided tone
+     - RLS unit vectors with void tones; top bench ``+test=reset_dec``
+       checks the flagged slot but compares later reports by header fields
+       only (weakness, listed)
+   * - R5
+     - a short slot whose soft data comes late blocks the soft store
+     - high
+     - the scatter compares a soft slot with the oldest tone slot that still
+       lacks soft symbols, and pops it only when all 14 are filled or voided
+     - top bench run with ``short_late_soft``: slot 7 is ended by slot 8's
+       configuration before any data, and its soft slot arrives late
+   * - R6
+     - port registers clocked 100 ps before the neighbours fail hold at the
+       detector after a clean sign-off
+     - medium
+     - tone and report ports timed against an outside clock at the
+       neighbours' 650 ps latency, for setup and hold; the tree places the
+       port registers near that latency
+     - constraints in place; the clock tree that balances the port
+       registers is not built yet (open)
