@@ -69,7 +69,8 @@
       "+test=reset_dec +cases=pairing_behind,pairing_ahead",
       "+test=bist_trst +case=pairing_behind",
       "+test=bist +bist_lanes=20 +sram_fault=g_lane[5].u_lane.u_state.g_sram[3] +sram_fault_bit=77 +expect_fail=20"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ipt_model.py",

@@ -1,0 +1,114 @@
+// Root clock gate of the core domain and the reset synchronisers of all three domains.
+module clock_reset (
+  input  logic core_clk,
+  input  logic dec_clk,
+  input  logic tap_tck,
+  input  logic core_rst_n,
+  input  logic dec_rst_n,
+  input  logic tap_trst_n,
+  input  logic scan_en,
+  input  logic work_pending,     // some unit behind the root gate has work
+  output logic root_clk,
+  output logic root_open,        // the next core_clk edge reaches root_clk
+  output logic core_reset,
+  output logic core_started,     // core reset is over and the lanes have left it
+  output logic dec_reset,
+  output logic dec_core_reset,
+  output logic tck_reset,
+  output logic core_tap_reset
+);
+
+  // CORE RESET
+  logic       core_rst_n_sync;
+  logic [4:0] release_count;
+
+  ipt_sync u_core_rst_sync (
+    .clk(core_clk),
+    .d  (core_rst_n),
+    .q  (core_rst_n_sync)
+  );
+
+  // The reset is held for 16 cycles after the synchroniser releases, and the
+  // head waits 8 more before it accepts a beat, because the lanes leave reset
+  // up to five cycles later through the spine registers.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      release_count <= '0;
+      core_reset <= 1'b1;
+      core_started <= 1'b0;
+    end else if (!core_started) begin
+      release_count <= release_count + 5'd1;
+      if (release_count == 5'd15) begin
+        core_reset <= 1'b0;
+      end
+      if (release_count == 5'd23) begin
+        core_started <= 1'b1;
+      end
+    end
+  end
+
+  // ROOT GATE
+  // The gate stays open for 15 cycles after the last sign of work, so that
+  // pulses already in the spine registers reach their destination.
+  logic [3:0] linger_count;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || work_pending) begin
+      linger_count <= 4'd15;
+      root_open <= 1'b1;
+    end else if (linger_count != 4'd0) begin
+      linger_count <= linger_count - 4'd1;
+      root_open <= 1'b1;
+    end else begin
+      root_open <= 1'b0;
+    end
+  end
+
+  ipt_clock_gate u_root_gate (
+    .clk         (core_clk),
+    .enable      (root_open),
+    .reset_active(core_reset),
+    .scan_en     (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  // DECODER RESETS
+  logic dec_rst_n_sync;
+
+  ipt_sync u_dec_rst_sync (
+    .clk(dec_clk),
+    .d  (dec_rst_n),
+    .q  (dec_rst_n_sync)
+  );
+
+  assign dec_reset = ~dec_rst_n_sync;
+
+  ipt_sync u_core_reset_to_dec (
+    .clk(dec_clk),
+    .d  (core_reset),
+    .q  (dec_core_reset)
+  );
+
+  // TAP RESETS
+  // tap_trst_n also enters the core domain, so that it stops a BIST while
+  // tap_tck is stopped.
+  logic tck_rst_n_sync;
+  logic core_trst_n_sync;
+
+  ipt_sync u_tck_rst_sync (
+    .clk(tap_tck),
+    .d  (tap_trst_n),
+    .q  (tck_rst_n_sync)
+  );
+
+  assign tck_reset = ~tck_rst_n_sync;
+
+  ipt_sync u_trst_to_core (
+    .clk(core_clk),
+    .d  (tap_trst_n),
+    .q  (core_trst_n_sync)
+  );
+
+  assign core_tap_reset = ~core_trst_n_sync;
+
+endmodule
