@@ -7,22 +7,33 @@ module cancel (
   input  logic [127:0] soft_word,
   input  logic [1:0]   tone_in_word,
   input  logic         void_symbol,
+  input  logic         head_pop,
   output logic         done,
   output logic [127:0] r
 );
 
   // OPERANDS
+  // The tone is read straight from the FIFO head register, which holds it
+  // until the pop that follows done, so it is not copied here.
   logic [95:0]  y_all;
   logic [159:0] hs_all;
   logic [31:0]  s_pair;   // layer 0 in [15:0], layer 1 in [31:16]
   logic [31:0]  s_selected;
 
-  assign s_selected = soft_word[32 * tone_in_word +: 32];
+  assign y_all = tone[95:0];
+  assign hs_all = tone[255:96];
+
+  always_comb begin
+    case (tone_in_word)
+      2'd1: s_selected = soft_word[63:32];
+      2'd2: s_selected = soft_word[95:64];
+      2'd3: s_selected = soft_word[127:96];
+      default: s_selected = soft_word[31:0];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      y_all <= tone[95:0];
-      hs_all <= tone[255:96];
       s_pair <= void_symbol ? 32'd0 : s_selected;
     end
   end
@@ -52,11 +63,26 @@ module cancel (
   logic signed [7:0] s_im [2];
   logic              operand_valid;
   logic [1:0]        operand_antenna;
+  logic [9:0]        hs_re_selected [2];
+  logic [9:0]        hs_im_selected [2];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      hs_re_selected[l] = hs_all[20 * l +: 10];
+      hs_im_selected[l] = hs_all[20 * l + 10 +: 10];
+      for (int a = 1; a < 4; a++) begin
+        if (antenna == 2'(a)) begin
+          hs_re_selected[l] = hs_all[20 * (2 * a + l) +: 10];
+          hs_im_selected[l] = hs_all[20 * (2 * a + l) + 10 +: 10];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      hs_re[l] <= hs_all[20 * (2 * int'(antenna) + l) +: 10];
-      hs_im[l] <= hs_all[20 * (2 * int'(antenna) + l) + 10 +: 10];
+      hs_re[l] <= hs_re_selected[l];
+      hs_im[l] <= hs_im_selected[l];
     end
     operand_antenna <= antenna;
   end
@@ -117,15 +143,34 @@ module cancel (
   end
 
   // SERVING SIGNAL
+  // The received value of the antenna is selected in this stage, so the
+  // residual stage holds only the subtraction and the clamp.
   logic signed [19:0] c_re;
   logic signed [19:0] c_im;
   logic               c_valid;
   logic [1:0]         c_antenna;
+  logic signed [11:0] y_re;
+  logic signed [11:0] y_im;
+  logic [11:0]        y_re_selected;
+  logic [11:0]        y_im_selected;
+
+  always_comb begin
+    y_re_selected = y_all[11:0];
+    y_im_selected = y_all[23:12];
+    for (int a = 1; a < 4; a++) begin
+      if (product_antenna == 2'(a)) begin
+        y_re_selected = y_all[24 * a +: 12];
+        y_im_selected = y_all[24 * a + 12 +: 12];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     c_re <= 20'(product[0][0]) - 20'(product[0][1]) + 20'(product[1][0]) - 20'(product[1][1]);
     c_im <= 20'(product[0][2]) + 20'(product[0][3]) + 20'(product[1][2]) + 20'(product[1][3]);
     c_antenna <= product_antenna;
+    y_re <= y_re_selected;
+    y_im <= y_im_selected;
   end
 
   always_ff @(posedge clk) begin
@@ -144,6 +189,13 @@ module cancel (
     end
   end
 
+  // The FIFO head must hold the tone from start until done.
+  always_ff @(posedge clk) begin
+    if (!rst && head_pop) begin
+      assert (!start && !running && !operand_valid && !partial_valid && !product_valid && !c_valid);
+    end
+  end
+
   // RESIDUAL
   function automatic logic [15:0] saturate16(input logic signed [17:0] value);
     if (value > 18'sd32767) begin
@@ -155,13 +207,9 @@ module cancel (
     end
   endfunction
 
-  logic signed [11:0] y_re;
-  logic signed [11:0] y_im;
   logic signed [17:0] r_re_wide;
   logic signed [17:0] r_im_wide;
 
-  assign y_re = y_all[24 * c_antenna +: 12];
-  assign y_im = y_all[24 * c_antenna + 12 +: 12];
   assign r_re_wide = 18'(y_re) - 18'(c_re >>> 5);
   assign r_im_wide = 18'(y_im) - 18'(c_im >>> 5);
 

@@ -121,6 +121,7 @@ module ipt_lane #(
   lane_input u_input (
     .clk              (gated_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .lane_id          (lane_id_q),
     .beat_valid       (tone_valid_q),
     .beat_cfg         (tone_cfg_q),
@@ -179,6 +180,7 @@ module ipt_lane #(
   soft_store u_soft (
     .clk            (gated_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .hold           (bist_hold),
     .write_valid    (soft_wr_valid_q),
     .write_addr     (soft_wr_addr_q),
@@ -212,6 +214,7 @@ module ipt_lane #(
     .soft_word   (soft_word),
     .tone_in_word(head_tone_in_word),
     .void_symbol (cancel_void),
+    .head_pop    (pop),
     .done        (cancel_done),
     .r           (cancel_r)
   );
@@ -233,6 +236,7 @@ module ipt_lane #(
   logic [2:0]   rls_hyp;
   logic         rls_void;
   logic [127:0] rls_r;
+  logic         issue_slot;
 
   lane_sequencer #(
     .II(II)
@@ -278,6 +282,7 @@ module ipt_lane #(
     .rls_hyp          (rls_hyp),
     .rls_void         (rls_void),
     .rls_r            (rls_r),
+    .issue_slot       (issue_slot),
     .busy             (sequencer_busy)
   );
 
@@ -295,7 +300,6 @@ module ipt_lane #(
   logic [1:0]   fill_word;
   logic [127:0] fill_data;
   logic         fill_grant;
-  logic         store_load;
   logic         store_bank;
   logic         store_j;
   logic [1:0]   store_word;
@@ -323,7 +327,6 @@ module ipt_lane #(
     .fill_data    (fill_data),
     .fill_grant   (fill_grant),
     .p_init       (p_init),
-    .store_load   (store_load),
     .store_bank   (store_bank),
     .store_j      (store_j),
     .store_word   (store_word),
@@ -334,6 +337,7 @@ module ipt_lane #(
   state_store u_state (
     .clk           (gated_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .hold          (bist_hold),
     .prb_count     (prb_count),
     .slot_start    (slot_start),
@@ -352,7 +356,6 @@ module ipt_lane #(
     .fill_word     (fill_word),
     .fill_data     (fill_data),
     .fill_grant    (fill_grant),
-    .store_load    (store_load),
     .store_bank    (store_bank),
     .store_j       (store_j),
     .store_word    (store_word),
@@ -376,6 +379,8 @@ module ipt_lane #(
   ) u_rls (
     .clk       (gated_clk),
     .rst_n     (reset_held_n),
+    .scan_en   (scan_en),
+    .issue_slot(issue_slot),
     .in_valid  (rls_valid),
     .in_hyp    (rls_hyp),
     .in_void   (rls_void),

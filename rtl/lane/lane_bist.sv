@@ -117,19 +117,36 @@ module lane_bist (
   assign wd = {128{op_value}};
 
   always_comb begin
-    ce = '0;
-    if (active && run && run_last) begin
-      ce[sram] = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      ce[i] = active && run && run_last && sram == 4'(i);
     end
   end
 
   // COMPARE
+  // The read word is folded to sixteen mismatch bits before its register,
+  // which keeps the 128-bit compare out of the flops.
   logic         read_last;
   logic [3:0]   sram_last;
   logic         expect_last;
   logic         compare_valid;
-  logic         expected;
-  logic [127:0] word;
+  logic [127:0] word_read;
+  logic [15:0]  mismatch_part;
+  logic [15:0]  mismatch;
+
+  always_comb begin
+    word_read = rd[0];
+    for (int i = 1; i < 10; i++) begin
+      if (sram_last == 4'(i)) begin
+        word_read = rd[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      mismatch_part[i] = |(word_read[8 * i +: 8] ^ {8{expect_last}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,15 +162,14 @@ module lane_bist (
     sram_last <= sram;
     expect_last <= op_value;
     if (read_last) begin
-      word <= rd[sram_last];
-      expected <= expect_last;
+      mismatch <= mismatch_part;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || !run) begin
       fail <= 1'b0;
-    end else if (compare_valid && word != {128{expected}}) begin
+    end else if (compare_valid && mismatch != 16'd0) begin
       fail <= 1'b1;
     end
   end

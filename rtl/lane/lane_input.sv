@@ -2,6 +2,7 @@
 module lane_input (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [2:0]   lane_id,
 
   // BEATS FROM THE INPUT REGISTER
@@ -33,64 +34,132 @@ module lane_input (
 
   // CONFIGURATION DECODE
   // The PRB count of this lane is worked out as the beat enters the FIFO, to
-  // keep the decode off the path from the FIFO head to the slot control.
+  // keep the decode off the path from the FIFO head to the slot control. The
+  // lane's bounds are registered, so the decode is two compares and a
+  // subtraction side by side.
   logic [8:0] band_prbs;
   logic [8:0] lane_base;
-  logic [8:0] above_base;
+  logic [5:0] lane_limit;   // PRBs of this lane in a full band
+  logic [8:0] lane_end;
+  logic [5:0] above_base;
   logic [5:0] beat_prb_count;
 
-  assign band_prbs = (beat_data[8:0] > 9'd273) ? 9'd273 : beat_data[8:0];
+  assign band_prbs = beat_data[8:0];
+
   always_ff @(posedge clk) begin
     lane_base <= 9'(lane_id) * 9'd36;
+    lane_limit <= (lane_id == 3'd7) ? 6'd21 : 6'd36;
+    lane_end <= 9'(lane_id) * 9'd36 + ((lane_id == 3'd7) ? 9'd21 : 9'd36);
   end
-  assign above_base = band_prbs - lane_base;
+
+  assign above_base = 6'(band_prbs - lane_base);
 
   always_comb begin
     if (band_prbs <= lane_base) begin
       beat_prb_count = '0;
-    end else if (above_base >= 9'd36) begin
-      beat_prb_count = 6'd36;
+    end else if (band_prbs >= lane_end) begin
+      beat_prb_count = lane_limit;
     end else begin
-      beat_prb_count = above_base[5:0];
+      beat_prb_count = above_base;
     end
   end
 
   // FIFO
-  localparam int DEPTH = 4;
+  // The head entry is a register of its own, loaded from the store behind it
+  // or straight from the input, so the wide loads in cancel and in the
+  // configuration decode start at a flop and not at a read multiplexer.
+  localparam int STORE_DEPTH = 3;   // plus the head register, one entry a credit
 
-  logic [262:0] entries [DEPTH];   // {lane PRB count, cfg, data}
+  logic [262:0] store [STORE_DEPTH];   // {lane PRB count, cfg, data}
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
-  logic [2:0]   count;
+  logic [1:0]   store_count;
+  logic [262:0] head_entry;
+  logic         head_free;
+  logic         store_empty;
+  logic         head_from_store;
+  logic         head_from_beat;
+  logic         beat_to_store;
+  logic [262:0] beat_entry;
+  logic [262:0] store_head;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      entries[write_pointer] <= {beat_prb_count, beat_cfg, beat_data};
+  assign beat_entry = {beat_prb_count, beat_cfg, beat_data};
+  assign head_free = pop | ~head_valid;
+  assign store_empty = (store_count == 2'd0);
+  assign head_from_store = head_free & ~store_empty;
+  assign head_from_beat = head_free & store_empty & beat_valid;
+  assign beat_to_store = beat_valid & ~head_from_beat;
+
+  always_comb begin
+    case (read_pointer)
+      2'd1: store_head = store[1];
+      2'd2: store_head = store[2];
+      default: store_head = store[0];
+    endcase
+  end
+
+  // Every entry and the head have a clock gate in place of a hold
+  // multiplexer. A beat is written at the write pointer even when it bypasses
+  // into the head, which keeps pop off the enables of the store. The pointer
+  // does not move then, so the word is never read.
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_store
+    logic         entry_clk;
+    logic [262:0] entry;
+
+    ipt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid && write_pointer == 2'(i)),
+      .reset_active(rst),
+      .scan_en     (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= beat_entry;
     end
+
+    assign store[i] = entry;
+  end
+
+  logic head_clk;
+
+  ipt_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_from_store | head_from_beat),
+    .reset_active(rst),
+    .scan_en     (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= store_empty ? beat_entry : store_head;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      store_count <= '0;
+      head_valid <= 1'b0;
       tone_credit <= 1'b0;
     end else begin
-      if (beat_valid) begin
-        write_pointer <= write_pointer + 2'd1;
+      if (beat_to_store) begin
+        write_pointer <= (write_pointer == 2'(STORE_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+      if (head_from_store) begin
+        read_pointer <= (read_pointer == 2'(STORE_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
       end
-      count <= count + {2'b0, beat_valid} - {2'b0, pop};
+      store_count <= store_count + {1'b0, beat_to_store} - {1'b0, head_from_store};
+      if (head_free) begin
+        head_valid <= ~store_empty | beat_valid;
+      end
       tone_credit <= pop;
     end
   end
 
-  assign head_valid = (count != 3'd0);
-  assign head_cfg = entries[read_pointer][256];
-  assign head_data = entries[read_pointer][255:0];
-  assign next_prb_count = entries[read_pointer][262:257];
+  assign head_cfg = head_entry[256];
+  assign head_data = head_entry[255:0];
+  assign next_prb_count = head_entry[262:257];
 
   logic apply;
 

@@ -53,6 +53,7 @@ module lane_sequencer #(
   output logic [2:0]   rls_hyp,
   output logic         rls_void,
   output logic [127:0] rls_r,
+  input  logic         issue_slot,
 
   output logic         busy
 );
@@ -284,41 +285,58 @@ module lane_sequencer #(
   end
 
   // HYPOTHESIS ISSUE
-  // The next tone is taken in the last cycle of the current one, so each
-  // hypothesis comes round exactly 8 x II cycles after its previous issue.
+  // The RLS array takes an update only with its issue_slot pulse. grid
+  // follows that pulse and is 0 in the cycle before it, where fire registers
+  // rls_valid into the slot. The next tone is taken in the last cycle of the
+  // current one, so in steady state each hypothesis comes round exactly
+  // 8 x II cycles after its previous issue.
   localparam int PHASE_WIDTH = $clog2(II + 1);
 
   logic                   issue_active;
-  logic [PHASE_WIDTH-1:0] phase;
+  logic                   issue_last;    // hypothesis 7 of the tone has fired
+  logic [PHASE_WIDTH-1:0] grid;
+  logic                   grid_locked;
   logic [2:0]             hyp;
   logic                   tone_last_cycle;
   logic                   fire;
 
-  assign tone_last_cycle = issue_active && hyp == 3'd7 && phase == PHASE_WIDTH'(II - 1);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grid <= '0;
+      grid_locked <= 1'b0;
+    end else if (issue_slot) begin
+      grid <= PHASE_WIDTH'(2 % II);
+      grid_locked <= 1'b1;
+    end else begin
+      grid <= (grid == PHASE_WIDTH'(II - 1)) ? '0 : grid + 1'b1;
+    end
+  end
+
+  assign tone_last_cycle = issue_active && issue_last && grid == PHASE_WIDTH'(II - 1);
   assign issue_idle = !issue_active;
   assign want_valid = r_next_valid && (issue_idle || tone_last_cycle);
   assign want_prb = r_next_prb;
   assign take = want_valid & go;
-  assign fire = issue_active && phase == '0;
+  assign fire = issue_active && !issue_last && grid_locked && grid == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_active <= 1'b0;
-      phase <= '0;
+      issue_last <= 1'b0;
       hyp <= '0;
     end else if (take) begin
       issue_active <= 1'b1;
-      phase <= '0;
+      issue_last <= 1'b0;
       hyp <= '0;
-    end else if (issue_active) begin
-      if (phase == PHASE_WIDTH'(II - 1)) begin
-        phase <= '0;
+    end else begin
+      if (fire) begin
         hyp <= hyp + 3'd1;
         if (hyp == 3'd7) begin
-          issue_active <= 1'b0;
+          issue_last <= 1'b1;
         end
-      end else begin
-        phase <= phase + 1'b1;
+      end
+      if (tone_last_cycle) begin
+        issue_active <= 1'b0;
       end
     end
   end

@@ -9,6 +9,8 @@ module rls_carry #(
   parameter int STAGES = 2
 ) (
   input  logic              clk,
+  input  logic              reset_active,
+  input  logic              scan_en,
   input  logic [STAGES-1:0] stage_valid,
   input  logic [WIDTH-1:0]  d,
   output logic [WIDTH-1:0]  q
@@ -38,20 +40,28 @@ module rls_carry #(
   end else begin : g_chain
     logic [WIDTH-1:0] hold [DEPTH];
 
+    // Each hop loads once per update, so it has a clock gate of its own in
+    // place of a hold multiplexer on every bit.
     for (genvar j = 0; j < DEPTH; j++) begin : g_hop
       localparam int LOAD = load_offset(j);
 
+      logic hop_clk;
+
+      ipt_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_valid[LOAD]),
+        .reset_active(reset_active),
+        .scan_en     (scan_en),
+        .gated_clk   (hop_clk)
+      );
+
       if (j == 0) begin : g_head
-        always_ff @(posedge clk) begin
-          if (stage_valid[LOAD]) begin
-            hold[j] <= d;
-          end
+        always_ff @(posedge hop_clk) begin
+          hold[j] <= d;
         end
       end else begin : g_next
-        always_ff @(posedge clk) begin
-          if (stage_valid[LOAD]) begin
-            hold[j] <= hold[j-1];
-          end
+        always_ff @(posedge hop_clk) begin
+          hold[j] <= hold[j-1];
         end
       end
     end

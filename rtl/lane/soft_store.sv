@@ -2,6 +2,7 @@
 module soft_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         hold,   // BIST owns the SRAMs
 
   // SCATTER WRITES
@@ -42,10 +43,24 @@ module soft_store (
   assign drain_data = buffer[read_pointer][127:0];
   assign write_pending = (count != 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      buffer[write_pointer] <= {write_addr, write_data};
+  // Each entry has a clock gate in place of a hold multiplexer.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_buffer
+    logic         entry_clk;
+    logic [138:0] entry;
+
+    ipt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_pointer == 2'(i)),
+      .reset_active(rst),
+      .scan_en     (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {write_addr, write_data};
     end
+
+    assign buffer[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -133,14 +148,22 @@ module soft_store (
 
   assign read_used = (read_last != 6'd0);
 
-  always_ff @(posedge clk) begin
-    if (read_used) begin
-      read_word <= sram_rd[read_last[0] ? 0 :
-                           read_last[1] ? 1 :
-                           read_last[2] ? 2 :
-                           read_last[3] ? 3 :
-                           read_last[4] ? 4 : 5];
-    end
+  logic read_clk;
+
+  ipt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_used),
+    .reset_active(rst),
+    .scan_en     (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= sram_rd[read_last[0] ? 0 :
+                         read_last[1] ? 1 :
+                         read_last[2] ? 2 :
+                         read_last[3] ? 3 :
+                         read_last[4] ? 4 : 5];
   end
 
 endmodule

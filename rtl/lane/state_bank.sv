@@ -29,7 +29,6 @@ module state_bank (
   input  logic [23:0]  p_init,
 
   // STORE TO THE STATE SRAMS
-  input  logic         store_load,
   input  logic         store_bank,
   input  logic         store_j,
   input  logic [1:0]   store_word,
@@ -50,43 +49,46 @@ module state_bank (
     initial_entry[303:280] = p_init;
   end
 
-  // WRITE REGISTER
-  // Results and fill words share one register in front of the bank, so every
-  // bank flop takes its data from it alone. A fill waits while a result
-  // arrives.
-  logic         write_valid;
+  // WRITE SOURCE
+  // Results and fill words share one multiplexer in front of the bank. A
+  // fill waits while a result arrives. Both sources leave flops (the RLS
+  // output register and the fill capture), so the bank is written in the
+  // cycle of the result without a register of its own.
   logic         write_fill;
   logic         write_init;
-  logic         write_bank;
-  logic [2:0]   write_hyp;
-  logic [1:0]   write_word;
   logic [383:0] write_entry;
   logic [7:0]   pending;
   logic [7:0]   pending_bank;   // bank of each hypothesis in flight
 
   assign fill_grant = fill_valid & ~result_valid;
+  assign write_fill = fill_grant & ~fill_init;
+  assign write_init = fill_grant & fill_init;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-      write_fill <= 1'b0;
-      write_init <= 1'b0;
+  always_comb begin
+    if (result_valid) begin
+      write_entry = {result_metric, result_state};
+    end else if (fill_init) begin
+      write_entry = initial_entry;
     end else begin
-      write_valid <= result_valid;
-      write_fill <= fill_grant & ~fill_init;
-      write_init <= fill_grant & fill_init;
+      write_entry = {3{fill_data}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      write_hyp <= result_hyp;
-      write_entry <= {result_metric, result_state};
-    end else if (fill_grant) begin
-      write_bank <= fill_bank;
-      write_hyp <= fill_hyp;
-      write_word <= fill_word;
-      write_entry <= fill_init ? initial_entry : {3{fill_data}};
+  // The per-bank summary is registered from the next values of the pending
+  // bits, so the swap engine reads it from a flop in the same cycle as before.
+  logic [7:0] pending_next;
+  logic [7:0] pending_bank_next;
+
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      pending_next[h] = pending[h];
+      pending_bank_next[h] = pending_bank[h];
+      if (issue_load && issue_hyp == 3'(h)) begin
+        pending_next[h] = 1'b1;
+        pending_bank_next[h] = issue_bank;
+      end else if (result_valid && result_hyp == 3'(h)) begin
+        pending_next[h] = 1'b0;
+      end
     end
   end
 
@@ -94,20 +96,14 @@ module state_bank (
     if (rst) begin
       pending <= '0;
       pending_bank <= '0;
+      bank_pending <= '0;
     end else begin
-      for (int h = 0; h < 8; h++) begin
-        if (issue_load && issue_hyp == 3'(h)) begin
-          pending[h] <= 1'b1;
-          pending_bank[h] <= issue_bank;
-        end else if (write_valid && write_hyp == 3'(h)) begin
-          pending[h] <= 1'b0;
-        end
-      end
+      pending <= pending_next;
+      pending_bank <= pending_bank_next;
+      bank_pending[0] <= |(pending_next & ~pending_bank_next);
+      bank_pending[1] <= |(pending_next & pending_bank_next);
     end
   end
-
-  assign bank_pending[0] = |(pending & ~pending_bank);
-  assign bank_pending[1] = |(pending & pending_bank);
 
   // ENTRY WRITES
   // Every word of an entry has its own clock gate in place of a hold
@@ -118,16 +114,16 @@ module state_bank (
       logic take_init;
       logic take_fill;
 
-      assign take_result = write_valid && pending_bank[h] == 1'(b) && write_hyp == 3'(h);
-      assign take_init = write_init && write_bank == 1'(b);
-      assign take_fill = write_fill && write_bank == 1'(b) && write_hyp == 3'(h);
+      assign take_result = result_valid && pending_bank[h] == 1'(b) && result_hyp == 3'(h);
+      assign take_init = write_init && fill_bank == 1'(b);
+      assign take_fill = write_fill && fill_bank == 1'(b) && fill_hyp == 3'(h);
 
       for (genvar w = 0; w < 3; w++) begin : g_word
         logic         word_enable;
         logic         word_clk;
         logic [127:0] word;
 
-        assign word_enable = take_result || take_init || (take_fill && write_word == 2'(w));
+        assign word_enable = take_result || take_init || (take_fill && fill_word == 2'(w));
 
         ipt_clock_gate u_gate (
           .clk         (clk),
@@ -147,18 +143,33 @@ module state_bank (
   end
 
   // ISSUE MULTIPLEXER
-  always_ff @(posedge clk) begin
-    if (issue_load) begin
-      {issue_metric, issue_state} <= entry[issue_bank][issue_hyp];
-    end
+  logic issue_clk;
+
+  ipt_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .reset_active(rst),
+    .scan_en     (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    {issue_metric, issue_state} <= entry[issue_bank][issue_hyp];
   end
 
   // STORE MULTIPLEXER
-  always_ff @(posedge clk) begin
-    if (store_load) begin
-      for (int k = 0; k < 4; k++) begin
-        store_data[k] <= entry[store_bank][2 * k + int'(store_j)][128 * store_word +: 128];
-      end
+  // The state store registers this word. Word 3 does not exist and gives
+  // word 2.
+  logic [383:0] store_entry [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      store_entry[k] = entry[store_bank][2 * k + int'(store_j)];
+      case (store_word)
+        2'd0: store_data[k] = store_entry[k][127:0];
+        2'd1: store_data[k] = store_entry[k][255:128];
+        default: store_data[k] = store_entry[k][383:256];
+      endcase
     end
   end
 

@@ -2,6 +2,7 @@
 module state_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         hold,   // BIST owns the SRAMs
 
   // SLOT CONTROL
@@ -26,7 +27,6 @@ module state_store (
   output logic [1:0]   fill_word,
   output logic [127:0] fill_data,
   input  logic         fill_grant,
-  output logic         store_load,
   output logic         store_bank,
   output logic         store_j,
   output logic [1:0]   store_word,
@@ -93,12 +93,27 @@ module state_store (
   logic [5:0]  store_prb;
 
   always_ff @(posedge clk) begin
-    if (rst || fresh_set) begin
-      fresh <= '1;
-    end else if (store_done) begin
-      fresh[store_prb] <= 1'b0;
+    for (int p = 0; p < 36; p++) begin
+      if (rst || fresh_set) begin
+        fresh[p] <= 1'b1;
+      end else if (store_done && store_prb == 6'(p)) begin
+        fresh[p] <= 1'b0;
+      end
     end
   end
+
+  // A PRB number past 35 reads as fresh.
+  function automatic logic fresh_bit(input logic [35:0] bits, input logic [5:0] prb);
+    logic bit_value;
+
+    bit_value = 1'b1;
+    for (int p = 0; p < 36; p++) begin
+      if (prb == 6'(p)) begin
+        bit_value = bits[p];
+      end
+    end
+    return bit_value;
+  endfunction
 
   // SLOT PHASE
   logic running;
@@ -200,7 +215,7 @@ module state_store (
   always_ff @(posedge clk) begin
     target_held <= (bank_state[0] != BANK_EMPTY && bank_prb[0] == next_prefetch) ||
                    (bank_state[1] != BANK_EMPTY && bank_prb[1] == next_prefetch);
-    load_fresh <= fresh[next_prefetch];
+    load_fresh <= fresh_bit(fresh, next_prefetch);
   end
 
   assign load_wanted = running & ~ending & (prefetch_symbol != 4'd14) & ~target_held &
@@ -222,8 +237,10 @@ module state_store (
   end
 
   always_ff @(posedge clk) begin
-    if (load_start) begin
-      bank_prb[load_target] <= next_prefetch;
+    for (int b = 0; b < 2; b++) begin
+      if (load_start && load_target == 1'(b)) begin
+        bank_prb[b] <= next_prefetch;
+      end
     end
   end
 
@@ -262,7 +279,6 @@ module state_store (
                        !buffer_full[buffer_pointer];
   assign load_start = engine == ENGINE_IDLE && !store_ready[0] && !store_ready[1] && load_wanted;
 
-  assign store_load = (engine == ENGINE_STORE_SELECT);
   assign store_bank = engine_bank;
   assign store_j = step_j;
   assign store_word = step_word;
@@ -412,22 +428,39 @@ module state_store (
   assign sweep_finished = (engine == ENGINE_SWEEP_BUFFER) && granted && sweep_last;
 
   always_ff @(posedge clk) begin
-    sweep_skip <= (sweep_prb >= prb_count) || fresh[sweep_prb];
+    sweep_skip <= (sweep_prb >= prb_count) || fresh_bit(fresh, sweep_prb);
   end
 
   // SWEEP METRICS
-  // A fresh PRB, or the odd PRB past the end, copies a zero metric.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      for (int half = 0; half < 2; half++) begin
-        if (engine == ENGINE_SWEEP_READ && sweep_skip && sweep_half == 1'(half)) begin
-          sweep_metrics[k][64 * half +: 64] <= '0;
+  // A fresh PRB, or the odd PRB past the end, copies a zero metric. Each
+  // field (PRB of the pair and hypothesis of the SRAM) has its own clock gate.
+  for (genvar half = 0; half < 2; half++) begin : g_sweep_half
+    for (genvar j = 0; j < 2; j++) begin : g_sweep_j
+      logic        field_clear;
+      logic        field_write;
+      logic        field_clk;
+      logic [31:0] field [4];
+
+      assign field_clear = engine == ENGINE_SWEEP_READ && sweep_skip && sweep_half == 1'(half);
+      assign field_write = engine == ENGINE_SWEEP_WRITE && granted && sweep_half == 1'(half) &&
+                           sweep_j == 1'(j);
+
+      ipt_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (field_clear | field_write),
+        .reset_active(rst),
+        .scan_en     (scan_en),
+        .gated_clk   (field_clk)
+      );
+
+      always_ff @(posedge field_clk) begin
+        for (int k = 0; k < 4; k++) begin
+          field[k] <= field_clear ? 32'd0 : capture[k][127:96];
         end
-        for (int j = 0; j < 2; j++) begin
-          if (engine == ENGINE_SWEEP_WRITE && granted && sweep_half == 1'(half) && sweep_j == 1'(j)) begin
-            sweep_metrics[k][64 * half + 32 * j +: 32] <= capture[k][127:96];
-          end
-        end
+      end
+
+      for (genvar k = 0; k < 4; k++) begin : g_sram
+        assign sweep_metrics[k][64 * half + 32 * j +: 32] = field[k];
       end
     end
   end
@@ -442,13 +475,20 @@ module state_store (
       read_pointer <= 1'b0;
       buffer_full <= '0;
     end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (readout_finished && read_pointer == 1'(b)) begin
+          buffer_full[b] <= 1'b0;
+        end else if (sweep_finished && buffer_pointer == 1'(b)) begin
+          buffer_full[b] <= 1'b1;
+        end
+        if (sweep_finished && buffer_pointer == 1'(b)) begin
+          buffer_prbs[b] <= prb_count;
+        end
+      end
       if (sweep_finished) begin
-        buffer_full[buffer_pointer] <= 1'b1;
-        buffer_prbs[buffer_pointer] <= prb_count;
         buffer_pointer <= ~buffer_pointer;
       end
       if (readout_finished) begin
-        buffer_full[read_pointer] <= 1'b0;
         read_pointer <= ~read_pointer;
       end
     end
@@ -460,7 +500,7 @@ module state_store (
     engine_we = 1'b0;
     engine_addr = engine_base + 8'(engine_step);
     for (int k = 0; k < 4; k++) begin
-      engine_wd[k] = store_data[k];
+      engine_wd[k] = capture[k];
     end
     case (engine)
       ENGINE_STORE_WRITE: begin
@@ -512,11 +552,21 @@ module state_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (engine_read_last) begin
-      for (int k = 0; k < 4; k++) begin
-        capture[k] <= sram_rd[k];
-      end
+  // The capture register also holds the bank words of a store, which never
+  // overlaps a read of the engine.
+  logic capture_clk;
+
+  ipt_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (engine_read_last || engine == ENGINE_STORE_SELECT),
+    .reset_active(rst),
+    .scan_en     (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      capture[k] <= engine_read_last ? sram_rd[k] : store_data[k];
     end
   end
 
@@ -609,11 +659,19 @@ module state_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (readout_read_last) begin
-      for (int k = 0; k < 4; k++) begin
-        readout_hold[k] <= sram_rd[k];
-      end
+  logic readout_clk;
+
+  ipt_clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (readout_read_last),
+    .reset_active(rst),
+    .scan_en     (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
+  always_ff @(posedge readout_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      readout_hold[k] <= sram_rd[k];
     end
   end
 
