@@ -75,7 +75,8 @@
   "spec": "doc/interface.rst",
   "model": "model/ipt_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "ipt_lane"
   ],
   "platform": "asap7",
   "flow": {

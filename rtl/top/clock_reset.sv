@@ -48,16 +48,29 @@ module clock_reset (
   end
 
   // ROOT GATE
-  // The gate stays open for 15 cycles after the last sign of work, so that
-  // pulses already in the spine registers reach their destination.
-  logic [3:0] linger_count;
+  // work_pending gathers registered signals from the whole head and, through
+  // one register a column, from the spine, so it is registered here before it
+  // reaches the gate enable. The gate stays open for 21 cycles after the last
+  // sign of work, so that pulses already in the spine registers reach their
+  // destination. That is 15 cycles for the pulses themselves and 6 for the
+  // registers that a sign of work passes from column 3 to this counter.
+  logic       work_pending_q;
+  logic [4:0] linger_count;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset || work_pending) begin
-      linger_count <= 4'd15;
+    if (core_reset) begin
+      work_pending_q <= 1'b1;
+    end else begin
+      work_pending_q <= work_pending;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || work_pending_q) begin
+      linger_count <= 5'd21;
       root_open <= 1'b1;
-    end else if (linger_count != 4'd0) begin
-      linger_count <= linger_count - 4'd1;
+    end else if (linger_count != 5'd0) begin
+      linger_count <= linger_count - 5'd1;
       root_open <= 1'b1;
     end else begin
       root_open <= 1'b0;

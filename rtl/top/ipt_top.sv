@@ -98,7 +98,7 @@ module ipt_top (
   logic [7:0]   ret_bist_done [COLUMNS + 1];
   logic [7:0]   ret_bist_fail [COLUMNS + 1];
   logic         ret_active [COLUMNS + 1];
-  logic [COLUMNS-1:0] stage_holding;
+  logic         ret_work [COLUMNS + 1];
 
   assign ret_tone_credit[COLUMNS] = '0;
   assign ret_soft_wr_credit[COLUMNS] = '0;
@@ -108,6 +108,7 @@ module ipt_top (
   assign ret_bist_done[COLUMNS] = '0;
   assign ret_bist_fail[COLUMNS] = '0;
   assign ret_active[COLUMNS] = 1'b0;
+  assign ret_work[COLUMNS] = 1'b0;
 
   // LANE SIGNALS
   logic [LANES-1:0] lane_tone_credit;
@@ -305,11 +306,21 @@ module ipt_top (
   // ROOT GATE ENABLE
   // Column 0 opens for anything that the head may send. The root gate also
   // stays open while a report beat waits at the pins, so that a beat is never
-  // offered twice, and while a BIST request is pending.
-  logic head_sending;
+  // offered twice, and while a BIST request is pending. The spine's share
+  // comes from column 0's work register, which folds in the columns beyond.
+  logic       head_sending;
+  logic [4:0] head_pending_q;
 
   assign head_sending = distributor_pending | scatter_pending | selection_pending | bist_pending;
-  assign work_pending = head_sending | soft_port_pending | report_pending | (|stage_holding);
+
+  // The units' shares are registered on the ungated clock, so that traffic at
+  // the ports still wakes the gate, and so that the OR below starts from flops.
+  always_ff @(posedge core_clk) begin
+    head_pending_q <= {distributor_pending, scatter_pending, bist_pending, soft_port_pending,
+                       report_pending};
+  end
+
+  assign work_pending = (|head_pending_q) | selection_pending | ret_work[0];
 
   assign fwd_active[0] = head_sending;
   assign fwd_reset[0] = core_reset;
@@ -346,7 +357,7 @@ module ipt_top (
       .up_bist_done       (ret_bist_done[c]),
       .up_bist_fail       (ret_bist_fail[c]),
       .active             (ret_active[c]),
-      .holding            (stage_holding[c]),
+      .work               (ret_work[c]),
       .dn_active          (fwd_active[c + 1]),
       .dn_reset           (fwd_reset[c + 1]),
       .dn_tone_valid      (fwd_tone_valid[c + 1]),
@@ -367,6 +378,7 @@ module ipt_top (
       .next_bist_done     (ret_bist_done[c + 1]),
       .next_bist_fail     (ret_bist_fail[c + 1]),
       .next_active        (ret_active[c + 1]),
+      .next_work          (ret_work[c + 1]),
       .lane_tone_credit   (lane_tone_credit[2 * c +: 2]),
       .lane_soft_wr_credit(lane_soft_wr_credit[2 * c +: 2]),
       .lane_soft_freed    (lane_soft_freed[2 * c +: 2]),

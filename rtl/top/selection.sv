@@ -35,6 +35,10 @@ module selection (
   typedef enum logic [2:0] {IDLE, PREPARE, REQUEST, RECEIVE, DRAIN, HEADER, PICKS} selection_state_t;
 
   selection_state_t state;
+  logic             in_idle;        // the state flags below mirror state
+  logic             in_header;
+  logic             in_picks;
+  logic             picks_end;
 
   // CONFIGURATION QUEUE
   // One entry a slot from its configuration beat until its report is sent,
@@ -123,7 +127,7 @@ module selection (
   assign subband_last = (6'd4 << code) - 6'd1;
 
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (in_idle) begin
       slot <= head_slot;
       prbs <= head_prbs;
       code <= head_code;
@@ -135,7 +139,6 @@ module selection (
 
   // READOUT STATE
   logic [6:0]  prepare_step;
-  logic [5:0]  prepare_bit;        // hypothesis in [5:3], weight bit in [2:0]
   logic [15:0] noise;
   logic [20:0] noise_21;
   logic [28:0] multiplicand;       // noise * 21 shifted to the weight bit of the addend
@@ -146,8 +149,9 @@ module selection (
   logic [1:0]  beat_in_prb;
   logic [5:0]  prb_in_subband;
   logic [6:0]  subband;
-  logic [39:0] sum [8];
-  logic [39:0] sum_next [8];
+  logic [19:0] sum_low [8];
+  logic [19:0] sum_high [8];
+  logic        sum_carry [8];    // carry out of sum_low, not yet in sum_high
   logic [39:0] held_sum [8];
   logic [206:0] picks;
   logic        pick_beat;
@@ -163,10 +167,13 @@ module selection (
   logic [2:0]  select_h;
   logic [28:0] select_weight;
   logic [39:0] select_sum;
+  logic        partial_valid;
+  logic [2:0]  partial_h;
+  logic [34:0] partial_rows [2];  // weight_noise * n in carry-save form
+  logic [39:0] partial_sum;
   logic        penalty_valid;
   logic [2:0]  penalty_h;
-  logic [31:0] penalty_low;      // weight_noise times the low three bits of the PRB count
-  logic [31:0] penalty_high;
+  logic [33:0] penalty;
   logic [39:0] penalty_sum;
   logic        score_valid;
   logic [2:0]  score_h;
@@ -177,6 +184,8 @@ module selection (
   logic        argmin_write;
   logic [2:0]  argmin_pick;
   logic        argmin_idle;
+  logic        pick_write;
+  logic [2:0]  pick;
 
   logic        beat_taken;
   logic        prb_done;
@@ -192,7 +201,7 @@ module selection (
   logic last_in_slot;
 
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (in_idle) begin
       first_in_subband <= 1'b1;
     end else if (prb_done) begin
       first_in_subband <= subband_done;
@@ -230,25 +239,54 @@ module selection (
 
   // The sums turn as a ring of four pairs, so that the pair of the beat in
   // hand is always at the front and no adder needs a select. After the
-  // fourth beat of a PRB the ring is back in hypothesis order.
-  logic [39:0] front_even;
-  logic [39:0] front_odd;
+  // fourth beat of a PRB the ring is back in hypothesis order. Each sum is
+  // kept in two 20-bit halves, and the carry out of the low half enters the
+  // high half when the pair next comes to the front, so that no adder in the
+  // loop is wider than 20 bits.
+  logic [20:0] front_low [2];
+  logic [19:0] front_high [2];
+  logic        front_carry [2];
 
-  assign front_even = (first_in_subband ? 40'd0 : sum[0]) + {8'd0, metric_in_data[31:0]};
-  assign front_odd = (first_in_subband ? 40'd0 : sum[1]) + {8'd0, metric_in_data[63:32]};
-
-  always_comb begin
-    for (int h = 0; h < 6; h++) begin
-      sum_next[h] = sum[h + 2];
-    end
-    sum_next[6] = front_even;
-    sum_next[7] = front_odd;
-  end
+  assign front_carry[0] = !first_in_subband && sum_carry[0];
+  assign front_carry[1] = !first_in_subband && sum_carry[1];
+  assign front_low[0] = {1'b0, first_in_subband ? 20'd0 : sum_low[0]}
+                      + {1'b0, metric_in_data[19:0]};
+  assign front_low[1] = {1'b0, first_in_subband ? 20'd0 : sum_low[1]}
+                      + {1'b0, metric_in_data[51:32]};
+  assign front_high[0] = (first_in_subband ? 20'd0 : sum_high[0]) + {8'd0, metric_in_data[31:20]}
+                       + {19'd0, front_carry[0]};
+  assign front_high[1] = (first_in_subband ? 20'd0 : sum_high[1]) + {8'd0, metric_in_data[63:52]}
+                       + {19'd0, front_carry[1]};
 
   always_comb begin
     metric_req = '0;
     if (state == REQUEST && !bist_active) begin
       metric_req[lane] = 1'b1;
+    end
+  end
+
+  // STATE FLAGS
+  // IDLE, HEADER and PICKS each drive some 200 loads, so they are kept in
+  // flops of their own, set from the transitions into and out of each state.
+  assign picks_end = beat_ready && (pick_beat || subbands <= 7'd64);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      in_idle <= 1'b1;
+      in_header <= 1'b0;
+      in_picks <= 1'b0;
+    end else begin
+      in_idle <= (in_idle && queue_count == 2'd0) || (in_header && beat_ready && subbands == 7'd0)
+               || (in_picks && picks_end);
+      in_header <= (state == DRAIN && argmin_idle && !search_pending) || (in_header && !beat_ready);
+      in_picks <= (in_header && beat_ready && subbands != 7'd0) || (in_picks && !picks_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (in_idle == (state == IDLE) && in_header == (state == HEADER)
+              && in_picks == (state == PICKS));
     end
   end
 
@@ -263,7 +301,6 @@ module selection (
       beat_in_prb <= '0;
       prb_in_subband <= '0;
       subband <= '0;
-      picks <= '0;
       pick_beat <= 1'b0;
     end else begin
       case (state)
@@ -274,7 +311,6 @@ module selection (
           beat_in_prb <= '0;
           prb_in_subband <= '0;
           subband <= '0;
-          picks <= '0;
           pick_beat <= 1'b0;
           if (queue_count != 2'd0) begin
             state <= PREPARE;
@@ -349,44 +385,88 @@ module selection (
         end
       endcase
 
-      if (argmin_write) begin
-        picks[3 * argmin_subband +: 3] <= argmin_pick;
-      end
     end
   end
 
   // WEIGHT PRODUCTS
   // The penalty factor 168 is 21 times 8. weight[h] * noise * 21 is built by
   // shift and add, one weight bit a cycle, and the factor 8 is applied in the
-  // score. Step 0 forms noise * 21, step 1 the first addend, and steps 2 to
+  // search. Step 0 forms noise * 21, step 1 the first addend, and steps 2 to
   // 65 add while the next addend is prepared, so that the adder starts from
   // flops. A product is stored the step after it is complete. The readout
   // waits for these 67 cycles before its first request.
   logic [28:0] addend;
   logic [28:0] next_multiplicand;
 
-  assign prepare_bit = 6'(prepare_step - 7'd2);
-  assign next_multiplicand = (prepare_bit[2:0] == 3'd7) ? {8'd0, noise_21} : {multiplicand[27:0], 1'b0};
+  // The step is decoded a cycle ahead into flops, because each decoded step
+  // drives the enables of some 30 flops. The step flags are set only in
+  // PREPARE.
+  logic        prepare_ahead;
+  logic [6:0]  step_ahead;
+  logic [5:0]  bit_ahead;
+  logic        step_noise;          // step 0
+  logic        step_first;          // step 1
+  logic        step_add;            // steps 2 to 65
+  logic        bit_first;           // weight bit 0 of a hypothesis, the product restarts
+  logic        bit_last;            // weight bit 7, the multiplicand restarts
+  logic [7:0]  store_select;        // the product of this hypothesis is complete
+
+  assign prepare_ahead = (state == IDLE) ? queue_count != 2'd0
+                                          : state == PREPARE && prepare_step != 7'd66;
+  assign step_ahead = (state == PREPARE) ? prepare_step + 7'd1 : 7'd0;
+  assign bit_ahead = 6'(step_ahead - 7'd2);
 
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (core_reset) begin
+      step_noise <= 1'b0;
+      step_first <= 1'b0;
+      step_add <= 1'b0;
+      store_select <= '0;
+    end else begin
+      step_noise <= prepare_ahead && step_ahead == 7'd0;
+      step_first <= prepare_ahead && step_ahead == 7'd1;
+      step_add <= prepare_ahead && step_ahead >= 7'd2 && step_ahead != 7'd66;
+      for (int h = 0; h < 8; h++) begin
+        store_select[h] <= prepare_ahead && step_ahead >= 7'd10 && bit_ahead[2:0] == 3'd0
+                           && bit_ahead[5:3] == 3'(h + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bit_first <= bit_ahead[2:0] == 3'd0;
+    bit_last <= bit_ahead[2:0] == 3'd7;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_idle) begin
       weight_shift <= head_weight;
       noise <= head_noise;
-    end else if (state == PREPARE) begin
-      if (prepare_step == 7'd0) begin
-        noise_21 <= {1'b0, noise, 4'd0} + {3'd0, noise, 2'd0} + {5'd0, noise};
-      end else if (prepare_step == 7'd1) begin
-        weight_shift <= weight_shift >> 1;
-        multiplicand <= {8'd0, noise_21};
-        addend <= weight_shift[0] ? {8'd0, noise_21} : 29'd0;
-      end else if (prepare_step != 7'd66) begin
-        weight_shift <= weight_shift >> 1;
-        multiplicand <= next_multiplicand;
-        addend <= weight_shift[0] ? next_multiplicand : 29'd0;
-        product <= ((prepare_bit[2:0] == 3'd0) ? 29'd0 : product) + addend;
-      end
-      if (prepare_step >= 7'd10 && prepare_bit[2:0] == 3'd0) begin
-        weight_noise[3'(prepare_bit[5:3] - 3'd1)] <= product;
+    end else if (step_first || step_add) begin
+      weight_shift <= weight_shift >> 1;
+    end
+  end
+
+  assign next_multiplicand = (step_first || bit_last) ? {8'd0, noise_21}
+                                                       : {multiplicand[27:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (step_noise) begin
+      noise_21 <= {1'b0, noise, 4'd0} + {3'd0, noise, 2'd0} + {5'd0, noise};
+    end
+    if (step_first || step_add) begin
+      multiplicand <= next_multiplicand;
+      addend <= weight_shift[0] ? next_multiplicand : 29'd0;
+    end
+    if (step_add) begin
+      product <= (bit_first ? 29'd0 : product) + addend;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 8; h++) begin
+      if (store_select[h]) begin
+        weight_noise[h] <= product;
       end
     end
   end
@@ -394,17 +474,25 @@ module selection (
   // SUBBAND SUMS
   always_ff @(posedge clk) begin
     if (beat_taken) begin
-      for (int h = 0; h < 8; h++) begin
-        sum[h] <= sum_next[h];
+      for (int h = 0; h < 6; h++) begin
+        sum_low[h] <= sum_low[h + 2];
+        sum_high[h] <= sum_high[h + 2];
+        sum_carry[h] <= sum_carry[h + 2];
+      end
+      for (int j = 0; j < 2; j++) begin
+        sum_low[6 + j] <= front_low[j][19:0];
+        sum_high[6 + j] <= front_high[j];
+        sum_carry[6 + j] <= front_low[j][20];
       end
     end
   end
 
   // A search starts at the earliest the cycle after the subband's last beat,
   // when the ring is back in hypothesis order, so that the copy does not wait
-  // for the adders. A full subband lasts at least 16 beats, longer than a
-  // search. Only the slot's last subband can end while the search before it
-  // still runs, and then it waits; no beat follows it to disturb the ring.
+  // for the adders. A full subband lasts at least 16 beats, and a search
+  // takes 14 cycles from its start to the write of its pick. Only the slot's
+  // last subband can end while the search before it still runs, and then it
+  // waits; no beat follows it to disturb the ring.
 
   assign argmin_start = search_pending && argmin_idle;
 
@@ -427,28 +515,55 @@ module selection (
       argmin_prbs <= pending_prbs;
       argmin_subband <= pending_subband;
       for (int h = 0; h < 8; h++) begin
-        held_sum[h] <= sum[h];
+        held_sum[h] <= {sum_high[h] + {19'd0, sum_carry[h]}, sum_low[h]};
       end
     end
   end
 
   // LEAST SCORE
-  // Four stages, one hypothesis a cycle: select, two partial products of the
-  // penalty, score and compare. The penalty (weight_noise * 8 * n) >> 4 is
-  // (low >> 1) + 4 * high for the products of the low and high three bits of
-  // n, exactly, since 8 * high is even.
+  // Six stages, one hypothesis a cycle: select, product in carry-save form,
+  // penalty, score, compare and pick write. The penalty
+  // (weight_noise * 8 * n) >> 4 is (weight_noise * n) >> 1. The product of the
+  // 29-bit weight and the 6-bit PRB count is reduced from six rows to two by
+  // three levels of full adders, and the carry is resolved in the penalty
+  // stage. The stage registers load in every cycle, so that the valid bits
+  // drive no enables, and they hold still while the search is idle because
+  // the index then stays at 0.
+  logic [34:0] rows [6];
+  logic [34:0] level1 [4];
+  logic [34:0] level2 [3];
+  logic [34:0] level3 [2];
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      rows[i] = argmin_prbs[i] ? {6'd0, select_weight} << i : 35'd0;
+    end
+    level1[0] = rows[0] ^ rows[1] ^ rows[2];
+    level1[1] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    level1[2] = rows[3] ^ rows[4] ^ rows[5];
+    level1[3] = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    level2[0] = level1[0] ^ level1[1] ^ level1[2];
+    level2[1] = ((level1[0] & level1[1]) | (level1[0] & level1[2]) | (level1[1] & level1[2])) << 1;
+    level2[2] = level1[3];
+    level3[0] = level2[0] ^ level2[1] ^ level2[2];
+    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
+  end
+
   assign better = score_h == 3'd0 || score < best_score;
   assign argmin_write = score_valid && score_h == 3'd7;
   assign argmin_pick = better ? score_h : best_h;
-  assign argmin_idle = !argmin_run && !select_valid && !penalty_valid && !score_valid;
+  assign argmin_idle = !argmin_run && !select_valid && !partial_valid && !penalty_valid
+                     && !score_valid && !pick_write;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       argmin_run <= 1'b0;
       argmin_index <= '0;
       select_valid <= 1'b0;
+      partial_valid <= 1'b0;
       penalty_valid <= 1'b0;
       score_valid <= 1'b0;
+      pick_write <= 1'b0;
     end else begin
       if (argmin_start) begin
         argmin_run <= 1'b1;
@@ -460,36 +575,72 @@ module selection (
         end
       end
       select_valid <= argmin_run;
-      penalty_valid <= select_valid;
+      partial_valid <= select_valid;
+      penalty_valid <= partial_valid;
       score_valid <= penalty_valid;
+      pick_write <= argmin_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (argmin_run) begin
-      select_h <= argmin_index;
-      select_weight <= weight_noise[argmin_index];
-      select_sum <= held_sum[argmin_index];
-    end
-    if (select_valid) begin
-      penalty_h <= select_h;
-      penalty_low <= {3'd0, select_weight} * {29'd0, argmin_prbs[2:0]};
-      penalty_high <= {3'd0, select_weight} * {29'd0, argmin_prbs[5:3]};
-      penalty_sum <= select_sum;
-    end
-    if (penalty_valid) begin
-      score_h <= penalty_h;
-      score <= {1'b0, penalty_sum} + {10'd0, penalty_low[31:1]} + {7'd0, penalty_high, 2'd0};
-    end
+    select_h <= argmin_index;
+    select_weight <= weight_noise[argmin_index];
+    select_sum <= held_sum[argmin_index];
+
+    partial_h <= select_h;
+    partial_rows <= level3;
+    partial_sum <= select_sum;
+
+    penalty_h <= partial_h;
+    penalty <= 34'((partial_rows[0] + partial_rows[1]) >> 1);
+    penalty_sum <= partial_sum;
+
+    score_h <= penalty_h;
+    score <= {1'b0, penalty_sum} + {7'd0, penalty};
+  end
+
+  always_ff @(posedge clk) begin
     if (score_valid && better) begin
       best_score <= score;
       best_h <= score_h;
     end
+    if (argmin_write) begin
+      pick <= argmin_pick;
+    end
+  end
+
+  // PICKS
+  // Each subband has its own register with a fixed place in the pick beats,
+  // written when the flop-held subband index matches. A part-select with a
+  // variable base on the left of a nonblocking assignment is avoided, because
+  // one of the RTL readers writes only its offset 0.
+  for (genvar i = 0; i < 69; i++) begin : g_pick
+    logic [2:0] entry;
+
+    always_ff @(posedge clk) begin
+      if (core_reset || in_idle) begin
+        entry <= '0;
+      end else if (pick_write && argmin_subband == 7'(i)) begin
+        entry <= pick;
+      end
+    end
+
+    assign picks[3 * i +: 3] = entry;
   end
 
   // EVENT COUNTERS
-  // Events are counted from one header to the next. An event in the cycle
-  // that a header leaves belongs to the next header.
+  // Events come from the decision logic of the distributor and the scatter,
+  // so they are registered before they are counted. Events are counted from
+  // one header to the next. An event in the cycle before a header leaves, or
+  // in that cycle, belongs to the next header.
+  logic        short_slot_event_q;
+  logic        data_dropped_event_q;
+  logic        before_cfg_event_q;
+  logic        void_event_q;
+  logic        soft_short_event_q;
+  logic        soft_beat_dropped_event_q;
+  logic        soft_slot_dropped_event_q;
+  logic        state_lost_event_q;
   logic        header_sent;
   logic        short_slot_seen;
   logic        void_seen;
@@ -500,7 +651,29 @@ module selection (
   logic [15:0] soft_beats_dropped;
   logic [7:0]  soft_slots_dropped;
 
-  assign header_sent = state == HEADER && beat_ready;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      short_slot_event_q <= 1'b0;
+      data_dropped_event_q <= 1'b0;
+      before_cfg_event_q <= 1'b0;
+      void_event_q <= 1'b0;
+      soft_short_event_q <= 1'b0;
+      soft_beat_dropped_event_q <= 1'b0;
+      soft_slot_dropped_event_q <= 1'b0;
+      state_lost_event_q <= 1'b0;
+    end else begin
+      short_slot_event_q <= short_slot_event;
+      data_dropped_event_q <= data_dropped_event;
+      before_cfg_event_q <= before_cfg_event;
+      void_event_q <= void_event;
+      soft_short_event_q <= soft_short_event;
+      soft_beat_dropped_event_q <= soft_beat_dropped_event;
+      soft_slot_dropped_event_q <= soft_slot_dropped_event;
+      state_lost_event_q <= state_lost_event;
+    end
+  end
+
+  assign header_sent = in_header && beat_ready;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -513,29 +686,29 @@ module selection (
       soft_beats_dropped <= '0;
       soft_slots_dropped <= '0;
     end else if (header_sent) begin
-      short_slot_seen <= short_slot_event;
-      void_seen <= void_event;
-      state_lost <= state_lost_event;
-      soft_short <= soft_short_event;
-      data_dropped <= {15'd0, data_dropped_event};
-      before_cfg <= {15'd0, before_cfg_event};
-      soft_beats_dropped <= {15'd0, soft_beat_dropped_event};
-      soft_slots_dropped <= {7'd0, soft_slot_dropped_event};
+      short_slot_seen <= short_slot_event_q;
+      void_seen <= void_event_q;
+      state_lost <= state_lost_event_q;
+      soft_short <= soft_short_event_q;
+      data_dropped <= {15'd0, data_dropped_event_q};
+      before_cfg <= {15'd0, before_cfg_event_q};
+      soft_beats_dropped <= {15'd0, soft_beat_dropped_event_q};
+      soft_slots_dropped <= {7'd0, soft_slot_dropped_event_q};
     end else begin
-      short_slot_seen <= short_slot_seen | short_slot_event;
-      void_seen <= void_seen | void_event;
-      state_lost <= state_lost | state_lost_event;
-      soft_short <= soft_short | soft_short_event;
-      if (data_dropped_event && data_dropped != 16'hffff) begin
+      short_slot_seen <= short_slot_seen | short_slot_event_q;
+      void_seen <= void_seen | void_event_q;
+      state_lost <= state_lost | state_lost_event_q;
+      soft_short <= soft_short | soft_short_event_q;
+      if (data_dropped_event_q && data_dropped != 16'hffff) begin
         data_dropped <= data_dropped + 16'd1;
       end
-      if (before_cfg_event && before_cfg != 16'hffff) begin
+      if (before_cfg_event_q && before_cfg != 16'hffff) begin
         before_cfg <= before_cfg + 16'd1;
       end
-      if (soft_beat_dropped_event && soft_beats_dropped != 16'hffff) begin
+      if (soft_beat_dropped_event_q && soft_beats_dropped != 16'hffff) begin
         soft_beats_dropped <= soft_beats_dropped + 16'd1;
       end
-      if (soft_slot_dropped_event && soft_slots_dropped != 8'hff) begin
+      if (soft_slot_dropped_event_q && soft_slots_dropped != 8'hff) begin
         soft_slots_dropped <= soft_slots_dropped + 8'd1;
       end
     end
@@ -546,7 +719,7 @@ module selection (
     beat_valid = 1'b0;
     beat_data = '0;
     queue_pop = 1'b0;
-    if (state == HEADER) begin
+    if (in_header) begin
       beat_valid = 1'b1;
       beat_data[7:0] = slot;
       beat_data[16:8] = prbs;
@@ -561,7 +734,7 @@ module selection (
       beat_data[77:62] = soft_beats_dropped;
       beat_data[85:78] = soft_slots_dropped;
       queue_pop = beat_ready && subbands == 7'd0;
-    end else if (state == PICKS) begin
+    end else if (in_picks) begin
       beat_valid = 1'b1;
       if (pick_beat) begin
         beat_data[14:0] = picks[206:192];
@@ -572,6 +745,15 @@ module selection (
     end
   end
 
-  assign pending = (queue_count != 2'd0) | (state != IDLE);
+  // The gate enables take this from a flop, since the selection can be placed
+  // far from the head. The cycle of delay is harmless, because a request to
+  // the lanes always follows at least a cycle of PREPARE or RECEIVE.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= (queue_count != 2'd0) | !in_idle;
+    end
+  end
 
 endmodule

@@ -30,7 +30,7 @@ module spine_stage #(
   output logic [7:0]   up_bist_done,
   output logic [7:0]   up_bist_fail,
   output logic         active,               // this column's gate is open
-  output logic         holding,              // this column or one beyond has work of its own
+  output logic         work,                 // registered: this column or one beyond has work
 
   // TO THE NEXT COLUMN AND THIS COLUMN'S LANES
   output logic         dn_active,            // traffic for the next column or beyond is held
@@ -55,6 +55,7 @@ module spine_stage #(
   input  logic [7:0]   next_bist_done,
   input  logic [7:0]   next_bist_fail,
   input  logic         next_active,
+  input  logic         next_work,
 
   // FROM THIS COLUMN'S LANES (north 2c, south 2c+1)
   input  logic [1:0]   lane_tone_credit,
@@ -78,6 +79,7 @@ module spine_stage #(
   logic [1:0] busy_q;
   logic [2:0] linger_count;
   logic       next_active_q;
+  logic       holding;              // this column or one beyond has work of its own
 
   // The next column's activity is taken from a register, so that the gate
   // enables do not form a chain along the whole spine. A return register of
@@ -300,6 +302,19 @@ module spine_stage #(
               | (|fwd_metric_req) | (|fwd_bist_run)
               | (|ret_tone_credit) | (|ret_soft_wr_credit) | (|ret_soft_freed)
               | (|ret_bist_done) | (|ret_bist_fail) | up_metric_valid | (|busy_q);
+
+  // WORK SUMMARY
+  // The root gate hears of work here and beyond through one register a
+  // column, after the wide OR of this column's registers has a register of
+  // its own. Both are on the root clock, so that they also fall while this
+  // column's gate is closed. They need no reset, because reset_q is set
+  // during a reset.
+  logic held_q;
+
+  always_ff @(posedge clk) begin
+    held_q <= held;
+    work <= held_q | next_active_q | (linger_count != 3'd0) | reset_q | next_work;
+  end
 
   assign dn_active = (|((fwd_tone_valid | fwd_soft_wr_valid | fwd_soft_filled | fwd_soft_voided
                         | fwd_metric_req | fwd_bist_run) & BEYOND)) | reset_q;

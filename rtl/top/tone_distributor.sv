@@ -63,7 +63,6 @@ module tone_distributor (
   logic [1:0]   skid_write_index;
   logic [1:0]   skid_read_index;
   logic [2:0]   skid_count;
-  logic         skid_clk;
   logic         take;
   logic         head_pop;
   logic         head_valid;
@@ -73,18 +72,26 @@ module tone_distributor (
 
   assign head_pop = take & root_open;
 
-  ipt_clock_gate u_skid_gate (
-    .clk         (core_clk),
-    .enable      (in_valid),
-    .reset_active(core_reset),
-    .scan_en     (scan_en),
-    .gated_clk   (skid_clk)
-  );
+  // Each entry has its own clock gate, opened for the write to that entry, so
+  // that the write index drives four gate enables rather than the enables of
+  // 1,028 flops spread along the head.
+  for (genvar k = 0; k < 4; k++) begin : g_skid
+    logic         entry_clk;
+    logic [256:0] entry;
 
-  always_ff @(posedge skid_clk) begin
-    if (in_valid) begin
-      skid_entry[skid_write_index] <= {in_cfg, in_data};
+    ipt_clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (in_valid && skid_write_index == 2'(k)),
+      .reset_active(core_reset),
+      .scan_en     (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {in_cfg, in_data};
     end
+
+    assign skid_entry[k] = entry;
   end
 
   always_ff @(posedge core_clk) begin
@@ -153,10 +160,18 @@ module tone_distributor (
   logic [2:0] credit [8];
 
   // CONFIGURATION DECODE
+  // The decode of a configuration beat is registered while the beat waits in
+  // the head register, and the counts take it a cycle after the send, so the
+  // path from the head register to the counts is cut in two. The decode
+  // registers are on the ungated clock like the head register, because the
+  // root gate may open only in the cycle of the send.
   logic [8:0] clamped_prbs;
   logic [2:0] new_full_lanes;
   logic [5:0] new_partial_prbs;
   logic [6:0] new_partial_quads;
+  logic [8:0] decoded_prbs;
+  logic [2:0] decoded_full_lanes;
+  logic [6:0] decoded_partial_quads;
 
   assign clamped_prbs = (head_data[8:0] > 9'd273) ? 9'd273 : head_data[8:0];
 
@@ -171,6 +186,14 @@ module tone_distributor (
 
   assign new_partial_prbs = 6'(clamped_prbs - 9'd36 * {6'd0, new_full_lanes});
   assign new_partial_quads = {new_partial_prbs, 1'b0} + {1'b0, new_partial_prbs};
+
+  always_ff @(posedge core_clk) begin
+    if (head_valid && head_cfg) begin
+      decoded_prbs <= clamped_prbs;
+      decoded_full_lanes <= new_full_lanes;
+      decoded_partial_quads <= new_partial_quads;
+    end
+  end
 
   // BEAT DECISION
   logic       all_credits;
@@ -232,9 +255,31 @@ module tone_distributor (
   end
 
   assign cfg_word = head_data[155:0];
-  assign cfg_prbs = clamped_prbs;
+  assign cfg_prbs = decoded_prbs;
 
   // SLOT COUNTERS
+  // The counters move in the cycle after a data beat is sent, with the end
+  // flags taken from flops. This is safe because the head register refills
+  // only from empty, so no beat is decided in the cycle after a send.
+  logic data_sent;
+  logic round_ends;
+  logic symbol_ends;
+  logic slot_ends;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      data_sent <= 1'b0;
+    end else begin
+      data_sent <= send_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_ends <= last_in_round;
+    symbol_ends <= last_in_round && round[1:0] == 2'd3 && round[8:2] == last_round_quad;
+    slot_ends <= symbol == 4'd13;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       have_cfg <= 1'b0;
@@ -252,18 +297,18 @@ module tone_distributor (
       round <= '0;
       lane <= '0;
     end else if (cfg_push) begin
-      full_lanes <= new_full_lanes;
-      partial_quads <= new_partial_quads;
-      last_round_quad <= ((new_full_lanes != 3'd0) ? 7'd108 : new_partial_quads) - 7'd1;
-    end else if (send_data) begin
-      if (!last_in_round) begin
+      full_lanes <= decoded_full_lanes;
+      partial_quads <= decoded_partial_quads;
+      last_round_quad <= ((decoded_full_lanes != 3'd0) ? 7'd108 : decoded_partial_quads) - 7'd1;
+    end else if (data_sent) begin
+      if (!round_ends) begin
         lane <= lane + 3'd1;
       end else begin
         lane <= '0;
-        if (round[1:0] == 2'd3 && round[8:2] == last_round_quad) begin
+        if (symbol_ends) begin
           round <= '0;
           symbol <= symbol + 4'd1;
-          if (symbol == 4'd13) begin
+          if (slot_ends) begin
             slot_open <= 1'b0;
           end
         end else begin
