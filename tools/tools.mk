@@ -56,3 +56,33 @@ define lane_view
 	VIEW_LEFS="$(call ss_lefs,$(SYNTH_VTS)) $(ASAP7_DIR)/lef/fakeram_256x128.lef" VIEW_RC=$(ASAP7_DIR)/setRC.tcl \
 	$(call pnr_script,flow/ipt_lane/views.tcl,$(dir $(4))/$(1).log) || (tail -20 $(dir $(4))/$(1).log; exit 1)
 endef
+
+# EQUIVALENCE
+EQ_EXE ?= eqcheck
+EQ_WALL_S ?= 600
+comma := ,
+space := $(subst ,, )
+quoted_list = $(subst $(space),$(comma) ,$(foreach item,$(1),'$(item)'))
+
+# The checker refuses a path through a symbolic link and inputs in its own folder, so it runs
+# in the real folder with every input in inputs/. Scan outputs leave both sides because the
+# chains exist only in the netlist, and scan_en and scan_mode are held at 0.
+# equivalence LEVEL, folder, placed database, sources, libraries, black boxes, clocks, synthesis stages
+define equivalence
+	rm -rf $(2)
+	mkdir -p $(2)/inputs
+	LAYOUT_DB=$(3) NETLIST=$(2)/inputs/placed.v $(call pnr_script,scripts/write_netlist.tcl,$(2)/write_netlist.log) \
+	  || (tail -20 $(2)/write_netlist.log; exit 1)
+	$(PYTHON) scripts/drop_ports.py $(2)/inputs/placed.v $(1) $(2)/inputs/netlist.v scan_out
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
+	  --remove-port scan_out --findings $(2)/inputs/findings.txt -o $(2)/inputs/reference.v $(4) \
+	  > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; exit 1)
+	cp -r $(8) $(2)/inputs/stages
+	sed -e "s|@REFERENCE@|[$(call quoted_list,inputs/reference.v $(if $(6),inputs/reference.v.boxes))]|" \
+	  -e "s|@NETLIST@|[$(call quoted_list,inputs/netlist.v $(if $(6),inputs/reference.v.boxes))]|" \
+	  -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call quoted_list,$(5))|" -e "s|@CLOCKS@|$(call quoted_list,$(7))|" \
+	  -e "s|@CONTROL_RULE@|$(if $(word 2,$(7)),off,on)|" -e "s|@CONSTANTS@|scan_en: 0, scan_mode: 0|" \
+	  -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" tools/equivalence.yaml > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQ_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Verdict" run.log || tail -5 run.log; exit $$status
+endef
