@@ -4,7 +4,9 @@
 #   floorplan-check   holds both placed levels to the floorplan and scan targets
 #   floorplan-check-bad   the same check on a deliberately bad lane, where it must fail
 #   pictures          PNG pictures of both placed levels, into runs/
-# Every output goes under build/flow, or FLOW_BUILD.
+#   equivalence       the placed netlist of each level against its RTL
+#   ci                the checks of every landing, in order, stopping at the first failure
+# Layouts go under build/flow, or FLOW_BUILD, and the reports of ci and equivalence under build/ci.
 
 THREADS ?= 4
 SYNTH_VTS ?= R L SL
@@ -19,6 +21,7 @@ CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* 
 include tools/tools.mk
 
 design_files = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json)
+design_clocks = $(shell $(PYTHON) -c "import json; print(' '.join(clock['port'] for clock in json.load(open('designs/$(1).json'))['clocks']))")
 
 FLOW_BUILD ?= build/flow
 LANE_RTL ?= $(call design_files,ipt_lane)
@@ -113,3 +116,81 @@ pictures: $(LANE)/placed.def $(TOP)/placed.def
 	$(call picture,$(LANE)/placed.def,runs/ipt_lane_placed.png,,1600)
 	$(call picture,$(TOP)/placed.def,build/flow/ipt_top_placed_large.png,$(LANE_MODEL)/ipt_lane.lef,8000)
 	convert build/flow/ipt_top_placed_large.png -resize 3000x runs/ipt_top_placed.png
+
+# EQUIVALENCE
+# The placed netlist of each level, after scan swap, stitch and repair, against its RTL. The
+# top's lanes are black boxes, compared at their pins.
+EQ_BUILD ?= build/ci/equivalence
+
+.PHONY: equivalence lane-equivalence top-equivalence
+equivalence: lane-equivalence top-equivalence
+
+lane-equivalence: $(LANE_RESULTS)/3_place.odb
+	$(call equivalence,ipt_lane,$(EQ_BUILD)/ipt_lane,$<,$(LANE_RTL),$(call ss_libs,$(SYNTH_VTS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib,,$(call design_clocks,ipt_lane),$(LANE)/synth/stages)
+
+top-equivalence: $(TOP_RESULTS)/3_place.odb
+	$(call equivalence,ipt_top,$(EQ_BUILD)/ipt_top,$<,$(TOP_RTL),$(call ss_libs,$(SYNTH_VTS)),ipt_lane,$(call design_clocks,ipt_top),$(TOP)/synth/stages)
+
+# FLOW GATE
+# Placed slack at the slow corner, placement legality and supply connections, read from the
+# flow's reports. flow-gate-bad runs the gate on edited copies of the top's reports: one it
+# cannot read, one with unlisted negative slack, one with an illegal placement and a cut-off
+# supply. The last run, with the slack listed, must pass.
+GATE_CASES := tests/cases/flow_gate
+
+.PHONY: flow-gate flow-gate-bad
+flow-gate:
+	$(PYTHON) scripts/flow_gate.py --flow $(FLOW_BUILD) --pending signoff/pending ipt_lane ipt_top
+
+flow-gate-bad:
+	$(call must_fail,$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/unreadable --pending signoff/pending ipt_top,FAIL  ipt_top  reports  cannot be read)
+	$(call must_fail,$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/negative --pending $(GATE_CASES)/pending ipt_top,FAIL  ipt_top  slack)
+	$(call must_fail,$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/illegal --pending $(GATE_CASES)/pending_listed ipt_top,FAIL  ipt_top  placement)
+	$(call must_fail,$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/illegal --pending $(GATE_CASES)/pending_listed ipt_top,FAIL  ipt_top  supply)
+	$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/negative --pending $(GATE_CASES)/pending_listed ipt_top
+
+# CONTINUOUS INTEGRATION
+# Every sign-off run writes to its own folder, which it empties first. A check that is meant to
+# fail must fail with its own message, so a crash is not taken for the expected failure.
+CI_BUILD ?= build/ci
+
+must_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -4; \
+  if [ $$status -eq 0 ]; then echo "expected a failure"; exit 1; fi; \
+  echo "$$out" | grep -q -- "$(2)" || { echo "failed without: $(2)"; exit 1; }
+
+function_check = signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(THREADS) \
+  --out $(CI_BUILD)/signoff/$(1).function
+
+early_check = signoff run signoff/$(1).toml --early $(2) -j $(THREADS) --out $(CI_BUILD)/signoff/$(1).early \
+  > $(CI_BUILD)/$(1).early.log 2>&1; status=$$?; tail -3 $(CI_BUILD)/$(1).early.log; \
+  [ $$status -eq 0 ] && tail -1 $(CI_BUILD)/$(1).early.log | grep -q "SIGNOFF PARTIAL"
+
+ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) \
+  && echo "CI $(1) passed in $$(($$(date +%s) - start)) s" \
+  || { echo "CI $(1) failed after $$(($$(date +%s) - start)) s"; exit 1; }
+
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-gate
+ci:
+	mkdir -p $(CI_BUILD)
+	@$(call ci_step,ci-function)
+	@$(call ci_step,ci-flow)
+	@$(call ci_step,ci-early)
+	@$(call ci_step,ci-floorplan)
+	@$(call ci_step,ci-gate)
+	@$(call ci_step,equivalence)
+
+ci-function:
+	$(call function_check,ipt_lane)
+	$(call function_check,ipt_top)
+
+ci-flow: lane-place lane-views top-place
+
+ci-early: $(LANE)/placed.def $(TOP)/placed.def
+	mkdir -p $(CI_BUILD)
+	$(call early_check,ipt_lane,$(LANE)/placed.def)
+	$(call early_check,ipt_top,$(TOP)/placed.def)
+
+ci-floorplan: floorplan-check
+	$(call must_fail,$(MAKE) --no-print-directory floorplan-check-bad,ipt_lane: .* passed$(comma) [1-9][0-9]* failed)
+
+ci-gate: flow-gate flow-gate-bad

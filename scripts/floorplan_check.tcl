@@ -50,14 +50,14 @@ set core [$block getCoreArea]
 # TARGETS
 # Figures of the plan, section Floorplan, and of the requirements.
 if {$level eq "ipt_lane"} {
-  set die_size {262 132}
+  set die_size {318 159}
   set die_tolerance 0.01
   set top_layer M6
   set supply_layer M6
   set utilization_max 62.0
   set chain_count 8
 } else {
-  set die_size {1130 296}
+  set die_size {1355 350}
   set die_tolerance 2.0
   set top_layer M7
   set supply_layer M9
