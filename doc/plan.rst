@@ -198,19 +198,28 @@ Floorplan
 Lane
 ~~~~
 
+The plan first gave the lane 262 x 132 um, sized for about 6,800 um2 of
+standard cells beside the SRAMs. The first synthesis of the whole lane gave
+about five times that, and placement stopped at 135% utilisation (the run
+record "Lane: first synthesis and placement at full size"). After the RLS
+array moved onto a fixed issue grid and the lane's control was trimmed, the
+lane synthesizes at SS to 87,353 cells (22,187 registers) and 27,482 um2,
+of which 14,045 um2 are the ten SRAMs. We size the outline from that figure.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - outline
-     - 262 x 132 um (2:1), 34,584 um2
-   * - core
-     - 1.2 um margin, 259.6 x 129.6 um, 33,644 um2
-   * - SRAMs
-     - 10 x 1,404.5 um2 = 14,045 um2
-   * - standard cells at 62%
-     - 0.62 x 33,644 - 14,045 = 6,814 um2, taps, tree and repair included
+   * - synthesized area, SRAMs included
+     - 27,482 um2
+   * - scan flops, tree and repair (estimate)
+     - about 3,100 um2 (22,187 flops at 0.08 um2 more for scan, and 5% for
+       the tree and repair)
+   * - core at 62% utilisation
+     - (27,482 + 3,100) / 0.62 = 49,300 um2
+   * - outline (2:1)
+     - 318 x 159 um, core 315.6 x 156.6 um with a 1.2 um margin, 49,427 um2
    * - ports
      - south long edge, ``clk`` at its centre; routing M1 to M6
 
@@ -234,19 +243,68 @@ south lanes MX, so every lane's port edge faces the spine.
    * - head column (west)
      - 40 um
    * - lane columns
-     - 4 x 262 um, with 10 um channels
+     - 4 x 318 um, with 10 um channels
    * - width
-     - 40 + 4 x (262 + 10) = 1,128 um
+     - 40 + 10 + 4 x 318 + 3 x 10 + 3 = 1,355 um
    * - height
-     - 2 x 132 + 30 (spine) = 294 um
+     - 2 x 159 + 30 (spine) + 2 = 350 um
    * - aspect
-     - 3.8:1
+     - 3.9:1
 
 The tone stream, report, ``core_clk``, ``core_rst_n``, TAP and scan pins are
 on the west edge of the head. The soft port, ``dec_clk`` and ``dec_rst_n`` are
 on the head's south edge, with the decoder-clock logic at the head's south
 end. The top routes to M7, and M8 and M9 carry only power. Supply enters from
 bumps on M9 at 50 um pitch, VDD and VSS alternating over the whole outline.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane input is driven by a flop of the spine stage of its column, and
+every lane output is taken by one. The lane's port edge faces the spine across
+no gap in the top's floorplan, so a wire from a spine flop to a lane pin is at
+most the 30 um of the spine plus a short run along it. We split the 833 ps
+period between the spine and the lane as below, counting each side from the
+lane's mean clock arrival, as the sign-off timing does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outside share (SS)
+     - Input (ps)
+     - Output (ps)
+   * - spine flop clock to output
+     - 70
+     -
+   * - wire and one repeater across the spine
+     - 40
+     - 40
+   * - spine flop setup
+     -
+     - 25
+   * - skew between spine flop and lane flops
+     - 120
+     - 120
+   * - sum
+     - 230
+     - 185
+   * - budget in the lane's constraints
+     - 300
+     - 300
+
+The skew row is the whole flat skew target, because the spine flops hang on
+the column tap of the trunk while the lane flops sit behind the lane clock
+gate and the lane tree. The budgets round the sums up to 300 ps, which leaves
+the lane 833 - 25 - 300 = 508 ps from pin to first flop and from last flop to
+pin. That is more than a registered port needs, and the margin goes to the
+fan-out trees of ``rst_n``, ``tone_valid`` and the tone bus inside the lane.
+
+For hold, the lane takes its inputs no earlier than its own mean clock
+arrival (``-min 0``) and holds its outputs until then. The top's flat timing
+must show that the spine stage meets these, since the spine flops and the lane
+flops are on different branches of the same tree.
+
+In shift mode the scan ports keep 3 ns each way at 10 ns, as at the top.
 
 Power
 -----
@@ -278,6 +336,258 @@ macros draw about 1.1 mW. At-speed March C- enables the macro under test every
 cycle, one per lane, so 12 mW in all on one macro's stripes per lane. We run
 the static IR analysis with that BIST macro power too, against the same
 shares. If it fails, BIST runs the lane columns in turn.
+
+Selection weights
+-----------------
+
+The selection adds ``(weight[h] * noise * n_b * 168) >> 4`` to the summed
+metric of hypothesis h. With ``noise`` set to the noise power per antenna
+(f = 10, the same scale as the metric), the penalty is ``weight[h] / 16``
+noise powers per tone. A hypothesis is therefore picked when its mean error
+power per tone, in units of the noise power, plus ``weight[h] / 16`` is the
+least. Denser constellations and the second layer absorb part of the noise, so
+the weights must grow with density and rank. They must not grow so far that a
+sparse hypothesis wins on data from a denser one.
+
+We derived the weights with a floating-point copy of the per-tone arithmetic
+(``model/derive_weights.py``). It keeps every step of the specification
+(matched filter, equaliser, slicer, error, RLS gain and update) and drops the
+widths and saturations. The bit-accurate model gives the same error power to
+within 4% on the five chains we compared. Each chain is one PRB over two
+slots (336 updates) with these settings:
+
+* interferer power 0.25 per antenna, EPA delay profile over the 12 tones of
+  the PRB, one channel per chain, fixed over the slot
+* interferer 0 to 30 dB above white noise, four antennas
+* lambda 0.95, ``p_init`` 4, state initial at the first tone
+* 128 chains per true type and interference-to-noise ratio
+
+The error power is taken over the second slot, so the start-up of the
+recursion is excluded.
+
+Error power per tone over the noise power at 15 dB (rows are the true type,
+columns the hypothesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - true
+     - h0
+     - h1
+     - h2
+     - h3
+     - h4
+     - h5
+     - h6
+     - h7
+   * - 0 QPSK r1
+     - 4.32
+     - 4.32
+     - 4.16
+     - 3.56
+     - 4.30
+     - 3.49
+     - 3.26
+     - 2.48
+   * - 1 16QAM r1
+     - 30.2
+     - 7.97
+     - 5.10
+     - 3.70
+     - 31.2
+     - 5.52
+     - 3.92
+     - 2.58
+   * - 2 64QAM r1
+     - 34.7
+     - 11.3
+     - 5.24
+     - 3.82
+     - 35.5
+     - 10.7
+     - 3.88
+     - 2.64
+   * - 3 256QAM r1
+     - 36.4
+     - 12.4
+     - 5.75
+     - 3.88
+     - 37.1
+     - 11.4
+     - 4.27
+     - 2.70
+   * - 4 QPSK r2
+     - 48.6
+     - 35.2
+     - 31.7
+     - 30.5
+     - 6.30
+     - 5.04
+     - 4.05
+     - 2.78
+   * - 5 16QAM r2
+     - 65.5
+     - 44.2
+     - 37.9
+     - 36.0
+     - 32.7
+     - 9.75
+     - 5.09
+     - 3.01
+   * - 6 64QAM r2
+     - 64.4
+     - 42.3
+     - 35.6
+     - 33.6
+     - 37.6
+     - 13.1
+     - 5.55
+     - 3.13
+   * - 7 256QAM r2
+     - 63.7
+     - 43.1
+     - 36.6
+     - 34.7
+     - 37.3
+     - 12.9
+     - 5.44
+     - 3.12
+
+Every condition "true type t beats hypothesis h" is a difference constraint
+``weight[t] - weight[h] < 16 (m[t][h] - m[t][t])``. We solved the constraints
+of each subset of true types by Bellman-Ford for the largest common margin and
+kept the largest subset with a margin of at least one weight step.
+
+* At 15 dB seven types can be separated on the mean. 256QAM rank 2 cannot,
+  because 64QAM and 256QAM rank 2 give the same row to within 0.1 noise power.
+* At 10 and 12 dB six types can be separated, and 256QAM rank 1 and 64QAM
+  rank 2 fall to their sparser neighbours.
+* At 18 dB seven can be separated, but only with weights for 18 dB.
+* No single set of weights separates more than four types (0, 2, 4 and 7)
+  over 10, 15 and 20 dB together, because the error of a mismatched sparse
+  hypothesis grows with the signal while the penalty grows with the noise.
+
+The test weights are the 15 dB solution, with ``noise`` equal to the true
+noise power (8 at 15 dB for an interferer power of 0.25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - h
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``weight[h]`` (f = 4)
+     - 0
+     - 4
+     - 97
+     - 123
+     - 23
+     - 47
+     - 125
+     - 167
+
+Picks over subbands
+~~~~~~~~~~~~~~~~~~~
+
+A subband of 4 PRBs sums only four chains, and the spread between chains is
+much larger than the margins above. The main cause is that the slicer decides
+before the channel estimate has converged. From the initial state a 16QAM or
+64QAM hypothesis locks to a scaled or rotated grid in part of the chains and
+stays there, so its error on its own type is two to five times the noise in
+those chains. A denser hypothesis contains the sparser grid as a scaled subset
+and never locks wrongly. Fraction of 4-PRB subbands picked correctly with the
+test weights (floating point, second slot, 32 subbands per type):
+
+.. list-table::
+   :header-rows: 1
+
+   * - INR (dB)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 5
+     - 0.44
+     - 1.00
+     - 0.00
+     - 0.00
+     - 0.84
+     - 0.88
+     - 0.00
+     - 0.00
+   * - 10
+     - 1.00
+     - 0.94
+     - 0.00
+     - 0.00
+     - 1.00
+     - 1.00
+     - 0.00
+     - 0.00
+   * - 15
+     - 1.00
+     - 0.50
+     - 0.25
+     - 0.62
+     - 0.75
+     - 0.56
+     - 0.66
+     - 0.22
+   * - 20
+     - 1.00
+     - 0.22
+     - 0.09
+     - 1.00
+     - 0.66
+     - 0.09
+     - 0.00
+     - 1.00
+   * - 30
+     - 1.00
+     - 0.12
+     - 0.03
+     - 0.16
+     - 0.44
+     - 0.00
+     - 0.00
+     - 1.00
+
+The bit-accurate model agrees. Over 6 subbands of 4 PRBs per type it picked
+the true type in 6, 5, 0, 0, 6, 6, 0 and 0 subbands at 10 dB, in 6, 3, 2, 4,
+5, 4, 5 and 1 at 15 dB, and in 6, 3, 2, 6, 3, 3, 0 and 6 at 20 dB (types 0 to
+7 in order). A direct search of the weights for the best worst-type accuracy
+at 15 dB did not lift any type above 0.56 for the worst, so the limit is in
+the metric and not in the weights.
+
+Where it fails
+~~~~~~~~~~~~~~
+
+* Below about 8 dB every dense hypothesis fits noise better than the penalty
+  can charge, and most subbands go to 16QAM rank 1 or rank 2.
+* 64QAM and 256QAM of the same rank are not told apart reliably below about
+  18 dB.
+* Above about 20 dB the penalty is small next to the error of a wrongly
+  locked sparse hypothesis, so 16QAM and 64QAM go to 256QAM of the same rank.
+* The first slot after reset or restart starts every PRB from the initial
+  state. At 15 dB QPSK rank 2 is then picked correctly in 0.59 of the
+  subbands (0.75 on the second slot) and 16QAM rank 2 in 0.16 (0.56).
+* A short slot sums fewer tones than the penalty assumes (168 a PRB), so its
+  picks lean to the hypothesis with the least weight.
+
+We have not tuned the per-tone arithmetic. The identification cases
+(``identify_h0`` to ``identify_h7``, 2 PRBs, two slots at 15 dB) pick the true
+type on the second slot for types 0, 1, 4, 5 and 7, and pick 1, 2 and 7 for
+types 2, 3 and 6.
 
 Test
 ----

@@ -20,9 +20,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # FLOORPLAN
-# 262 x 132 um with a core margin of about 1.2 um, snapped to sites and rows.
-export DIE_AREA = 0 0 262 132
-export CORE_AREA = 1.188 1.08 260.812 130.68
+# 318 x 159 um (2:1) with a core margin of about 1.2 um, snapped to sites and rows. The plan,
+# section Floorplan, derives the outline from the synthesized area at 62% utilisation.
+export DIE_AREA = 0 0 318 159
+export CORE_AREA = 1.188 1.08 316.812 157.68
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1

@@ -26,8 +26,8 @@ export ADDITIONAL_LIBS = $(LANE_VIEWS)/ipt_lane_slow.lib
 export HEAD_WIDTH = 40
 export CHANNEL_WIDTH = 10
 export SPINE_HEIGHT = 30
-export DIE_AREA = 0 0 1131 296
-export CORE_AREA = 0.972 0.81 1130.022 295.11
+export DIE_AREA = 0 0 1355 350
+export CORE_AREA = 0.972 0.81 1354.022 349.11
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 # The row halo is wider than a channel, so the channels between lane columns hold no rows and
