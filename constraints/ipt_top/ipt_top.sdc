@@ -143,6 +143,12 @@ if {$sdc_mode eq "flow"} {
   # Layout times shift paths at the functional period, so that hold is repaired on them too.
   # The scan controls are static in every mode that is signed off.
   set_false_path -from [get_ports {scan_en scan_mode}]
+  # A path into a lane's scan input carries data only in shift mode, whose clock is 10 ns,
+  # twelve core periods, such as the link from a north lane's chain to the south lane's. Setup
+  # on it therefore gets twelve periods here, and hold stays on the launch edge.
+  set lane_scan_inputs [get_pins {g_lane[*].u_lane/scan_in[*]}]
+  set_multicycle_path 12 -setup -to $lane_scan_inputs
+  set_multicycle_path 11 -hold -to $lane_scan_inputs
 }
 
 # RESETS

@@ -30,6 +30,9 @@ export DIE_AREA = 0 0 1355 350
 export CORE_AREA = 0.972 0.81 1354.022 349.11
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# Regions hold each spine stage under its own column's lane ports and the head units in the
+# head column, with the decoder-clock logic at its south end. They steer global placement alone.
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 # The row halo is wider than a channel, so the channels between lane columns hold no rows and
 # carry wires only. Rows there would be too short for tap cells.
 export MACRO_ROWS_HALO_X = 10.5
@@ -48,6 +51,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # No chain may end on the first stage of a synchroniser, whose output feeds the second alone.
 export SCAN_NOT_LAST = *.meta*
 export GPL_TIMING_DRIVEN = 1
+# Buffers of the timing-driven passes are dropped after each pass, because the placer keeps
+# every buffer out of the regions, however near the region its loads are. Setup is repaired
+# after the regions are released instead.
+export GPL_KEEP_OVERFLOW = 0
+export PRE_RESIZE_TCL = $(FLOW_DIR)/release_regions.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE AND REPAIR

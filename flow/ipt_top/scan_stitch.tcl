@@ -35,19 +35,46 @@ foreach flop [dict get $by_clock core_clk] {
   dict lappend by_column $nearest $flop
 }
 
+# Each chain starts on the core flop of its column nearest its lane's scan_out pin. The lane
+# drives that pin weakly through a long wire of its own, so the first link must be short.
+set heads [dict create]
 for {set chain 0} {$chain < 32} {incr chain} {
+  set column [expr {$chain / 8}]
+  set lane_out [scan_source_net [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  set lane_pin [[lindex [lmap iterm [$lane_out getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getBBox]
+  set pool [dict get $by_column $column]
+  set nearest -1
+  set nearest_distance 0
+  for {set index 0} {$index < [llength $pool]} {incr index} {
+    lassign [lindex $pool $index] inst x y
+    set distance [expr {abs($x - [$lane_pin xCenter]) + abs($y - [$lane_pin yCenter])}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest < 0} {
+    continue
+  }
+  dict set heads $chain [list [lindex $pool $nearest] $lane_out]
+  dict set by_column $column [lreplace $pool $nearest $nearest]
+}
+
+for {set chain 0} {$chain < 32} {incr chain} {
+  if {![dict exists $heads $chain]} {
+    continue
+  }
+  lassign [dict get $heads $chain] head lane_out
   set column [expr {$chain / 8}]
   set column_flops [lsort -integer -index 1 [dict get $by_column $column]]
   set per_chain [expr {int(ceil([llength $column_flops] / 8.0))}]
   set first [expr {($chain % 8) * $per_chain}]
   set share [lrange $column_flops $first [expr {$first + $per_chain - 1}]]
-  if {[llength $share] == 0} {
-    continue
+  set order [list [lindex $head 0]]
+  if {[llength $share] > 0} {
+    set rest [scan_order $share [expr {10 * $dbu}]]
+    set order [concat $order [scan_start_near $rest [lindex $head 1] [lindex $head 2]]]
   }
-  set lane_out [scan_source_net [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-  set lane_pin [[lindex [lmap iterm [$lane_out getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getBBox]
-  set order [scan_order $share [expr {10 * $dbu}]]
-  set order [scan_start_near $order [$lane_pin xCenter] [$lane_pin yCenter]]
   set order [scan_fix_end $order $::env(SCAN_NOT_LAST)]
   scan_link $block $order $lane_out "scan_out\[$chain\]" "scan_out_buffer_$chain"
   puts "scan chain $chain: [llength $order] top flops after the lanes of column $column"

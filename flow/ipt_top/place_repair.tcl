@@ -1,0 +1,2 @@
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -verbose
