@@ -62,12 +62,27 @@ module rls_array #(
     return (value / units + 1) * steps + mac_multiply(values, steps, units) + 1;
   endfunction
 
+  // The Gram squares always have operand registers, so their units can
+  // hold one value each without a multiplexer in front of the squarers.
+  function automatic int square_latency(int units);
+    return ceil_div(2, units) * 2 + 2;
+  endfunction
+
+  function automatic int square_ready(int value, int units);
+    return (value / units + 1) * 2 + 2;
+  endfunction
+
   function automatic int scale_multiply(int units);
     return (ceil_div(4, units) > 2) ? 1 : 0;
   endfunction
 
   function automatic int scale_latency(int units);
     return ceil_div(4, units) + scale_multiply(units) + 1;
+  endfunction
+
+  // An unfolded scaling unit picks its values one offset ahead.
+  function automatic int scale_ahead(int units);
+    return 1 - scale_multiply(units);
   endfunction
 
   // Offsets from the start of the subtraction in the update of P to the
@@ -94,11 +109,13 @@ module rls_array #(
     int share_det;
     int t_det;
     int r_d;
+    int t_r1;
     int r_q1;
     int t_n;
     int r_n;
     int n_end;
     int t_xe;
+    int xe_read;
     int r_xe;
     int r_sl;
     int t_pcq;
@@ -109,6 +126,7 @@ module rls_array #(
     int r_al;
     int r_q2;
     int t_k;
+    int k_read;
     int r_k;
     int k_end;
     int t_t;
@@ -149,24 +167,24 @@ module rls_array #(
     endcase
 
     // Gram matrix and matched filter, two antennas a cycle
-    p.square_units = ceil_div(2, min2(2, II / 2));
+    p.square_units = 2;
     p.gz_units = ceil_div(6, min2(6, II / 2));
-    p.r_g = 1 + max2(mac_latency(2, 2, p.square_units), mac_ready(1, 6, 2, p.gz_units));
-    p.g_end = 1 + min2(mac_ready(0, 2, 2, p.square_units), mac_ready(0, 6, 2, p.gz_units)) + II - 1;
+    p.r_g = 1 + max2(square_latency(p.square_units), mac_ready(1, 6, 2, p.gz_units));
+    p.g_end = 1 + min2(square_ready(0, p.square_units), mac_ready(0, 6, 2, p.gz_units)) + II - 1;
     p.r_z = 1 + mac_latency(6, 2, p.gz_units);
     p.z_end = 1 + mac_ready(2, 6, 2, p.gz_units) + II - 1;
 
-    // numerators
+    // numerators, with the sum registered halfway
     p.t_n = p.r_z;
     p.n_units = ceil_div(4, max2(1, min2(4, p.z_end - p.r_z + 1)));
-    p.r_n = p.t_n + mac_latency(4, 1, p.n_units);
-    p.n_end = p.t_n + mac_ready(0, 4, 1, p.n_units) + II - 1;
+    p.r_n = p.t_n + mac_latency(4, 1, p.n_units) + 1;
+    p.n_end = p.t_n + mac_ready(0, 4, 1, p.n_units) + 1 + II - 1;
 
-    // divisor, on the numerator's unit at a free phase when asked, and the
-    // first reciprocal
+    // divisor, on the numerator's unit at a free phase when asked, or on a
+    // unit of its own with operand registers, and the first reciprocal
     p.share_det = 0;
     p.t_det = p.r_g;
-    p.r_d = p.t_det + 2;
+    p.r_d = p.t_det + 4;
     if (share != 0 && p.n_units == 1 && mac_multiply(4, 1, 1) == 1) begin
       for (int delay = 2; delay >= 0; delay--) begin
         int clash;
@@ -179,7 +197,7 @@ module rls_array #(
         if (clash == 0 && p.r_g + delay <= p.g_end) begin
           p.share_det = 1;
           p.t_det = p.r_g + delay;
-          p.r_d = p.t_det + 3;
+          p.r_d = p.t_det + 4;
         end
       end
     end
@@ -187,6 +205,11 @@ module rls_array #(
 
     // equaliser and slicer
     p.t_xe = max2(p.r_q1, p.r_n);
+    // The first reciprocal starts as late as the equaliser allows, so that
+    // its quotient lands in the same phase whatever bounds the equaliser.
+    p.t_r1 = p.t_xe - RECIP_LATENCY;
+    p.r_q1 = p.t_xe;
+    p.xe_read = p.t_xe - scale_ahead(p.xe_units);
     p.r_xe = p.t_xe + scale_latency(p.xe_units);
     p.r_sl = p.r_xe + 1;
 
@@ -201,6 +224,7 @@ module rls_array #(
     p.r_al = p.t_al + mac_latency(1, p.alpha_steps, 1);
     p.r_q2 = p.r_al + RECIP_LATENCY;
     p.t_k = p.r_q2;
+    p.k_read = p.t_k - scale_ahead(p.k_units);
     p.r_k = p.t_k + scale_latency(p.k_units);
     p.k_end = p.t_k + scale_multiply(p.k_units) + 1 + II;
 
@@ -239,11 +263,19 @@ module rls_array #(
     if (p.t_al + p.alpha_steps - 1 > p.u_end) ok = 0;
     if (p.t_e < p.r_sl) ok = 0;
     if (p.t_xe + scale_multiply(p.xe_units) + ceil_div(4, p.xe_units) - 1 > p.r_q1 + II - 1) ok = 0;
+    if (p.t_r1 > p.r_d + II - 1) ok = 0;
     if (p.t_k + scale_multiply(p.k_units) + ceil_div(4, p.k_units) - 1 > p.r_q2 + II - 1) ok = 0;
     if (p.t_out > p.t_h + mac_ready(0, 16, 1, p.h_units) + II - 1) ok = 0;
     if (p.t_out > p.t_ps + mac_ready(0, 4, 1, p.t_units) + II - 1) ok = 0;
     if (p.t_out > p.r_pw + II - 1) ok = 0;
     if (p.t_xe == p.r_n && p.t_xe + ceil_div(4, p.xe_units) - 1 > p.n_end) ok = 0;
+    // An early pick of the equaliser may take each numerator as soon as it
+    // is ready, but then straight from the result registers.
+    for (int v = 0; v < 4; v++) begin
+      if (p.t_n + mac_ready(v, 4, 1, p.n_units) + 1 > p.xe_read + v / p.xe_units) ok = 0;
+    end
+    if (p.xe_read < p.r_n && p.xe_read + ceil_div(4, p.xe_units) - 1 > p.n_end) ok = 0;
+    if (p.k_read < p.r_u) ok = 0;
     p.ok = ok;
     return p;
   endfunction
@@ -276,15 +308,18 @@ module rls_array #(
 
   localparam int T_GZ = 1;
   localparam int T_DET = PLAN.t_det;
-  localparam int T_RECIP1 = PLAN.r_d;
+  localparam int T_RECIP1 = PLAN.t_r1;
   localparam int T_N = PLAN.t_n;
   localparam int T_XE = PLAN.t_xe;
+  localparam int XE_READ = PLAN.xe_read;
+  localparam int XE_SOURCE = min2(PLAN.r_n, XE_READ);
   localparam int T_SLICE = PLAN.r_xe;
   localparam int T_PCQ = PLAN.t_pcq;
   localparam int T_U = PLAN.t_u;
   localparam int T_ALPHA = PLAN.t_al;
   localparam int T_RECIP2 = PLAN.r_al;
   localparam int T_K = PLAN.t_k;
+  localparam int K_READ = PLAN.k_read;
   localparam int T_T = PLAN.t_t;
   localparam int T_PS = PLAN.t_ps;
   localparam int T_H = PLAN.t_h;
@@ -311,6 +346,36 @@ module rls_array #(
   endfunction
 
   localparam bit SHARE_SCALE = (PLAN.xe_units == PLAN.k_units) && scale_phases_apart();
+
+  // Shared units can take both quotients from one register when neither
+  // reciprocal finishes while the other's quotient is still being read.
+  // That takes the choice of quotient out of the multiply cycle.
+  localparam int RECIP1_LAST = PLAN.t_r1 + RECIP_LATENCY - 1;
+  localparam int RECIP2_LAST = PLAN.r_al + RECIP_LATENCY - 1;
+
+  function automatic bit quotient_phases_apart();
+    int xe_last;
+    int k_last;
+    xe_last = PLAN.t_xe + scale_multiply(PLAN.xe_units) + ceil_div(4, PLAN.xe_units) - 1;
+    k_last = PLAN.t_k + scale_multiply(PLAN.k_units) + ceil_div(4, PLAN.k_units) - 1;
+    if (RECIP1_LAST % II == RECIP2_LAST % II) begin
+      return 1'b0;
+    end
+    for (int x = RECIP1_LAST + 1; x < xe_last; x++) begin
+      if (x % II == RECIP2_LAST % II) begin
+        return 1'b0;
+      end
+    end
+    for (int x = RECIP2_LAST + 1; x < k_last; x++) begin
+      if (x % II == RECIP1_LAST % II) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  localparam bit MERGE_QUOTIENT = SHARE_SCALE && quotient_phases_apart();
+
   localparam int K_CYCLES = ceil_div(4, K_UNITS);
   localparam int N_CYCLES = mac_cycles(4, 1, N_UNITS);
   localparam int T_CYCLES = mac_cycles(4, 1, T_UNITS);
@@ -478,10 +543,10 @@ module rls_array #(
 
   rls_mac #(
     .VALUES(2), .STEPS(2), .TERMS(4), .UNITS(SQUARE_UNITS), .A_WIDTH(16), .B_WIDTH(16),
-    .SUM_WIDTH(36), .SHIFT(10), .OUT_WIDTH(18), .II(II), .START(T_GZ % II), .ADDEND(1'b0),
+    .SUM_WIDTH(36), .SHIFT(10), .OUT_WIDTH(18), .MULTIPLY(1), .II(II), .START(T_GZ % II), .ADDEND(1'b0),
     .SQUARE(1'b1)
   ) u_gram_square (
-    .clk, .reset_active, .scan_en, .grid, .active(stage_valid[T_GZ +: mac_latency(2, 2, SQUARE_UNITS)]),
+    .clk, .reset_active, .scan_en, .grid, .active(stage_valid[T_GZ +: square_latency(SQUARE_UNITS)]),
     .a(square_a), .b(square_b), .addend(square_zero), .result(gram_diagonal),
     .extra_active('0), .extra_a('{default: '0}), .extra_b('{default: '0}), .extra_result()
   );
@@ -527,9 +592,10 @@ module rls_array #(
   end else begin : g_divisor
     rls_mac #(
       .VALUES(1), .STEPS(1), .TERMS(3), .UNITS(1), .A_WIDTH(18), .B_WIDTH(18), .SPLIT(9),
-      .SUM_WIDTH(38), .SHIFT(12), .OUT_WIDTH(24), .NEGATE(3'b110), .II(II), .START(T_DET % II), .ADDEND(1'b0)
+      .SUM_WIDTH(38), .SHIFT(12), .OUT_WIDTH(24), .NEGATE(3'b110), .MULTIPLY(1), .SUM_STAGE(1'b1), .II(II),
+      .START(T_DET % II), .ADDEND(1'b0)
     ) u_divisor (
-      .clk, .reset_active, .scan_en, .grid, .active(stage_valid[T_DET +: 2]), .a(det_a), .b(det_b),
+      .clk, .reset_active, .scan_en, .grid, .active(stage_valid[T_DET +: 4]), .a(det_a), .b(det_b),
       .addend(det_zero), .result(divisor),
       .extra_active('0), .extra_a('{default: '0}), .extra_b('{default: '0}), .extra_result()
     );
@@ -539,7 +605,7 @@ module rls_array #(
   logic [15:0] quotient1;
   logic [4:0]  leading1;
 
-  rls_reciprocal u_recip1 (
+  rls_reciprocal #(.HOLD(!MERGE_QUOTIENT)) u_recip1 (
     .clk, .active(stage_valid[T_RECIP1 +: RECIP_LATENCY]), .divisor(divisor[0]),
     .quotient(quotient1), .leading(leading1)
   );
@@ -599,12 +665,12 @@ module rls_array #(
 
   rls_mac #(
     .VALUES(4), .STEPS(1), .TERMS(3), .UNITS(N_UNITS), .A_WIDTH(18), .B_WIDTH(18), .SPLIT(9),
-    .SUM_WIDTH(38), .SHIFT(12), .OUT_WIDTH(24), .NEGATE(12'h5B2), .II(II), .START(T_N % II), .ADDEND(1'b0),
-    .EXTRA(SHARE_DET), .EXTRA_START(T_DET % II), .EXTRA_NEGATE(3'b110)
+    .SUM_WIDTH(38), .SHIFT(12), .OUT_WIDTH(24), .NEGATE(12'h5B2), .SUM_STAGE(1'b1), .CLAMP_AFTER(1'b1), .II(II),
+    .START(T_N % II), .ADDEND(1'b0), .EXTRA(SHARE_DET), .EXTRA_START(T_DET % II), .EXTRA_NEGATE(3'b110)
   ) u_numerator (
-    .clk, .reset_active, .scan_en, .grid, .active(stage_valid[T_N +: mac_latency(4, 1, N_UNITS)]), .a(n_a), .b(n_b),
-    .addend(n_zero), .result(numerator),
-    .extra_active(stage_valid[T_DET +: mac_multiply(4, 1, N_UNITS) + 2]), .extra_a(det_a[0][0]),
+    .clk, .reset_active, .scan_en, .grid, .active(stage_valid[T_N +: mac_latency(4, 1, N_UNITS) + 1]), .a(n_a),
+    .b(n_b), .addend(n_zero), .result(numerator),
+    .extra_active(stage_valid[T_DET +: mac_multiply(4, 1, N_UNITS) + 3]), .extra_a(det_a[0][0]),
     .extra_b(det_b[0][0]), .extra_result(divisor_shared)
   );
 
@@ -617,8 +683,8 @@ module rls_array #(
   assign numerator_flat = {numerator[3], numerator[2], numerator[1], numerator[0]};
 
   rls_carry #(
-    .WIDTH(96), .II(II), .SOURCE(PLAN.r_n), .SPAN(PLAN.n_end - PLAN.r_n + 1), .FIRST(T_XE),
-    .LAST(T_XE + XE_CYCLES - 1), .STAGES(STAGES)
+    .WIDTH(96), .II(II), .SOURCE(XE_SOURCE), .SPAN(PLAN.n_end - XE_SOURCE + 1), .FIRST(XE_READ),
+    .LAST(XE_READ + XE_CYCLES - 1), .STAGES(STAGES)
   ) u_numerator_xe (.clk, .reset_active, .scan_en, .stage_valid, .d(numerator_flat), .q(numerator_carry));
 
   always_comb begin
@@ -633,7 +699,7 @@ module rls_array #(
     logic signed [15:0] unused [4];
 
     rls_scale #(
-      .OPS(4), .UNITS(XE_UNITS), .BASE_A(21), .OUT_A(16), .II(II), .START_A(T_XE % II)
+      .OPS(4), .UNITS(XE_UNITS), .BASE_A(21), .OUT_A(16), .EARLY(1'b1), .II(II), .START_A(T_XE % II)
     ) u_equalise (
       .clk, .reset_active, .scan_en, .grid,
       .active_a(stage_valid[T_XE +: scale_latency(XE_UNITS)]), .value_a(numerator_xe),
@@ -773,14 +839,14 @@ module rls_array #(
   logic [15:0] quotient2;
   logic [4:0]  leading2;
 
-  rls_reciprocal u_recip2 (
+  rls_reciprocal #(.HOLD(!MERGE_QUOTIENT)) u_recip2 (
     .clk, .active(stage_valid[T_RECIP2 +: RECIP_LATENCY]), .divisor(alpha[0]),
     .quotient(quotient2), .leading(leading2)
   );
 
   // GAIN
-  localparam int U_K_PASS = carry_pass(PLAN.r_u, PLAN.u_end - PLAN.r_u + 1, T_K, T_K + K_CYCLES - 1);
-  localparam int U_T_SOURCE = U_K_PASS ? PLAN.r_u : T_K;
+  localparam int U_K_PASS = carry_pass(PLAN.r_u, PLAN.u_end - PLAN.r_u + 1, K_READ, K_READ + K_CYCLES - 1);
+  localparam int U_T_SOURCE = U_K_PASS ? PLAN.r_u : K_READ;
   localparam int U_T_SPAN = U_K_PASS ? PLAN.u_end - PLAN.r_u + 1 : II;
 
   logic [95:0]        u_flat;
@@ -793,8 +859,8 @@ module rls_array #(
   assign u_flat = {u[3], u[2], u[1], u[0]};
 
   rls_carry #(
-    .WIDTH(96), .II(II), .SOURCE(PLAN.r_u), .SPAN(PLAN.u_end - PLAN.r_u + 1), .FIRST(T_K),
-    .LAST(T_K + K_CYCLES - 1), .STAGES(STAGES)
+    .WIDTH(96), .II(II), .SOURCE(PLAN.r_u), .SPAN(PLAN.u_end - PLAN.r_u + 1), .FIRST(K_READ),
+    .LAST(K_READ + K_CYCLES - 1), .STAGES(STAGES)
   ) u_u_k (.clk, .reset_active, .scan_en, .stage_valid, .d(u_flat), .q(u_carry_k));
 
   rls_carry #(
@@ -810,21 +876,49 @@ module rls_array #(
   end
 
   if (SHARE_SCALE) begin : g_shared_scale
+    logic [15:0] quotient_a;
+    logic [4:0]  leading_a;
+    logic [15:0] quotient_b;
+    logic [4:0]  leading_b;
+
+    if (MERGE_QUOTIENT) begin : g_merged
+      logic        quotient_clk;
+      logic [20:0] merged;
+
+      ipt_clock_gate u_quotient_gate (
+        .clk         (clk),
+        .enable      (stage_valid[RECIP1_LAST] || stage_valid[RECIP2_LAST]),
+        .reset_active(reset_active),
+        .scan_en     (scan_en),
+        .gated_clk   (quotient_clk)
+      );
+
+      always_ff @(posedge quotient_clk) begin
+        merged <= stage_valid[RECIP1_LAST] ? {leading1, quotient1} : {leading2, quotient2};
+      end
+
+      assign {leading_a, quotient_a} = merged;
+      assign {leading_b, quotient_b} = merged;
+    end else begin : g_apart
+      assign {leading_a, quotient_a} = {leading1, quotient1};
+      assign {leading_b, quotient_b} = {leading2, quotient2};
+    end
+
     rls_scale #(
-      .OPS(4), .UNITS(XE_UNITS), .JOBS(2), .BASE_A(21), .BASE_B(19), .OUT_A(16), .OUT_B(18), .II(II),
+      .OPS(4), .UNITS(XE_UNITS), .JOBS(2), .BASE_A(21), .BASE_B(19), .OUT_A(16), .OUT_B(18), .EARLY(1'b1), .II(II),
       .START_A(T_XE % II), .START_B(T_K % II)
     ) u_equalise_gain (
       .clk, .reset_active, .scan_en, .grid,
       .active_a(stage_valid[T_XE +: scale_latency(XE_UNITS)]), .value_a(numerator_xe),
-      .quotient_a(quotient1), .leading_a(leading1), .result_a(equalised),
+      .quotient_a, .leading_a, .result_a(equalised),
       .active_b(stage_valid[T_K +: scale_latency(K_UNITS)]), .value_b(u_k),
-      .quotient_b(quotient2), .leading_b(leading2), .result_b(gain)
+      .quotient_b, .leading_b, .result_b(gain)
     );
   end else begin : g_gain
     logic signed [15:0] unused [4];
 
     rls_scale #(
-      .OPS(4), .UNITS(K_UNITS), .BASE_A(19), .OUT_A(18), .II(II), .START_A(T_K % II)
+      .OPS(4), .UNITS(K_UNITS), .BASE_A(19), .OUT_A(18), .EARLY(1'b1), .II(II), .START_A(T_K % II)
     ) u_gain (
       .clk, .reset_active, .scan_en, .grid,
       .active_a(stage_valid[T_K +: scale_latency(K_UNITS)]), .value_a(u_k),

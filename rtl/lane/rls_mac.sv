@@ -21,7 +21,9 @@ module rls_mac #(
   parameter int SLOTS = (VALUES + UNITS - 1) / UNITS,
   parameter int CYCLES = SLOTS * STEPS,
   parameter int MULTIPLY = (CYCLES > 2) ? 1 : 0,  // offset of the first multiply
-  parameter int LATENCY = CYCLES + MULTIPLY + 1,
+  parameter bit SUM_STAGE = 1'b0,                 // the sum is registered halfway, one cycle more
+  parameter bit CLAMP_AFTER = 1'b0,               // results are stored shifted and clamped on the way out
+  parameter int LATENCY = CYCLES + MULTIPLY + 1 + int'(SUM_STAGE),
   parameter int II = 6,
   parameter int START = 0,                        // grid phase of the first operand offset
   parameter int GRID_WIDTH = $clog2(II)
@@ -39,7 +41,7 @@ module rls_mac #(
   // EXTRA VALUE
   // One value of another step with the same sum and clamp, at a phase of
   // the grid where unit 0 is free. It takes no addend.
-  input  logic [MULTIPLY+1:0]         extra_active,
+  input  logic [MULTIPLY+1+SUM_STAGE:0] extra_active,
   input  logic signed [A_WIDTH-1:0]   extra_a [TERMS],
   input  logic signed [B_WIDTH-1:0]   extra_b [TERMS],
   output logic signed [OUT_WIDTH-1:0] extra_result
@@ -51,6 +53,9 @@ module rls_mac #(
   localparam int SEL_WIDTH = A_WIDTH + ((NEGATE != '0 || EXTRA_NEGATE != '0) ? 1 : 0);   // a, negated where the product is subtracted
   localparam int PART_WIDTH = (SPLIT > 0) ? SEL_WIDTH + HIGH_WIDTH : SEL_WIDTH + B_WIDTH;
   localparam int LOW_WIDTH = SEL_WIDTH + SPLIT + 1;
+  localparam int ROWS = (SPLIT > 0) ? 2 * TERMS : TERMS;
+  localparam int FIRST_HALF = (ROWS + 1) / 2;   // product rows of the first partial sum
+  localparam int STORE_WIDTH = CLAMP_AFTER ? SUM_WIDTH - SHIFT : OUT_WIDTH;
 
   function automatic int value_of(int unit, int c);
     return (c / STEPS) * UNITS + unit;
@@ -63,8 +68,10 @@ module rls_mac #(
 
   // CHECKS
   // An extra value needs operand registers, a single step and a phase that
-  // no cycle of the window uses.
+  // no cycle of the window uses. A registered half sum has no accumulator.
   always_ff @(posedge clk) begin
+    assert (!SUM_STAGE || STEPS == 1);
+    assert (!CLAMP_AFTER || LATE_FROM >= VALUES);
     if (EXTRA) begin
       assert (MULTIPLY == 1 && STEPS == 1);
       for (int c = 0; c < CYCLES; c++) begin
@@ -239,22 +246,50 @@ module rls_mac #(
     // ACCUMULATE
     logic signed [SUM_WIDTH-1:0] total;
     logic signed [SUM_WIDTH-1:0] acc;
+    logic signed [SUM_WIDTH-1:0] half [2];
 
     always_comb begin
-      // A subtracted product is added inverted with a carry in, so that the
-      // whole sum is one adder tree.
-      total = (first_q || STEPS == 1) ? addend_q : acc;
+      logic signed [SUM_WIDTH-1:0] row [ROWS];
+
+      // A subtracted product is added inverted, and its carries in go into
+      // the first partial sum, so that each partial sum is one adder tree.
+      half[0] = (first_q || STEPS == 1) ? addend_q : acc;
+      half[1] = '0;
       for (int t = 0; t < TERMS; t++) begin
         logic [SUM_WIDTH-1:0] mask;
 
         mask = {SUM_WIDTH{negate_q[t]}};
         if (SPLIT > 0) begin
-          total = total + ((SUM_WIDTH'(high_q[t]) <<< SPLIT) ^ mask) + (SUM_WIDTH'(low_q[t]) ^ mask)
-                        + SUM_WIDTH'({negate_q[t], 1'b0});
+          row[2 * t] = (SUM_WIDTH'(high_q[t]) <<< SPLIT) ^ mask;
+          row[2 * t + 1] = SUM_WIDTH'(low_q[t]) ^ mask;
+          half[0] = half[0] + SUM_WIDTH'({negate_q[t], 1'b0});
         end else begin
-          total = total + (SUM_WIDTH'(high_q[t]) ^ mask) + SUM_WIDTH'(negate_q[t]);
+          row[t] = SUM_WIDTH'(high_q[t]) ^ mask;
+          half[0] = half[0] + SUM_WIDTH'(negate_q[t]);
         end
       end
+
+      for (int i = 0; i < ROWS; i++) begin
+        if (SUM_STAGE && i >= FIRST_HALF) begin
+          half[1] = half[1] + row[i];
+        end else begin
+          half[0] = half[0] + row[i];
+        end
+      end
+    end
+
+    // The two partial sums load in every cycle and meet one cycle later,
+    // so the product, the adder tree and the clamp never share a cycle.
+    if (SUM_STAGE) begin : g_sum_stage
+      logic signed [SUM_WIDTH-1:0] half_q [2];
+
+      always_ff @(posedge clk) begin
+        half_q <= half;
+      end
+
+      assign total = half_q[0] + half_q[1];
+    end else begin : g_one_sum
+      assign total = half[0];
     end
 
     if (STEPS > 1) begin : g_acc
@@ -277,23 +312,40 @@ module rls_mac #(
     rls_sat #(.IN_WIDTH(SUM_WIDTH), .OUT_WIDTH(OUT_WIDTH)) u_sat_early (.value(shifted_early), .result(saturated_early));
     rls_sat #(.IN_WIDTH(SUM_WIDTH), .OUT_WIDTH(OUT_WIDTH)) u_sat_late (.value(shifted_late), .result(saturated_late));
 
+    // A clamp after the store keeps its select, which fans out to every
+    // result bit, out of the cycle of the adder.
+    logic signed [STORE_WIDTH-1:0] store_value;
+
+    if (CLAMP_AFTER) begin : g_store_wide
+      assign store_value = STORE_WIDTH'(shifted_early);
+    end else begin : g_store_clamped
+      assign store_value = saturated_early;
+    end
+
     for (genvar s = 0; s < SLOTS; s++) begin : g_store
       localparam int VALUE = s * UNITS + unit;
 
       // A result loads once per update and is held through a clock gate.
       if (VALUE < VALUES) begin : g_used
-        logic store_clk;
+        logic                          store_clk;
+        logic signed [STORE_WIDTH-1:0] stored;
 
         ipt_clock_gate u_gate (
           .clk         (clk),
-          .enable      (active[MULTIPLY + 1 + s * STEPS + STEPS - 1]),
+          .enable      (active[MULTIPLY + 1 + SUM_STAGE + s * STEPS + STEPS - 1]),
           .reset_active(reset_active),
           .scan_en     (scan_en),
           .gated_clk   (store_clk)
         );
 
         always_ff @(posedge store_clk) begin
-          result[VALUE] <= (VALUE >= LATE_FROM) ? saturated_late : saturated_early;
+          stored <= (VALUE >= LATE_FROM) ? saturated_late : store_value;
+        end
+
+        if (CLAMP_AFTER) begin : g_clamp
+          rls_sat #(.IN_WIDTH(STORE_WIDTH), .OUT_WIDTH(OUT_WIDTH)) u_sat (.value(stored), .result(result[VALUE]));
+        end else begin : g_plain
+          assign result[VALUE] = stored;
         end
       end
     end
@@ -303,14 +355,22 @@ module rls_mac #(
 
       ipt_clock_gate u_gate (
         .clk         (clk),
-        .enable      (extra_active[MULTIPLY + 1]),
+        .enable      (extra_active[MULTIPLY + 1 + SUM_STAGE]),
         .reset_active(reset_active),
         .scan_en     (scan_en),
         .gated_clk   (extra_clk)
       );
 
+      logic signed [STORE_WIDTH-1:0] extra_stored;
+
       always_ff @(posedge extra_clk) begin
-        extra_result <= saturated_early;
+        extra_stored <= store_value;
+      end
+
+      if (CLAMP_AFTER) begin : g_clamp
+        rls_sat #(.IN_WIDTH(STORE_WIDTH), .OUT_WIDTH(OUT_WIDTH)) u_sat (.value(extra_stored), .result(extra_result));
+      end else begin : g_plain
+        assign extra_result = extra_stored;
       end
     end
   end

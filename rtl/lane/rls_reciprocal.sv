@@ -1,13 +1,14 @@
 // Iterative reciprocal of a divisor as a 16-bit quotient and a leading-zero count.
 module rls_reciprocal #(
   parameter int BITS_PER_CYCLE = 3,
+  parameter bit HOLD = 1'b1,           // 0: outputs valid only at offset LATENCY - 1, for a register outside
   parameter int ITERATIONS = (15 + BITS_PER_CYCLE - 1) / BITS_PER_CYCLE,
   parameter int LATENCY = 1 + ITERATIONS
 ) (
   input  logic               clk,
   input  logic [LATENCY-1:0] active,     // one bit per offset
   input  logic signed [23:0] divisor,    // read at offset 0
-  output logic [15:0]        quotient,   // readable from offset LATENCY
+  output logic [15:0]        quotient,   // readable from offset LATENCY when held
   output logic [4:0]         leading
 );
 
@@ -44,16 +45,30 @@ module rls_reciprocal #(
   logic [15:0]          remainder_next;
   logic [BITS_PER_CYCLE-1:0] bits_next;
 
-  always_comb begin
-    logic [16:0] doubled;
-    logic [16:0] difference;
+  // Each cycle takes one digit of BITS_PER_CYCLE bits in one step: every
+  // multiple of the divisor is tried at once, and the largest that fits
+  // gives the digit and the remainder. That is the result of as many
+  // restoring steps of one bit, without their chain of carries.
+  localparam int DIGITS = 2 ** BITS_PER_CYCLE;
+  localparam int TRIAL_WIDTH = 17 + BITS_PER_CYCLE;
 
-    remainder_next = remainder;
-    for (int k = 0; k < BITS_PER_CYCLE; k++) begin
-      doubled = {remainder_next, 1'b0};
-      difference = doubled - {2'b01, divisor_bits};
-      bits_next[BITS_PER_CYCLE - 1 - k] = ~difference[16];
-      remainder_next = difference[16] ? doubled[15:0] : difference[15:0];
+  always_comb begin
+    logic [TRIAL_WIDTH-1:0] scaled;
+    logic [TRIAL_WIDTH-1:0] trial [DIGITS];
+    logic [DIGITS-1:0]      fits;
+
+    scaled = TRIAL_WIDTH'(remainder) << BITS_PER_CYCLE;
+    for (int j = 0; j < DIGITS; j++) begin
+      trial[j] = scaled - TRIAL_WIDTH'(j) * TRIAL_WIDTH'({1'b1, divisor_bits});
+      fits[j] = ~trial[j][TRIAL_WIDTH-1];
+    end
+    bits_next = '0;
+    remainder_next = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      if (fits[j] && (j == DIGITS - 1 || !fits[(j + 1) % DIGITS])) begin
+        bits_next = bits_next | BITS_PER_CYCLE'(j);
+        remainder_next = remainder_next | trial[j][15:0];
+      end
     end
     iterate = 1'b0;
     for (int i = 1; i < ITERATIONS; i++) begin
@@ -78,11 +93,20 @@ module rls_reciprocal #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active[ITERATIONS]) begin
-      leading <= shift;
-      quotient <= at_limit ? 16'hFFFF : {1'b1, 15'({found, bits_next})};
+  logic [15:0] quotient_next;
+
+  assign quotient_next = at_limit ? 16'hFFFF : {1'b1, 15'({found, bits_next})};
+
+  if (HOLD) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (active[ITERATIONS]) begin
+        leading <= shift;
+        quotient <= quotient_next;
+      end
     end
+  end else begin : g_pass
+    assign leading = shift;
+    assign quotient = quotient_next;
   end
 
   // CHECKS

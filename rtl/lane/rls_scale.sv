@@ -1,6 +1,7 @@
 // Products of values and a reciprocal, shifted by the reciprocal's exponent and saturated, for one or two steps.
 module rls_scale #(
-  parameter int SPLIT = 6,                // low quotient bits taken in a separate product
+  parameter int SPLIT = 6,                // the sum of the two products is scaled by 2**-SPLIT
+  parameter int CUT = 8,                  // low quotient bits taken in a separate product, CUT >= SPLIT
   parameter int OPS = 4,
   parameter int UNITS = 4,
   parameter int JOBS = 1,                 // 2: a second step shares the units at other phases
@@ -10,6 +11,7 @@ module rls_scale #(
   parameter int OUT_B = 16,
   parameter int CYCLES = (OPS + UNITS - 1) / UNITS,
   parameter bit FOLDED = (CYCLES > 2),   // operands pass through a register
+  parameter bit EARLY = 1'b0,             // unfolded operands are picked a cycle ahead into a register
   parameter int LATENCY = CYCLES + int'(FOLDED) + 1,
   parameter int II = 6,
   parameter int START_A = 0,              // grid phase of the first operand offset
@@ -36,12 +38,13 @@ module rls_scale #(
 
   // The quotient is cut in two, and the low product is shifted by SPLIT
   // before the add, which is exact because both shifts round towards minus
-  // infinity.
-  localparam int HIGH_WIDTH = 24 + 17 - SPLIT;
-  localparam int LOW_WIDTH = 24 + SPLIT + 1;
+  // infinity. The cut sits above SPLIT to even out the two products.
+  localparam int HIGH_WIDTH = 24 + 17 - CUT;
+  localparam int LOW_WIDTH = 24 + CUT + 1;
   localparam int LOW_KEPT = LOW_WIDTH - SPLIT;   // the low product after its shift
-  localparam int SUM_WIDTH = HIGH_WIDTH + 1;
+  localparam int SUM_WIDTH = 24 + 17 - SPLIT + 1;
   localparam int MULTIPLY = int'(FOLDED);
+  localparam int AHEAD = int'(EARLY && !FOLDED);
 
   function automatic logic [GRID_WIDTH-1:0] phase_before(int start, int c);
     return GRID_WIDTH'((start + c + II - 1) % II);
@@ -55,7 +58,7 @@ module rls_scale #(
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < CYCLES; c++) begin
-        pick_a[c] <= (grid == phase_before(START_A, c));
+        pick_a[c] <= (grid == phase_before(START_A + II - AHEAD, c));
       end
     end
 
@@ -63,7 +66,7 @@ module rls_scale #(
       always_ff @(posedge clk) begin
         job_b <= 1'b0;
         for (int c = 0; c < CYCLES; c++) begin
-          pick_b[c] <= (grid == phase_before(START_B, c));
+          pick_b[c] <= (grid == phase_before(START_B + II - AHEAD, c));
           if (grid == phase_before(START_B, MULTIPLY + c)) begin
             job_b <= 1'b1;
           end
@@ -95,7 +98,10 @@ module rls_scale #(
       end
     end
 
-    if (!FOLDED) begin : g_direct
+    // An early pick reads the values one offset before the multiply, so
+    // the multipliers see a register, not the selecting AND-OR, at no cost
+    // in latency.
+    if (!FOLDED && !EARLY) begin : g_direct
       assign value_sel = value_next;
     end else begin : g_folded
       always_ff @(posedge clk) begin
@@ -106,16 +112,16 @@ module rls_scale #(
     // PARTIAL PRODUCTS
     logic [15:0]                  quotient;
     logic [4:0]                   shift;
-    logic signed [16-SPLIT:0]     quotient_high;
-    logic signed [SPLIT:0]        quotient_low;
+    logic signed [16-CUT:0]       quotient_high;
+    logic signed [CUT:0]          quotient_low;
     logic signed [HIGH_WIDTH-1:0] high_q;
     logic signed [LOW_KEPT-1:0]   low_q;
     logic [4:0]                   shift_q;
 
     assign quotient = job_b ? quotient_b : quotient_a;
     assign shift = job_b ? 5'(BASE_B - leading_b) : 5'(BASE_A - leading_a);
-    assign quotient_high = {1'b0, quotient[15:SPLIT]};
-    assign quotient_low = {1'b0, quotient[SPLIT-1:0]};
+    assign quotient_high = {1'b0, quotient[15:CUT]};
+    assign quotient_low = {1'b0, quotient[CUT-1:0]};
 
     // The product registers load in every cycle and are read only in the
     // cycle after an active multiply, so they need no enable.
@@ -134,7 +140,7 @@ module rls_scale #(
     logic signed [OUT_A-1:0]     saturated_a;
     logic signed [OUT_B-1:0]     saturated_b;
 
-    assign sum = SUM_WIDTH'(high_q) + SUM_WIDTH'(low_q);
+    assign sum = (SUM_WIDTH'(high_q) <<< (CUT - SPLIT)) + SUM_WIDTH'(low_q);
     assign shifted = sum >>> shift_q;
 
     rls_sat #(.IN_WIDTH(SUM_WIDTH), .OUT_WIDTH(OUT_A)) u_sat_a (.value(shifted), .result(saturated_a));
@@ -184,6 +190,7 @@ module rls_scale #(
   // CHECKS
   // Two steps may share the units only at distinct multiply phases.
   always_ff @(posedge clk) begin
+    assert (CUT >= SPLIT);
     if (JOBS > 1) begin
       for (int i = 0; i < CYCLES; i++) begin
         for (int j = 0; j < CYCLES; j++) begin
