@@ -72,6 +72,63 @@ lane 7, which owns only 21 PRBs. The slot time is
 ``6,048 x tone_cycles / 1,200 MHz``. PRB and symbol changes may add at most
 1% to ``tone_cycles``.
 
+RLS schedule
+~~~~~~~~~~~~
+
+The RLS array starts updates only on a free-running grid of II cycles: a
+counter raises ``issue_slot`` once every II cycles from reset, and the lane
+sequencer starts a hypothesis only in such a cycle, leaving whole grid
+periods empty when it has no tone. Every step of an update then sits at a
+fixed offset from its start and at a fixed phase of the grid, so one set of
+multipliers serves any steps whose phases differ (a modulo reservation
+table). At C = 6 this needs about 47 multipliers of 16 to 24 bits for the
+roughly 200 real products of a rank-2 update. Both reciprocals are
+iterative, a normalising cycle and five cycles of three quotient bits, so
+each divider serves one division every II cycles. Values live only from the
+step that forms them to their last use, in registers loaded once per update
+through clock gates.
+
+The latency from issue to write-back is 44 cycles at C = 6, exactly the
+recursion budget of ``8 II - 4`` (four cycles go to the state bank's read and
+write). At C = 3 it is 63 cycles of 92.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - latency (cycles)
+     - 63
+     - 45
+     - 46
+     - 44
+     - 44
+     - 36
+   * - bound ``8 II - 4``
+     - 92
+     - 68
+     - 60
+     - 44
+     - 44
+     - 36
+
+The slow units keep their sums in carry-save form: a unit adds its partial
+products into two rows, registers them, and makes the final carry-propagate
+add in the next cycle. The scaling units pick their operands a cycle ahead,
+and each reciprocal cycle forms its three quotient bits from seven parallel
+trial subtractions instead of three chained ones. The cycle that the
+registered sums cost came from the Gram squares, which run on two units so
+that g11 is ready two cycles earlier.
+
+The first version shared multipliers only within one issue window, because
+the lane could space updates freely. It synthesized to 104,046 cells at
+C = 6; the grid brought the array to 62,670 in the same synthesis.
+
 Level structure
 ---------------
 
@@ -92,7 +149,11 @@ Top units:
 * ``report_port``: output skid buffer.
 * ``tap``: IEEE 1149.1 controller and the BIST registers.
 * ``clock_reset``: root clock gate, reset synchronisers, the 16-cycle core
-  reset hold.
+  reset hold. Each spine stage registers its own work bit and passes a
+  registered bit towards the head, one register per column, so the root
+  gate's enable never crosses the spine in one cycle. The gate stays open 21
+  cycles after the last sign of work, which covers those registers and the
+  pulses still in the spine.
 
 Lane units:
 
