@@ -59,7 +59,6 @@ module lane_bist (
       bist_end <= 1'b0;
       sram <= '0;
       element <= '0;
-      address <= '0;
       second <= 1'b0;
       drain <= '0;
     end else begin
@@ -76,7 +75,6 @@ module lane_bist (
         active <= 1'b1;
         sram <= '0;
         element <= '0;
-        address <= '0;
         second <= 1'b0;
       end else if (drain != 2'd0) begin
         drain <= drain - 2'd1;
@@ -89,21 +87,47 @@ module lane_bist (
           second <= 1'b1;
         end else begin
           second <= 1'b0;
-          if (!last_address) begin
-            address <= down ? address - 8'd1 : address + 8'd1;
-          end else if (element != 3'd5) begin
-            element <= element + 3'd1;
-            address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
-          end else if (sram != 4'd9) begin
-            sram <= sram + 4'd1;
-            element <= '0;
-            address <= '0;
-          end else begin
-            active <= 1'b0;
-            drain <= 2'd3;
+          if (last_address) begin
+            if (element != 3'd5) begin
+              element <= element + 3'd1;
+            end else if (sram != 4'd9) begin
+              sram <= sram + 4'd1;
+              element <= '0;
+            end else begin
+              active <= 1'b0;
+              drain <= 2'd3;
+            end
           end
         end
       end
+    end
+  end
+
+  // ADDRESS
+  // The next address is worked out without the run flop, which has a wide
+  // fan-out, and run only picks it in the last multiplexer.
+  logic [7:0] address_step;
+  logic       address_move;
+
+  always_comb begin
+    if (!last_address) begin
+      address_step = down ? address - 8'd1 : address + 8'd1;
+    end else if (element != 3'd5) begin
+      address_step = (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
+    end else if (sram != 4'd9) begin
+      address_step = '0;
+    end else begin
+      address_step = address;
+    end
+  end
+
+  assign address_move = active && drain == 2'd0 && last_op;
+
+  always_ff @(posedge clk) begin
+    if (rst || (run && !run_last)) begin
+      address <= '0;
+    end else if (run && address_move) begin
+      address <= address_step;
     end
   end
 

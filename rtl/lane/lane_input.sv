@@ -67,7 +67,9 @@ module lane_input (
   // FIFO
   // The head entry is a register of its own, loaded from the store behind it
   // or straight from the input, so the wide loads in cancel and in the
-  // configuration decode start at a flop and not at a read multiplexer.
+  // configuration decode start at a flop and not at a read multiplexer. Only
+  // data beats take the bypass. A configuration beat always passes through
+  // the store, one cycle later, so its PRB count decode never feeds the head.
   localparam int STORE_DEPTH = 3;   // plus the head register, one entry a credit
 
   logic [262:0] store [STORE_DEPTH];   // {lane PRB count, cfg, data}
@@ -87,7 +89,7 @@ module lane_input (
   assign head_free = pop | ~head_valid;
   assign store_empty = (store_count == 2'd0);
   assign head_from_store = head_free & ~store_empty;
-  assign head_from_beat = head_free & store_empty & beat_valid;
+  assign head_from_beat = head_free & store_empty & beat_valid & ~beat_cfg;
   assign beat_to_store = beat_valid & ~head_from_beat;
 
   always_comb begin
@@ -131,8 +133,10 @@ module lane_input (
     .gated_clk   (head_clk)
   );
 
+  // The PRB count field is only read with a configuration beat at the head.
   always_ff @(posedge head_clk) begin
-    head_entry <= store_empty ? beat_entry : store_head;
+    head_entry[262:257] <= store_head[262:257];
+    head_entry[256:0] <= store_empty ? beat_entry[256:0] : store_head[256:0];
   end
 
   always_ff @(posedge clk) begin
@@ -151,7 +155,7 @@ module lane_input (
       end
       store_count <= store_count + {1'b0, beat_to_store} - {1'b0, head_from_store};
       if (head_free) begin
-        head_valid <= ~store_empty | beat_valid;
+        head_valid <= head_from_store | head_from_beat;
       end
       tone_credit <= pop;
     end

@@ -84,6 +84,7 @@ module lane_sequencer #(
   logic [11:0] lag;
   logic [3:0]  free_symbol;
   logic        symbol_ready;
+  logic        symbol_ready_held;
   logic        head_void;
   logic        symbol_done;
   logic        auto_free;
@@ -93,7 +94,6 @@ module lane_sequencer #(
   logic        symbol_event;
 
   assign symbol_event = symbol_filled | symbol_voided;
-  assign head_void = queue_void[queue_read];
   assign auto_free = (lag != 12'd0) && (queue_count != 5'd0);
   assign free = symbol_done | auto_free;
   assign free_wrap = free && (free_symbol == 4'd13);
@@ -161,7 +161,20 @@ module lane_sequencer #(
     end
   end
 
-  assign symbol_ready = (queue_count != 5'd0) && (lag == 12'd0) && queue_settled[queue_read];
+  // The head symbol's flags are registered to keep the queue decode off the
+  // soft read and the cancel start. They lag the queue by a cycle, and the
+  // only change that can make them wrong is a free, so the cycle after a free
+  // is blocked. A slot close also lags, but the slot is then not running.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol_ready_held <= 1'b0;
+    end else begin
+      symbol_ready_held <= (queue_count != 5'd0) && (lag == 12'd0) && queue_settled[queue_read];
+    end
+    head_void <= queue_void[queue_read];
+  end
+
+  assign symbol_ready = symbol_ready_held && !symbol_freed;
 
   // SLOT CONTROL
   logic front_idle;

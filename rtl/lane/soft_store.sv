@@ -36,12 +36,12 @@ module soft_store (
   logic [1:0]   read_pointer;
   logic [2:0]   count;
   logic         drain;
+  logic [2:0]   count_up;
+  logic [2:0]   count_down;
   logic [10:0]  drain_addr;
   logic [127:0] drain_data;
 
   assign drain_addr = buffer[read_pointer][138:128];
-  assign drain_data = buffer[read_pointer][127:0];
-  assign write_pending = (count != 3'd0);
 
   // Each entry has a clock gate in place of a hold multiplexer.
   for (genvar i = 0; i < DEPTH; i++) begin : g_buffer
@@ -76,14 +76,22 @@ module soft_store (
       if (drain) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      count <= count + {2'b0, write_valid} - {2'b0, drain};
+      case ({write_valid, drain})
+        2'b10: count <= count_up;
+        2'b01: count <= count_down;
+        default: count <= count;
+      endcase
       write_credit <= drain;
     end
   end
 
+  assign count_up = count + 3'd1;
+  assign count_down = count - 3'd1;
+
   // PORT ARBITRATION
   // The cancel read always goes first. The buffered write waits only when it
-  // falls on the SRAM being read.
+  // falls on the SRAM being read. Both are decided a cycle ahead of the SRAM
+  // access, so the macro pins come straight from flops.
   logic [2:0] read_sram;
   logic [2:0] drain_sram;
   logic       reading;
@@ -91,31 +99,48 @@ module soft_store (
   assign reading = read_request & ~hold;
   assign read_sram = read_addr[10:8];
   assign drain_sram = drain_addr[10:8];
-  assign drain = write_pending & ~hold & ~(reading & (read_sram == drain_sram));
-  assign write_drained = drain;
+  assign drain = (count != 3'd0) & ~hold & ~(reading & (read_sram == drain_sram));
 
   // SRAMS
   logic [5:0]   sram_ce;
   logic [5:0]   sram_we;
   logic [7:0]   sram_addr [6];
+  logic [1:0]   drain_slot;   // buffer entry that the write takes
   logic [127:0] sram_rd [6];
   logic [5:0]   read_last;
   logic         read_used;
 
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      sram_ce[i] = 1'b0;
-      sram_we[i] = 1'b0;
-      sram_addr[i] = read_addr[7:0];
-      if (reading && read_sram == 3'(i)) begin
-        sram_ce[i] = 1'b1;
-      end else if (drain && drain_sram == 3'(i)) begin
-        sram_ce[i] = 1'b1;
-        sram_we[i] = 1'b1;
-        sram_addr[i] = drain_addr[7:0];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sram_ce <= '0;
+      sram_we <= '0;
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        sram_ce[i] <= (reading && read_sram == 3'(i)) || (drain && drain_sram == 3'(i));
+        sram_we[i] <= drain && drain_sram == 3'(i);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) begin
+      if (reading && read_sram == 3'(i)) begin
+        sram_addr[i] <= read_addr[7:0];
+      end else if (drain && drain_sram == 3'(i)) begin
+        sram_addr[i] <= drain_addr[7:0];
+      end
+    end
+    if (drain) begin
+      drain_slot <= read_pointer;
+    end
+  end
+
+  // The credit leaves with the decision, a cycle before the write. The entry
+  // still holds its word at that write, because a new beat against the
+  // credit can reach the buffer two cycles later at the earliest.
+  assign drain_data = buffer[drain_slot][127:0];
+  assign write_pending = (count != 3'd0) || (sram_ce != 6'd0);
+  assign write_drained = (sram_we != 6'd0);
 
   for (genvar i = 0; i < 6; i++) begin : g_sram
     ipt_sram_256x128 u_sram (

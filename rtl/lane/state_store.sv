@@ -250,8 +250,9 @@ module state_store (
   logic [5:0]    engine_prb;
   logic [7:0]    engine_base;   // word 6p of the engine's PRB
   logic [2:0]    engine_step;   // word 3j + w of the hypothesis pair
+  logic [2:0]    step_next;
   logic [1:0]    fill_pair;     // SRAM k whose word goes into the bank
-  logic          step_j;
+  logic          step_j;        // step decode, registered beside the step
   logic [1:0]    step_word;
   logic          store_ready [2];
   logic          sweep_start;
@@ -271,8 +272,7 @@ module state_store (
     assign store_ready[b] = bank_state[b] == BANK_RELEASED && !bank_pending[b];
   end
 
-  assign step_j = (engine_step >= 3'd3);
-  assign step_word = step_j ? 2'(engine_step - 3'd3) : engine_step[1:0];
+  assign step_next = engine_step + 3'd1;
   assign sweep_prb = {sweep_pair, sweep_half};
   assign sweep_start = ending && engine == ENGINE_IDLE && !store_ready[0] && !store_ready[1] &&
                        bank_state[0] == BANK_EMPTY && bank_state[1] == BANK_EMPTY &&
@@ -313,6 +313,8 @@ module state_store (
     if (rst) begin
       engine <= ENGINE_IDLE;
       engine_step <= '0;
+      step_j <= 1'b0;
+      step_word <= '0;
       fill_pair <= '0;
       sweep_pair <= '0;
       sweep_half <= 1'b0;
@@ -321,6 +323,8 @@ module state_store (
       case (engine)
         ENGINE_IDLE: begin
           engine_step <= '0;
+          step_j <= 1'b0;
+          step_word <= '0;
           fill_pair <= '0;
           sweep_pair <= '0;
           sweep_half <= 1'b0;
@@ -350,7 +354,9 @@ module state_store (
 
         ENGINE_STORE_WRITE: begin
           if (granted) begin
-            engine_step <= engine_step + 3'd1;
+            engine_step <= step_next;
+            step_j <= (step_next >= 3'd3);
+            step_word <= (step_next >= 3'd3) ? 2'(step_next - 3'd3) : step_next[1:0];
             engine <= (engine_step == 3'd5) ? ENGINE_SETTLE : ENGINE_STORE_SELECT;
           end
         end
@@ -375,7 +381,9 @@ module state_store (
           if (fill_grant) begin
             fill_pair <= fill_pair + 2'd1;
             if (fill_pair == 2'd3) begin
-              engine_step <= engine_step + 3'd1;
+              engine_step <= step_next;
+              step_j <= (step_next >= 3'd3);
+              step_word <= (step_next >= 3'd3) ? 2'(step_next - 3'd3) : step_next[1:0];
               engine <= (engine_step == 3'd5) ? ENGINE_IDLE : ENGINE_LOAD_READ;
             end
           end
