@@ -232,6 +232,8 @@ module ipt_lane #(
   logic         issue_load;
   logic         issue_bank;
   logic [2:0]   issue_hyp;
+  logic         issue_bank_next;
+  logic [2:0]   issue_hyp_next;
   logic         rls_valid;
   logic [2:0]   rls_hyp;
   logic         rls_void;
@@ -278,6 +280,8 @@ module ipt_lane #(
     .issue_load       (issue_load),
     .issue_bank       (issue_bank),
     .issue_hyp        (issue_hyp),
+    .issue_bank_next  (issue_bank_next),
+    .issue_hyp_next   (issue_hyp_next),
     .rls_valid        (rls_valid),
     .rls_hyp          (rls_hyp),
     .rls_void         (rls_void),
@@ -312,6 +316,8 @@ module ipt_lane #(
     .issue_load   (issue_load),
     .issue_bank   (issue_bank),
     .issue_hyp    (issue_hyp),
+    .issue_bank_next(issue_bank_next),
+    .issue_hyp_next (issue_hyp_next),
     .issue_state  (issue_state),
     .issue_metric (issue_metric),
     .result_valid (result_valid),

@@ -49,6 +49,8 @@ module lane_sequencer #(
   output logic         issue_load,
   output logic         issue_bank,
   output logic [2:0]   issue_hyp,
+  output logic         issue_bank_next,
+  output logic [2:0]   issue_hyp_next,
   output logic         rls_valid,
   output logic [2:0]   rls_hyp,
   output logic         rls_void,
@@ -367,6 +369,20 @@ module lane_sequencer #(
   assign issue_load = fire;
   assign issue_bank = issue_bank_held;
   assign issue_hyp = hyp;
+
+  // The bank decodes its issue select a cycle ahead from these, because a
+  // take can be followed by a fire in the very next cycle.
+  assign issue_bank_next = take ? go_bank : issue_bank_held;
+
+  always_comb begin
+    if (rst || take) begin
+      issue_hyp_next = '0;
+    end else if (fire) begin
+      issue_hyp_next = hyp + 3'd1;
+    end else begin
+      issue_hyp_next = hyp;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -8,6 +8,8 @@ module state_bank (
   input  logic         issue_load,
   input  logic         issue_bank,
   input  logic [2:0]   issue_hyp,
+  input  logic         issue_bank_next,
+  input  logic [2:0]   issue_hyp_next,
   output logic [351:0] issue_state,
   output logic [31:0]  issue_metric,
 
@@ -143,6 +145,26 @@ module state_bank (
   end
 
   // ISSUE MULTIPLEXER
+  // The entry select is registered one-hot from the sequencer's next values
+  // and copied for every 64-bit slice to keep the fan-out of each select flop
+  // at 64. The copies must survive synthesis, which keeps every register.
+  localparam int SLICE = 64;
+  localparam int SLICES = 384 / SLICE;
+
+  logic [15:0] issue_select [SLICES];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      issue_select[s] <= 16'(1) << {issue_bank_next, issue_hyp_next};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      assert (issue_select[0] == 16'(1) << {issue_bank, issue_hyp});
+    end
+  end
+
   logic issue_clk;
 
   ipt_clock_gate u_issue_gate (
@@ -153,8 +175,19 @@ module state_bank (
     .gated_clk   (issue_clk)
   );
 
+  logic [383:0] issue_entry;
+
+  always_comb begin
+    issue_entry = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int e = 0; e < 16; e++) begin
+        issue_entry[SLICE * s +: SLICE] |= {SLICE{issue_select[s][e]}} & entry[e / 8][e % 8][SLICE * s +: SLICE];
+      end
+    end
+  end
+
   always_ff @(posedge issue_clk) begin
-    {issue_metric, issue_state} <= entry[issue_bank][issue_hyp];
+    {issue_metric, issue_state} <= issue_entry;
   end
 
   // STORE MULTIPLEXER
