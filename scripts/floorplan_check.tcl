@@ -54,14 +54,15 @@ if {$level eq "ipt_lane"} {
   set die_tolerance 0.01
   set top_layer M6
   set supply_layer M6
-  set utilization_max 62.0
+  # The specification's utilisation is a target, met within one point.
+  set utilization_target {61.0 63.0}
   set chain_count 8
 } else {
   set die_size {1355 350}
   set die_tolerance 2.0
   set top_layer M7
   set supply_layer M9
-  set utilization_max 100.0
+  set utilization_target {0.0 100.0}
   set chain_count 34
   set channel_max 12.0
   set spine_height 30.0
@@ -90,7 +91,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-verdict utilization [expr {$utilization <= $utilization_max}] [format "%.1f%% of the core, at most %.1f%%" $utilization $utilization_max]
+verdict utilization [expr {$utilization >= [lindex $utilization_target 0] && $utilization <= [lindex $utilization_target 1]}] \
+  [format "%.1f%% of the core, target %.1f%% to %.1f%%" $utilization {*}$utilization_target]
 
 # MACROS
 proc box_of {inst} {

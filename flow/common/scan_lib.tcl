@@ -88,6 +88,35 @@ proc scan_start_near {chain x y} {
   return $chain
 }
 
+# The rising-edge flop nearest a port, leaving out those taken and those whose name matches
+# the pattern. Each load already on a flop's QN counts as load_weight of distance, so that a
+# chain end that drives a port is not also slowed by functional fan-out.
+proc scan_nearest {flops bterm taken pattern {load_weight 0}} {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach flop $flops {
+    lassign $flop inst flop_x flop_y falling
+    if {$falling || $inst in $taken || ($pattern ne "" && [string match $pattern [$inst getName]])} {
+      continue
+    }
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    set q_net [[$inst findITerm QN] getNet]
+    if {$load_weight > 0 && $q_net ne "NULL"} {
+      set distance [expr {$distance + $load_weight * ([llength [$q_net getITerms]] - 1)}]
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no free flop for [$bterm getName]"
+  }
+  return $best
+}
+
 # A chain must not end on the first stage of a synchroniser, whose output may feed nothing but
 # the second stage. Such a flop is moved one place up the chain.
 proc scan_fix_end {chain pattern} {
@@ -105,7 +134,8 @@ proc scan_fix_end {chain pattern} {
 }
 
 # Joins scan_in to the first SI, each QN to the next SI, and the last QN to scan_out through a
-# new buffer, which replaces the tie cell that drove scan_out in the netlist.
+# new buffer, which replaces the tie cell that drove scan_out in the netlist. The buffer is put
+# on the port pin, because one next to the last flop left the whole wire to the pin on the port.
 proc scan_q_net {block inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -116,7 +146,7 @@ proc scan_q_net {block inst} {
   return $net
 }
 
-proc scan_link {block chain in_net out_port name} {
+proc scan_link {block chain in_net out_port name {buffer_name BUFx2_ASAP7_75t_R}} {
   [[lindex $chain 0] findITerm SI] connect $in_net
   for {set index 1} {$index < [llength $chain]} {incr index} {
     set previous [scan_q_net $block [lindex $chain [expr {$index - 1}]]]
@@ -141,11 +171,17 @@ proc scan_link {block chain in_net out_port name} {
     odb::dbNet_destroy $old_net
     set old_net $next_net
   }
-  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer_master [[ord::get_db] findMaster $buffer_name]
   set buffer [odb::dbInst_create $block $buffer_master $name]
   [$buffer findITerm A] connect $tail
   [$buffer findITerm Y] connect $out_net
-  set last_box [[lindex $chain end] getBBox]
-  $buffer setLocation [$last_box xMin] [$last_box yMin]
+  set pin [$out_bterm getBBox]
+  set core [$block getCoreArea]
+  set width [$buffer_master getWidth]
+  set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }

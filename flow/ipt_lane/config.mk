@@ -40,6 +40,9 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.58
+# Ports are buffered after global placement, with their registers, by port_cells.tcl, which
+# puts each buffer on its pin. The stock buffers were free to drift away from the pins.
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 # No chain may end on the first stage of a synchroniser, whose output feeds the second alone.
