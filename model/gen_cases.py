@@ -410,6 +410,21 @@ def slot_cases():
     case.add_slot(case.config(2, 0, 102), 14 * 24, lambda prb: 5)
     cases[case.name] = case
 
+    # the same with one PRB, which the top bench can afford
+    case = Scenario("early_config_one_prb")
+    case.add_slot(case.config(1, 0, 110), 10 * 12, lambda prb: 5)
+    case.add_slot(case.config(1, 0, 111), 14 * 12, lambda prb: 5)
+    case.add_slot(case.config(1, 0, 112), 14 * 12, lambda prb: 5)
+    cases[case.name] = case
+
+    # two symbols in every lane. The configured noise is set below that of
+    # the data so that the penalties bring close hypotheses near a tie, and a
+    # small error in any lane moves some of the 69 picks.
+    case = Scenario("full_band_two_symbols")
+    case.add_slot(case.config(273, 0, 90, inr_db=22.0), 2 * 3276 + 200, by_subband(4, 3))
+    case.add_slot(case.config(273, 0, 91), 0, by_subband(4), soft=False)
+    cases[case.name] = case
+
     # beats before the first configuration and past the configured count
     case = Scenario("stream_errors")
     case.add_stray_beats(5)
