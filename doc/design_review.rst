@@ -35,14 +35,17 @@ First review
      - high
      - no prefetch of a PRB before its own write-back; the state stays in the
        bank when the next PRB is the active one
-     - top bench ``+cases=lane6_one_prb``, lane bench ``+cases=lane6_one_prb
-       +lane=6`` and ``+cases=lane1_two_prbs +lane=1``
+     - lane bench ``+cases=lane6_one_prb +lane=6`` and
+       ``+cases=lane1_two_prbs +lane=1``; at the top only lane 0 with one PRB
+       (``early_config_one_prb``)
    * - O3
      - 273 PRBs at 4-PRB subbands need 207 bits of picks, more than one beat
      - medium
      - header beat and one or two pick beats
-     - top bench ``+cases=reports_51,reports_273_b +report_hold=12`` and the
-       core-reset run with ``reports_273_a``
+     - top bench ``+cases=reports_51 +report_hold=12`` (all four sizes at 51
+       PRBs); 273 PRBs at 4-PRB subbands in ``config_sequence`` and
+       ``full_band_two_symbols``. 273 PRBs at 8 to 32 PRBs a subband are
+       checked only in the model's cases, not run at the top (weakness)
    * - O4, B1
      - cycles per stream beat at 273 PRBs read 6.33, not 6, because lane 7
        owns 21 PRBs
@@ -57,8 +60,9 @@ First review
      - high
      - every clock gate enable ORed with its domain's reset; the core reset
        is held 16 cycles after release
-     - top bench ``+test=reset_core``; the four-state power-up simulation is
-       not yet a project script (open)
+     - top bench ``+test=reset_core``, followed by the full-band case
+       ``full_band_two_symbols`` from the initial state; the four-state
+       power-up simulation is not yet a project script (open)
    * - L2
      - the TAP reset needs ``tap_tck``; a stopped BIST leaves March data as
        hypothesis state
@@ -66,7 +70,8 @@ First review
      - ``tap_trst_n`` also synchronised into the core clock; after a BIST
        every fresh bit is set, soft symbols voided, metric buffers emptied,
        ``state_lost`` reported
-     - top bench ``+test=bist_trst``, lane bench ``+test=bist``
+     - top bench ``+test=trst`` (TAP reset with ``tap_tck`` stopped in
+       mid-BIST, then a slot), lane bench ``+test=bist``
    * - L3
      - a decoder reset alone resets one side of the Gray-coded FIFO
      - high
@@ -85,8 +90,8 @@ First review
      - high
      - end-of-slot sweep on an early configuration beat; the short slot's
        remaining symbols are freed as they arrive
-     - top bench run with ``stream_errors`` and ``early_config``, lane bench
-       ``+cases=early_config +lane=0``
+     - top bench run with ``stream_errors`` and ``early_config_one_prb``,
+       lane bench ``+cases=early_config +lane=0``
    * - B2
      - at-speed BIST draws about eleven times the full-load macro power, on
        one macro per lane
@@ -114,9 +119,9 @@ Second review
      - a per-hypothesis penalty, ``weight[h] x noise``, from the
        configuration beat, added before the minimum
      - ``scripts/check_identification.py`` on the model's
-       ``identify_h0`` to ``identify_h7`` cases, whose reports the benches
-       match bit for bit. Still open: types 2, 3 and 6 are picked as 1, 2
-       and 7
+       ``identify_h0`` to ``identify_h7`` cases; the lane bench matches their
+       metrics bit for bit and the top bench the report of ``identify_h6``.
+       Still open: types 2, 3 and 6 are picked as 1, 2 and 7
    * - R2
      - with H starting at zero a rank-2 hypothesis never separates its two
        layers
@@ -130,7 +135,9 @@ Second review
      - medium
      - the root gate stays open while the report port holds a beat or a
        BIST request is pending
-     - top bench run with ``+root_gate``
+     - top bench ``+cases=identify_h6 +root_gate``: ``report_ready`` held low
+       on the last report until everything else is idle, the beat taken
+       exactly once
    * - R4
      - voided symbols train H and P on the serving signal, and later
        unflagged reports are wrong

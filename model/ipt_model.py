@@ -433,6 +433,11 @@ def pair_soft_stream(slots, soft_slots):
             if pointer >= len(slots):
                 return
             slot = slots[pointer]
+            if slot.config.prb_count == 0:
+                # An empty slot takes no soft slot; its symbols are voided silently.
+                slot.symbols = ["void"] * SYMBOLS
+                pointer += 1
+                continue
             distance = (number - slot.config.slot) % 256
             if distance == 0:
                 needed = 3 * slot.config.prb_count
