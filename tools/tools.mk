@@ -78,6 +78,9 @@ define equivalence
 	  --remove-port scan_out --findings $(2)/inputs/findings.txt -o $(2)/inputs/reference.v $(4) \
 	  > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; exit 1)
 	cp -r $(8) $(2)/inputs/stages
+	# The synthesis stages hold no module for a black box, so the checker could read none of
+	# them as hints; each gets the boxes' port declarations. Hints are never believed.
+	$(if $(6),for stage in $(2)/inputs/stages/*.v; do cat $(2)/inputs/reference.v.boxes >> $$stage; done)
 	sed -e "s|@REFERENCE@|[$(call quoted_list,inputs/reference.v $(if $(6),inputs/reference.v.boxes))]|" \
 	  -e "s|@NETLIST@|[$(call quoted_list,inputs/netlist.v $(if $(6),inputs/reference.v.boxes))]|" \
 	  -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call quoted_list,$(5))|" -e "s|@CLOCKS@|$(call quoted_list,$(7))|" \
