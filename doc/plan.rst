@@ -312,6 +312,18 @@ south lanes MX, so every lane's port edge faces the spine.
    * - aspect
      - 3.9:1
 
+Each spine stage is placed in a region of the spine under its own column's
+lane pins, and the head units in a region of the head column, with the
+decoder-clock logic at its south end. Without the regions the placer spread
+the spine stages along the whole spine, and a hop meant for one column
+spanned two (the run record "Top: regions for the spine and head"). The
+regions steer global placement only and are released before repair.
+
+The lane's output registers and port buffers sit on their pins, and each
+input's first register within 20 um of its pin, so the lane's timing views
+show short port arcs (about 100 ps clock to output at SS) and the spine flops
+keep their share of the lane port budget.
+
 The tone stream, report, ``core_clk``, ``core_rst_n``, TAP and scan pins are
 on the west edge of the head. The soft port, ``dec_clk`` and ``dec_rst_n`` are
 on the head's south edge, with the decoder-clock logic at the head's south
@@ -673,8 +685,13 @@ Sign-off levels
      - Cells (estimate)
      - Limits
    * - ``ipt_lane``
-     - 39,000 at C = 6
+     - 39,000 at C = 6 planned, 92,049 synthesized
      - clock ``clk``, IR 0.8%, routing to M6
    * - ``ipt_top``
-     - 22,000
+     - 22,000 planned, 25,373 synthesized
      - clocks and port budgets, IR 1.6%, routing to M7, slot time
+
+The lane is far above its estimate. Sixteen hypothesis states of 384 bits in
+the state bank and the multipliers of the RLS array (about 47 at C = 6) are
+most of it; C = 3 would save about 15,000 cells but double ``tone_cycles``,
+so we keep the plan's C = 6, which leaves the slot at 242 us of its 500.
