@@ -37,7 +37,7 @@
       "+cases=early_config +lane=0",
       "+cases=pairing_ahead,pairing_behind +lane=0",
       "+cases=pairing_behind,stream_errors +lane=3",
-      "+cases=stream_errors +lane=0",
+      "+cases=stream_errors,large_p_init +lane=0",
       "+cases=reports_51 +lane=1",
       "+cases=identify_h0,identify_h1,identify_h2,identify_h3,identify_h4,identify_h5,identify_h6,identify_h7 +lane=0",
       "+test=bist +cases=identify_h5 +lane=0",

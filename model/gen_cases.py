@@ -254,11 +254,11 @@ class Scenario:
         self.soft_data = {}
         self.soft_order = []
 
-    def config(self, prb_count, subband_code, slot, inr_db=15.0, restart=False, forgetting=FORGETTING):
+    def config(self, prb_count, subband_code, slot, inr_db=15.0, restart=False, forgetting=FORGETTING, p_init=P_INIT):
         lam, lam_inv = lambda_pair(forgetting)
         noise_power = INTERFERER_POWER / 10 ** (inr_db / 10)
         noise = int(round(noise_power * 1024))
-        return model.Config(prb_count, subband_code, restart, slot, lam, lam_inv, to_fixed(P_INIT, 16, 24), noise, WEIGHTS)
+        return model.Config(prb_count, subband_code, restart, slot, lam, lam_inv, to_fixed(p_init, 16, 24), noise, WEIGHTS)
 
     def soft_symbols(self, prb_count):
         """Serving QPSK soft symbols of one slot, shape (14, 12 P, 2), f = 6 integers."""
@@ -446,6 +446,12 @@ def slot_cases():
     case.add_slot(case.config(4, 0, 31), 96, lambda prb: 2)
     case.add_slot(case.config(4, 0, 32), 96, lambda prb: 2)
     case.add_slot(case.config(4, 0, 33), 0, lambda prb: 2, soft=False)
+    cases[case.name] = case
+
+    # p_init far above its useful range, so the gain divisor and P saturate in the lanes
+    case = Scenario("large_p_init")
+    case.add_slot(case.config(2, 0, 110, p_init=100.0), 4 * 24, lambda prb: 7 - prb)
+    case.add_slot(case.config(2, 0, 111, p_init=100.0), 0, lambda prb: 7, soft=False)
     cases[case.name] = case
 
     # a slot ended by the next configuration before any data, whose soft data comes late
