@@ -190,7 +190,18 @@ ci-early: $(LANE)/placed.def $(TOP)/placed.def
 	$(call early_check,ipt_lane,$(LANE)/placed.def)
 	$(call early_check,ipt_top,$(TOP)/placed.def)
 
-ci-floorplan: floorplan-check
+# SLVT share of the placed cells at each level, and a DEF with three of four cells in SLVT, on
+# which the check must fail.
+.PHONY: vt-share vt-share-bad
+vt-share: $(LANE)/placed.def $(TOP)/placed.def
+	$(PYTHON) scripts/vt_share.py ipt_lane $(LANE)/placed.def
+	$(PYTHON) scripts/vt_share.py ipt_top $(TOP)/placed.def
+
+vt-share-bad:
+	$(PYTHON) scripts/vt_share.py ipt_lane tests/cases/vt_share/too_many_slvt.def
+
+ci-floorplan: floorplan-check vt-share
+	$(call must_fail,$(MAKE) --no-print-directory vt-share-bad,FAIL  ipt_lane  SLVT)
 	$(call must_fail,$(MAKE) --no-print-directory floorplan-check-bad,ipt_lane: .* passed$(comma) [1-9][0-9]* failed)
 
 ci-gate: flow-gate flow-gate-bad
