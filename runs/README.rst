@@ -143,6 +143,18 @@ macros over the core.
      - 5,505
      - lane views of ci-final's lane; 4.2% SLVT, 25,373 synthesized cells
 
+   * - lane-cts-1
+     - lane
+     - clock tree (trial)
+     - -578.4
+     - -17,527
+     - -405.0
+     -
+     -
+     -
+     - stock tree step on ci-final's lane; reset fan-out to 184 clock gate
+       enables and port delays against an ideal clock; not used further
+
 The ci-final rows come from ``make ci`` in a fresh clone of the repository
 at 12 threads, whose placed netlists were also proved equal to the RTL.
 
@@ -152,3 +164,4 @@ Records of the runs that decided something:
 * "Top: first placement with the real top RTL" (``top_first_placement.rst``)
 * "Top: regions for the spine and head" (``top_regions.rst``)
 * "Lane: placed timing of the RLS array" (``lane_rls_timing.rst``)
+* "Lane: first clock tree trial" (``lane_first_clock_tree.rst``)
