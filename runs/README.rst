@@ -160,8 +160,8 @@ at 12 threads, whose placed netlists were also proved equal to the RTL.
 
 Records of the runs that decided something:
 
-* "Lane: first synthesis and placement at full size" (``lane_first_synthesis.rst``)
-* "Top: first placement with the real top RTL" (``top_first_placement.rst``)
-* "Top: regions for the spine and head" (``top_regions.rst``)
-* "Lane: placed timing of the RLS array" (``lane_rls_timing.rst``)
-* "Lane: first clock tree trial" (``lane_first_clock_tree.rst``)
+* "Lane: first synthesis and placement at full size"
+* "Top: first placement with the real top RTL"
+* "Top: regions for the spine and head"
+* "Lane: placed timing of the RLS array"
+* "Lane: first clock tree trial"
