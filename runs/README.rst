@@ -165,3 +165,4 @@ Records of the runs that decided something:
 * "Top: regions for the spine and head"
 * "Lane: placed timing of the RLS array"
 * "Lane: first clock tree trial"
+* "Function checks and early sign-off in CI"
