@@ -130,6 +130,11 @@ ready is low. Ready may depend on nothing but internal state. After its
 domain's reset, a port keeps ready low until the logic behind it is out of
 reset.
 
+A port may hold ready, or ``report_valid``, low for a cycle after a
+transfer, so its sustained rate can be one beat every two cycles of its
+clock. The tone stream needs one beat every six core cycles at full load,
+and the soft stream about 11,500 beats a slot.
+
 Tone stream
 -----------
 

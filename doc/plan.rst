@@ -146,7 +146,9 @@ Top units:
   for traffic at or beyond its column.
 * ``selection``: three-entry configuration queue, metric readout in PRB
   order, subband sums with the noise penalty, the report.
-* ``report_port``: output skid buffer.
+* ``report_port``: one output register, loaded only when empty, so that
+  ``report_ready`` drives no 192-bit enable; a beat leaves at most every
+  other cycle, and a report has at most three beats.
 * ``tap``: IEEE 1149.1 controller and the BIST registers.
 * ``clock_reset``: root clock gate, reset synchronisers, the 16-cycle core
   reset hold. Each spine stage registers its own work bit and passes a
