@@ -32,7 +32,7 @@ endef
 # skipped: the netlist and constraints are copied in, and make is told not to remake them.
 orfs = $(MAKE) --no-print-directory -f $(ORFS_MAKEFILE) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(CELLS_BARRED)" \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_BARRED)" \
   -o $(CURDIR)/$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
   -o $(CURDIR)/$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
 
@@ -48,10 +48,10 @@ endef
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1
 
 # VIEWS
-# lane_view CORNER, libraries, database, Liberty out, [LEF out]
+# lane_view CORNER, libraries, database, Liberty out, [LEF out], [SPEF]
 define lane_view
 	mkdir -p $(dir $(4))
-	VIEW_CORNER=$(1) VIEW_LIBS="$(2) $(ASAP7_LIB_DIR)/fakeram_256x128.lib" VIEW_DB=$(3) VIEW_LIB=$(4) $(if $(5),VIEW_LEF=$(5)) \
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2) $(ASAP7_LIB_DIR)/fakeram_256x128.lib" VIEW_DB=$(3) VIEW_LIB=$(4) $(if $(5),VIEW_LEF=$(5)) $(if $(6),VIEW_SPEF=$(6)) \
 	VIEW_TECH_LEF=$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 	VIEW_LEFS="$(call ss_lefs,$(SYNTH_VTS)) $(ASAP7_DIR)/lef/fakeram_256x128.lef" VIEW_RC=$(ASAP7_DIR)/setRC.tcl \
 	$(call pnr_script,flow/ipt_lane/views.tcl,$(dir $(4))/$(1).log) || (tail -20 $(dir $(4))/$(1).log; exit 1)
