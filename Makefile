@@ -17,8 +17,18 @@ FLOW_HOME ?= /opt/orfs/flow
 # twin or with an asynchronous control, latches, and scan flops and clock gates, which only
 # the scan swap and the RTL's own wrappers place.
 CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+# Layout may size the RTL's clock gates and copy them next to their registers, but adds none.
+LAYOUT_BARRED := $(filter-out ICG*,$(CELLS_BARRED))
 
 include tools/tools.mk
+
+# Hand-off views of each level: netlist, DEF, SPEF, SDC, GDS, and the lane's LEF and Liberty.
+LANE_HANDOFF ?= build/handoff/ipt_lane
+TOP_HANDOFF ?= build/handoff/ipt_top
+
+# Checks of the project's own, each in an include of its topic; their tool commands stand in tools/.
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+include $(wildcard mk/*.mk)
 
 design_files = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json)
 design_clocks = $(shell $(PYTHON) -c "import json; print(' '.join(clock['port'] for clock in json.load(open('designs/$(1).json'))['clocks']))")
@@ -31,14 +41,31 @@ LANE := $(FLOW_BUILD)/ipt_lane
 TOP := $(FLOW_BUILD)/ipt_top
 LANE_RESULTS := $(LANE)/results/asap7/ipt_lane/base
 TOP_RESULTS := $(TOP)/results/asap7/ipt_top/base
-LANE_VIEWS := $(LANE)/views
+LANE_VIEWS := $(LANE_HANDOFF)
+LANE_PLACE_FILES := $(addprefix flow/ipt_lane/,config.mk macros.tcl pdn.tcl pins.tcl port_cells.tcl scan_stitch.tcl) \
+  $(addprefix flow/common/,scan_swap.tcl scan_lib.tcl)
+LANE_TREE_FILES := flow/ipt_lane/layout.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_PLACE_FILES := $(addprefix flow/ipt_top/,config.mk macros.tcl pdn.tcl pins.tcl regions.tcl release_regions.tcl place_repair.tcl scan_stitch.tcl) \
+  $(addprefix flow/common/,scan_swap.tcl scan_lib.tcl)
+TOP_TREE_FILES := flow/ipt_top/layout.mk flow/ipt_top/final_layers.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
+
+# Stages are remade when the content of their inputs changes, not their dates: a stamp holds
+# the inputs' checksums and is rewritten only when they change, so a new checkout of the same
+# files remakes nothing. One layout run at a time works in a level's folder.
+STAMPS := $(FLOW_BUILD)/stamps
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+.PHONY: FORCE
+FORCE:
+locked = mkdir -p $(FLOW_BUILD)/$(1) && flock $(FLOW_BUILD)/$(1).lock
 
 # The top reads the lane's views from here. LANE_MODEL names another folder of views, so the
 # top can be placed while the lane's own views are out of date.
 LANE_MODEL ?= $(LANE_VIEWS)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-early
-.PHONY: top-synth top-floorplan top-place top-early floorplan-check floorplan-check-bad pictures
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-early lane-cts lane-route lane-final lane-handoff
+.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-final top-handoff floorplan-check floorplan-check-bad pictures
 
 # LANE
 lane-synth: $(LANE)/synth/ipt_lane.v
@@ -46,27 +73,74 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb $(LANE)/placed.def
 lane-views: $(LANE_VIEWS)/ipt_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/ipt_lane_$(corner).lib)
 
-$(LANE)/synth/ipt_lane.v: $(LANE_RTL) constraints/ipt_lane/func.sdc constraints/ipt_lane/ipt_lane.sdc tools/synth.tcl
+STAMP_lane-synth = $(LANE_RTL) constraints/ipt_lane/func.sdc constraints/ipt_lane/ipt_lane.sdc tools/synth.tcl
+$(LANE)/synth/ipt_lane.v: $(STAMPS)/lane-synth.sum
 	$(call synthesize,ipt_lane,$(LANE)/synth,$(LANE_RTL),constraints/ipt_lane/func.sdc,$(ASAP7_LIB_DIR)/fakeram_256x128.lib,)
 
-$(LANE_RESULTS)/2_floorplan.odb: $(LANE)/synth/ipt_lane.v constraints/ipt_lane/flow.sdc $(wildcard flow/ipt_lane/*) $(wildcard flow/common/*)
+STAMP_lane-floorplan = $(LANE)/synth/ipt_lane.v constraints/ipt_lane/flow.sdc constraints/ipt_lane/ipt_lane.sdc $(LANE_PLACE_FILES)
+$(STAMPS)/lane-floorplan.sum: $(LANE)/synth/ipt_lane.v
+$(LANE_RESULTS)/2_floorplan.odb: $(STAMPS)/lane-floorplan.sum
 	$(call start_layout,ipt_lane,$(LANE)/synth/ipt_lane.v,constraints/ipt_lane/flow.sdc)
-	$(call orfs,ipt_lane) floorplan
+	$(call locked,ipt_lane) $(call orfs,ipt_lane) floorplan
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
-	$(call orfs,ipt_lane) place
+	$(call locked,ipt_lane) $(call orfs,ipt_lane) place
 
 $(LANE)/placed.def: $(LANE_RESULTS)/3_place.odb flow/common/write_def.tcl
 	LAYOUT_DB=3_place.odb LAYOUT_DEF=$(CURDIR)/$@ $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl > $(LANE)/write_def.log
 
-$(LANE_VIEWS)/ipt_lane_slow.lib $(LANE_VIEWS)/ipt_lane.lef: $(LANE_RESULTS)/3_place.odb flow/ipt_lane/views.tcl
-	$(call lane_view,slow,$(call ss_libs,$(SYNTH_VTS)),$(LANE_RESULTS)/3_place.odb,$(LANE_VIEWS)/ipt_lane_slow.lib,$(LANE_VIEWS)/ipt_lane.lef)
+# Each stage's outputs are removed first, since the stock flow's own rules look at dates alone.
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE)/final.def $(LANE)/final.gds
 
-$(LANE_VIEWS)/ipt_lane_typical.lib: $(LANE_RESULTS)/3_place.odb flow/ipt_lane/views.tcl
-	$(call lane_view,typical,$(call corner_libs,TT,$(SYNTH_VTS)),$(LANE_RESULTS)/3_place.odb,$@,)
+STAMP_lane-tree = $(LANE_TREE_FILES)
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane-tree.sum
+	rm -f $(LANE_RESULTS)/4_* $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
+	$(call locked,ipt_lane) $(call orfs,ipt_lane) cts
 
-$(LANE_VIEWS)/ipt_lane_fast.lib: $(LANE_RESULTS)/3_place.odb flow/ipt_lane/views.tcl
-	$(call lane_view,fast,$(call corner_libs,FF,$(SYNTH_VTS)),$(LANE_RESULTS)/3_place.odb,$@,)
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
+	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
+	$(call locked,ipt_lane) $(call orfs,ipt_lane) route
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
+	rm -f $(LANE_RESULTS)/6_*
+	$(call locked,ipt_lane) $(call orfs,ipt_lane) finish
+
+$(LANE)/final.gds: $(LANE_RESULTS)/6_final.gds
+	cp $< $@
+
+$(LANE)/final.def: $(LANE_RESULTS)/6_final.gds flow/common/write_def.tcl flow/common/wiring.tcl
+	LAYOUT_DB=6_final.odb LAYOUT_DEF=$(CURDIR)/$@ $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl > $(LANE)/write_final_def.log
+	WIRING_REPORT=$(CURDIR)/$(LANE)/reports/asap7/ipt_lane/base/6_wiring.rpt $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/wiring.tcl > $(LANE)/wiring.log
+
+# HAND-OFF AND VIEWS
+# Netlist, SPEF, SDC and DEF come from the routed database, and the timing views from that SPEF,
+# one corner a session.
+lane-handoff: $(LANE_HANDOFF)/ipt_lane.spef $(LANE_HANDOFF)/ipt_lane.gds lane-views
+
+STAMP_lane-handoff = flow/common/handoff.tcl constraints/ipt_lane/func.sdc constraints/ipt_lane/ipt_lane.sdc
+$(LANE_HANDOFF)/ipt_lane.spef: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane-handoff.sum
+	mkdir -p $(LANE_HANDOFF)
+	HANDOFF_DIR=$(CURDIR)/$(LANE_HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/ipt_lane/func.sdc RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl > $(LANE_HANDOFF)/handoff.log 2>&1 || (tail -20 $(LANE_HANDOFF)/handoff.log; exit 1)
+
+$(LANE_HANDOFF)/ipt_lane.gds: $(LANE_RESULTS)/6_final.gds
+	mkdir -p $(LANE_HANDOFF)
+	cp $< $@
+
+STAMP_lane-views = flow/ipt_lane/views.tcl constraints/ipt_lane/func.sdc constraints/ipt_lane/ipt_lane.sdc
+LANE_VIEW_INPUTS := $(LANE_HANDOFF)/ipt_lane.spef $(STAMPS)/lane-views.sum
+lane_routed_view = $(call lane_view,$(1),$(2),$(LANE_RESULTS)/6_final.odb,$(3),$(4),$(LANE_HANDOFF)/ipt_lane.spef)
+
+$(LANE_VIEWS)/ipt_lane_slow.lib $(LANE_VIEWS)/ipt_lane.lef: $(LANE_VIEW_INPUTS)
+	$(call lane_routed_view,slow,$(call ss_libs,$(SYNTH_VTS)),$(LANE_VIEWS)/ipt_lane_slow.lib,$(LANE_VIEWS)/ipt_lane.lef)
+
+$(LANE_VIEWS)/ipt_lane_typical.lib: $(LANE_VIEW_INPUTS)
+	$(call lane_routed_view,typical,$(call corner_libs,TT,$(SYNTH_VTS)),$@,)
+
+$(LANE_VIEWS)/ipt_lane_fast.lib: $(LANE_VIEW_INPUTS)
+	$(call lane_routed_view,fast,$(call corner_libs,FF,$(SYNTH_VTS)),$@,)
 
 lane-early: $(LANE)/placed.def
 	signoff run signoff/ipt_lane.toml --early $<
@@ -76,18 +150,63 @@ top-synth: $(TOP)/synth/ipt_top.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb $(TOP)/placed.def
 
-$(TOP)/synth/ipt_top.v: $(TOP_RTL) constraints/ipt_top/func.sdc constraints/ipt_top/ipt_top.sdc tools/synth.tcl $(LANE_MODEL)/ipt_lane_slow.lib
+# The synthesis of the top reads the lane's slow view for its pins; its content, not its date,
+# decides whether the top is remade.
+STAMP_top-synth = $(TOP_RTL) constraints/ipt_top/func.sdc constraints/ipt_top/ipt_top.sdc tools/synth.tcl $(LANE_MODEL)/ipt_lane_slow.lib
+$(STAMPS)/top-synth.sum: $(LANE_MODEL)/ipt_lane_slow.lib
+$(TOP)/synth/ipt_top.v: $(STAMPS)/top-synth.sum
 	$(call synthesize,ipt_top,$(TOP)/synth,$(TOP_RTL),constraints/ipt_top/func.sdc,$(LANE_MODEL)/ipt_lane_slow.lib,ipt_lane)
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/ipt_top.v constraints/ipt_top/flow.sdc $(wildcard flow/ipt_top/*) $(wildcard flow/common/*) $(LANE_MODEL)/ipt_lane.lef
+top_orfs = $(call locked,ipt_top) $(call orfs,ipt_top) LANE_VIEWS=$(CURDIR)/$(LANE_MODEL) LANE_GDS=$(CURDIR)/$(LANE)/final.gds
+
+STAMP_top-floorplan = $(TOP)/synth/ipt_top.v constraints/ipt_top/flow.sdc constraints/ipt_top/ipt_top.sdc $(TOP_PLACE_FILES) \
+  $(LANE_MODEL)/ipt_lane.lef $(LANE_MODEL)/ipt_lane_slow.lib $(LANE_MODEL)/ipt_lane_fast.lib
+$(STAMPS)/top-floorplan.sum: $(TOP)/synth/ipt_top.v $(LANE_MODEL)/ipt_lane.lef $(LANE_MODEL)/ipt_lane_fast.lib
+$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/top-floorplan.sum
 	$(call start_layout,ipt_top,$(TOP)/synth/ipt_top.v,constraints/ipt_top/flow.sdc)
-	$(call orfs,ipt_top) LANE_VIEWS=$(CURDIR)/$(LANE_MODEL) floorplan
+	$(top_orfs) floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
-	$(call orfs,ipt_top) LANE_VIEWS=$(CURDIR)/$(LANE_MODEL) place
+	$(top_orfs) place
 
 $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb flow/common/write_def.tcl
-	LAYOUT_DB=3_place.odb LAYOUT_DEF=$(CURDIR)/$@ $(call orfs,ipt_top) LANE_VIEWS=$(CURDIR)/$(LANE_MODEL) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl > $(TOP)/write_def.log
+	LAYOUT_DB=3_place.odb LAYOUT_DEF=$(CURDIR)/$@ $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl > $(TOP)/write_def.log
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP)/final.def $(TOP)/final.gds
+
+STAMP_top-tree = $(TOP_TREE_FILES)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-tree.sum
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(top_orfs) cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(top_orfs) route
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE)/final.gds
+	rm -f $(TOP_RESULTS)/6_*
+	$(top_orfs) finish
+
+$(TOP)/final.gds: $(TOP_RESULTS)/6_final.gds
+	cp $< $@
+
+$(TOP)/final.def: $(TOP_RESULTS)/6_final.gds flow/common/write_def.tcl flow/common/wiring.tcl
+	LAYOUT_DB=6_final.odb LAYOUT_DEF=$(CURDIR)/$@ $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl > $(TOP)/write_final_def.log
+	WIRING_REPORT=$(CURDIR)/$(TOP)/reports/asap7/ipt_top/base/6_wiring.rpt $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/wiring.tcl > $(TOP)/wiring.log
+
+top-handoff: $(TOP_HANDOFF)/ipt_top.spef $(TOP_HANDOFF)/ipt_top.gds
+
+STAMP_top-handoff = flow/common/handoff.tcl constraints/ipt_top/func.sdc constraints/ipt_top/ipt_top.sdc
+$(TOP_HANDOFF)/ipt_top.spef: $(TOP_RESULTS)/6_final.gds $(STAMPS)/top-handoff.sum
+	mkdir -p $(TOP_HANDOFF)
+	HANDOFF_DIR=$(CURDIR)/$(TOP_HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/ipt_top/func.sdc RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl > $(TOP_HANDOFF)/handoff.log 2>&1 || (tail -20 $(TOP_HANDOFF)/handoff.log; exit 1)
+
+$(TOP_HANDOFF)/ipt_top.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_HANDOFF)
+	cp $< $@
 
 top-early: $(TOP)/placed.def
 	signoff run signoff/ipt_top.toml --early $<
@@ -125,11 +244,11 @@ EQ_BUILD ?= build/ci/equivalence
 .PHONY: equivalence lane-equivalence top-equivalence
 equivalence: lane-equivalence top-equivalence
 
-lane-equivalence: $(LANE_RESULTS)/3_place.odb
-	$(call equivalence,ipt_lane,$(EQ_BUILD)/ipt_lane,$<,$(LANE_RTL),$(call ss_libs,$(SYNTH_VTS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib,,$(call design_clocks,ipt_lane),$(LANE)/synth/stages)
+lane-equivalence: $(LANE_RESULTS)/6_final.gds
+	$(call equivalence,ipt_lane,$(EQ_BUILD)/ipt_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_RTL),$(call ss_libs,$(SYNTH_VTS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib,,$(call design_clocks,ipt_lane),$(LANE)/synth/stages)
 
-top-equivalence: $(TOP_RESULTS)/3_place.odb
-	$(call equivalence,ipt_top,$(EQ_BUILD)/ipt_top,$<,$(TOP_RTL),$(call ss_libs,$(SYNTH_VTS)),ipt_lane,$(call design_clocks,ipt_top),$(TOP)/synth/stages)
+top-equivalence: $(TOP_RESULTS)/6_final.gds
+	$(call equivalence,ipt_top,$(EQ_BUILD)/ipt_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RTL),$(call ss_libs,$(SYNTH_VTS)),ipt_lane,$(call design_clocks,ipt_top),$(TOP)/synth/stages)
 
 # FLOW GATE
 # Placed slack at the slow corner, placement legality and supply connections, read from the
@@ -143,11 +262,11 @@ flow-gate:
 	$(PYTHON) scripts/flow_gate.py --flow $(FLOW_BUILD) --pending signoff/pending ipt_lane ipt_top
 
 flow-gate-bad:
-	$(call must_fail,$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/unreadable --pending signoff/pending ipt_top,FAIL  ipt_top  reports  cannot be read)
-	$(call must_fail,$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/negative --pending $(GATE_CASES)/pending ipt_top,FAIL  ipt_top  slack)
-	$(call must_fail,$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/illegal --pending $(GATE_CASES)/pending_listed ipt_top,FAIL  ipt_top  placement)
-	$(call must_fail,$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/illegal --pending $(GATE_CASES)/pending_listed ipt_top,FAIL  ipt_top  supply)
-	$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/negative --pending $(GATE_CASES)/pending_listed ipt_top
+	$(call must_fail,$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/unreadable --pending signoff/pending ipt_top,FAIL  ipt_top  reports  cannot be read)
+	$(call must_fail,$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/negative --pending $(GATE_CASES)/pending ipt_top,FAIL  ipt_top  slack)
+	$(call must_fail,$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/illegal --pending $(GATE_CASES)/pending_listed ipt_top,FAIL  ipt_top  placement)
+	$(call must_fail,$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/illegal --pending $(GATE_CASES)/pending_listed ipt_top,FAIL  ipt_top  supply)
+	$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/negative --pending $(GATE_CASES)/pending_listed ipt_top
 
 # CONTINUOUS INTEGRATION
 # Every sign-off run writes to its own folder, which it empties first. A check that is meant to
@@ -183,7 +302,7 @@ ci-function:
 	$(call function_check,ipt_lane)
 	$(call function_check,ipt_top)
 
-ci-flow: lane-place lane-views top-place
+ci-flow: lane-final lane-handoff top-final top-handoff
 
 ci-early: $(LANE)/placed.def $(TOP)/placed.def
 	mkdir -p $(CI_BUILD)

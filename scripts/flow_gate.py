@@ -31,11 +31,11 @@ def section(text, title, path):
     return match.group(1)
 
 
-def slow_setup_slack(path):
+def worst_slack(path, check, corners):
     if not path.exists():
         raise Unreadable(f"{path} missing")
     text = path.read_text()
-    paths = section(text, "report_checks -path_delay max", path)
+    paths = section(text, f"report_checks -path_delay {check}", path)
     slacks = []
     for block in re.split(r"^(?=Startpoint:)", paths, flags=re.M):
         if not block.startswith("Startpoint:"):
@@ -44,11 +44,28 @@ def slow_setup_slack(path):
         slack = re.search(r"^\s+(-?\d+(?:\.\d+)?)\s+slack \((?:MET|VIOLATED)\)", block, re.M)
         if not corner or not slack:
             raise Unreadable(f"{path}: a path without corner or slack")
-        if corner.group(1) == "slow":
+        if corner.group(1) in corners:
             slacks.append(float(slack.group(1)))
     if not slacks:
-        raise Unreadable(f"{path}: no path at the slow corner")
+        raise Unreadable(f"{path}: no {check} path at the {' or '.join(corners)} corner")
     return min(slacks)
+
+
+def router_violations(path):
+    if not path.exists():
+        raise Unreadable(f"{path} missing")
+    return sum(line.startswith("violation type:") for line in path.read_text().splitlines())
+
+
+def unrouted_nets(path):
+    if not path.exists():
+        raise Unreadable(f"{path} missing")
+    text = path.read_text()
+    signal = re.search(r"^signal nets (\d+)$", text, re.M)
+    unrouted = re.search(r"^unrouted nets (\d+)$", text, re.M)
+    if not signal or not unrouted or int(signal.group(1)) == 0:
+        raise Unreadable(f"{path}: no count of signal and unrouted nets")
+    return int(unrouted.group(1))
 
 
 def metrics(path):
@@ -66,17 +83,32 @@ def figure(values, key, path):
     return values[key]
 
 
-def judge(level, flow, keys):
+def judge(level, flow, keys, stage):
     reports = flow / level / "reports" / "asap7" / level / "base"
     logs = flow / level / "logs" / "asap7" / level / "base"
     verdicts = []
 
-    # SETUP AT SS
-    slack = slow_setup_slack(reports / "3_detailed_place.rpt")
+    # SLACK
     listed = slack_listed(keys, level)
-    ok = slack >= 0 or listed
-    note = ", listed as pending" if slack < 0 and listed else ""
-    verdicts.append((ok, "slack", f"setup WNS {slack:.2f} ps at the slow corner after placement{note}"))
+    if stage == "placed":
+        checks = [("setup", worst_slack(reports / "3_detailed_place.rpt", "max", ["slow"]), "after placement")]
+    else:
+        final = reports / "6_finish.rpt"
+        checks = [("setup", worst_slack(final, "max", ["slow"]), "after routing"),
+                  ("hold", worst_slack(final, "min", ["slow", "fast"]), "after routing")]
+    for name, slack, when in checks:
+        ok = slack >= 0 or listed
+        note = ", listed as pending" if slack < 0 and listed else ""
+        verdicts.append((ok, "slack", f"{name} WNS {slack:.2f} ps {when}{note}"))
+
+    # ROUTING
+    if stage == "routed":
+        markers = router_violations(reports / "5_route_drc.rpt")
+        unrouted = unrouted_nets(reports / "6_wiring.rpt")
+        listed = f"{level}:routing" in keys
+        ok = (markers == 0 or listed) and unrouted == 0
+        note = ", listed as pending" if markers and listed else ""
+        verdicts.append((ok, "routing", f"{markers} router DRC violations{note}, {unrouted} unrouted nets"))
 
     # MACROS AND PLACEMENT
     placed = logs / "3_5_place_dp.json"
@@ -106,6 +138,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", default="build/flow", type=pathlib.Path)
     parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
+    parser.add_argument("--stage", default="routed", choices=["placed", "routed"])
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
@@ -117,7 +150,7 @@ def main():
     failures = 0
     for level in args.levels:
         try:
-            verdicts = judge(level, args.flow, keys)
+            verdicts = judge(level, args.flow, keys, args.stage)
         except Unreadable as error:
             verdicts = [(False, "reports", f"cannot be read: {error}")]
         for ok, name, detail in verdicts:

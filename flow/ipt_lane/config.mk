@@ -50,8 +50,5 @@ export SCAN_NOT_LAST = *.meta*
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# CLOCK TREE AND REPAIR
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# CLOCK TREE, ROUTING AND FINISH
+include $(FLOW_DIR)/layout.mk

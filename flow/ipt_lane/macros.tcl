@@ -35,7 +35,9 @@ set sram_h [expr {[$master getHeight] / double($dbu)}]
 # Steps are whole sites from the core's west edge, so no rounding can make two SRAMs overlap.
 set site 0.054
 set sram_step [expr {ceil($sram_w / $site) * $site}]
-set channel [expr {floor(($core_ux - $core_lx - 10 * $sram_step) / 5 / $site) * $site}]
+# The backs of neighbouring pairs stand 0.54 um apart: their M4 obstructions need the spacing.
+set back_gap [expr {10 * $site}]
+set channel [expr {floor(($core_ux - $core_lx - 10 * $sram_step - 4 * $back_gap) / 5 / $site) * $site}]
 puts "SRAM pin channel [format %.2f $channel] um"
 
 # The pins sit on M4 tracks (pitch 0.048 um) when the SRAM origin is on that pitch.
@@ -45,7 +47,7 @@ set y [expr {floor(($core_uy - $sram_h) / 0.048) * 0.048}]
 # The SRAMs stand upright along the north edge in five pairs. In each pair the west SRAM is
 # mirrored (MY), so both pin edges face one common channel.
 for {set pair 0} {$pair < 5} {incr pair} {
-  set x_west [expr {$core_lx + $pair * (2 * $sram_step + $channel)}]
+  set x_west [expr {$core_lx + $pair * (2 * $sram_step + $channel + $back_gap)}]
   set x_east [expr {$x_west + $sram_step + $channel}]
   set west [lindex $order [expr {2 * $pair}]]
   set east [lindex $order [expr {2 * $pair + 1}]]

@@ -12,10 +12,17 @@ read_db $::env(VIEW_DB)
 
 # The views are read without port drivers, which the model would otherwise count into every
 # arc. The top's own constraints drive the lane pins.
+# Port delays follow the tree once it is built.
 set ::sdc_views 1
-read_sdc constraints/ipt_lane/func.sdc
+set ::clock_tree_built [info exists ::env(VIEW_SPEF)]
 source $::env(VIEW_RC)
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  read_spef $::env(VIEW_SPEF)
+  read_sdc constraints/ipt_lane/func.sdc
+} else {
+  read_sdc constraints/ipt_lane/func.sdc
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ipt_lane_$::env(VIEW_CORNER) -cell_name ipt_lane $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {

@@ -1,6 +1,7 @@
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_DIR := $(PROJECT_DIR)/flow/ipt_top
-LANE_VIEWS ?= $(PROJECT_DIR)/build/flow/ipt_lane/views
+LANE_VIEWS ?= $(PROJECT_DIR)/build/handoff/ipt_lane
+LANE_GDS ?= $(PROJECT_DIR)/build/flow/ipt_lane/final.gds
 
 # DESIGN
 export DESIGN_NAME = ipt_top
@@ -11,8 +12,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/ipt_top/flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # LIBRARIES
-# The lanes are hard macros, timed by views written from the lane's placed database, which
-# stand as estimates until the lane routes.
+# The lanes are hard macros, timed by views written from the routed lane, one corner a view.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -59,8 +59,5 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/release_regions.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# CLOCK TREE AND REPAIR
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# CLOCK TREE, ROUTING AND FINISH
+include $(FLOW_DIR)/layout.mk
