@@ -28,11 +28,20 @@ define synthesize
 endef
 
 # PLACE AND ROUTE
+# Options of the router's own tree builder. The lane's tree copies clock gates next to their
+# registers, fills leaf clusters up to 40 sinks, and aims at 75 ps of slew at SS (under 60 ps
+# at the typical corner) and 30 ps of skew. The top's tree is built by
+# flow/ipt_top/clock_tree.tcl, whose branches take the same aims, and the stock step keeps it.
+CTS_ARGS_ipt_lane := -max_skew 30 -max_slew 75 -clone_clock_gates -sink_clustering_size 40
+CTS_ARGS_ipt_top := -keep_tree
+CLOCK_BRANCH_ARGS := -max_skew 30 -max_slew 75
+
 # The stock flow runs every step on the router with the project's hooks. Its synthesis step is
 # skipped: the netlist and constraints are copied in, and make is told not to remake them.
 orfs = $(MAKE) --no-print-directory -f $(ORFS_MAKEFILE) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_BARRED)" \
+  CTS_ARGS="$(CTS_ARGS_$(1))" CLOCK_BRANCH_ARGS="$(CLOCK_BRANCH_ARGS)" \
   -o $(CURDIR)/$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
   -o $(CURDIR)/$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
 
