@@ -47,7 +47,7 @@ LANE_PLACE_FILES := $(addprefix flow/ipt_lane/,config.mk macros.tcl pdn.tcl pins
 LANE_TREE_FILES := flow/ipt_lane/layout.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_PLACE_FILES := $(addprefix flow/ipt_top/,config.mk macros.tcl pdn.tcl pins.tcl regions.tcl release_regions.tcl place_repair.tcl scan_stitch.tcl) \
   $(addprefix flow/common/,scan_swap.tcl scan_lib.tcl)
-TOP_TREE_FILES := flow/ipt_top/layout.mk flow/ipt_top/final_layers.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_TREE_FILES := flow/ipt_top/layout.mk flow/ipt_top/clock_tree.tcl flow/ipt_top/final_layers.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
 
 # Stages are remade when the content of their inputs changes, not their dates: a stamp holds
 # the inputs' checksums and is rewritten only when they change, so a new checkout of the same
@@ -58,7 +58,7 @@ $(STAMPS)/%.sum: FORCE
 	@sha256sum $(STAMP_$*) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 .PHONY: FORCE
 FORCE:
-locked = mkdir -p $(FLOW_BUILD)/$(1) && flock $(FLOW_BUILD)/$(1).lock
+locked = flock $(FLOW_BUILD)/$(1).lock
 
 # The top reads the lane's views from here. LANE_MODEL names another folder of views, so the
 # top can be placed while the lane's own views are out of date.
@@ -94,7 +94,7 @@ lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
 lane-final: $(LANE)/final.def $(LANE)/final.gds
 
-STAMP_lane-tree = $(LANE_TREE_FILES)
+STAMP_lane-tree = $(LANE_TREE_FILES) tools/tools.mk
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane-tree.sum
 	rm -f $(LANE_RESULTS)/4_* $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
 	$(call locked,ipt_lane) $(call orfs,ipt_lane) cts
@@ -176,7 +176,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP)/final.def $(TOP)/final.gds
 
-STAMP_top-tree = $(TOP_TREE_FILES)
+STAMP_top-tree = $(TOP_TREE_FILES) tools/tools.mk
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-tree.sum
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(top_orfs) cts

@@ -41,8 +41,31 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # SCAN
+# The lane has no asynchronous reset, clock mux or test point for test mode to switch: its
+# chains shift with scan_en alone, and scan_mode stands in its port list for the top's chains.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane's scan port list has scan_mode for the top's wiring, and nothing inside the lane depends on test mode"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rls_mac"
+text = ["if (pick_extra) begin", "if (EXTRA_NEGATE[t]) begin"]
+reason = "pick_extra is constant zero while the divisor has a unit of its own (SHARE_DET is off at six MAC columns), so no extra operand is ever picked"
+
+[[coverage.exclude]]
+module = "lane_sequencer"
+text = ["default: begin"]
+reason = "the front state register holds only its enumerated codes, and the default arm only sends any other code back to idle"
+
+[[coverage.exclude]]
+module = "state_store"
+text = ["default: begin"]
+reason = "the engine state register holds only its fourteen enumerated codes, and the default arm only sends any other code back to idle"

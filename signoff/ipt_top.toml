@@ -48,9 +48,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "ipt_lane"
-lef = "build/flow/ipt_lane/views/ipt_lane.lef"
-gds = "build/flow/ipt_lane/final.gds"
-lib = { slow = "build/flow/ipt_lane/views/ipt_lane_slow.lib", typical = "build/flow/ipt_lane/views/ipt_lane_typical.lib", fast = "build/flow/ipt_lane/views/ipt_lane_fast.lib" }
+lef = "build/handoff/ipt_lane/ipt_lane.lef"
+gds = "build/handoff/ipt_lane/ipt_lane.gds"
+lib = { slow = "build/handoff/ipt_lane/ipt_lane_slow.lib", typical = "build/handoff/ipt_lane/ipt_lane_typical.lib", fast = "build/handoff/ipt_lane/ipt_lane_fast.lib" }
 
 # SCAN
 [[inserted]]

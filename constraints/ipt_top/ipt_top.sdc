@@ -33,9 +33,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency 550 [get_clocks core_clk]
 
-  # The lanes' timing views hold their own trees, 315 ps at SS (the slow view's longest clock
+  # The lanes' timing views hold their own trees, 385 ps at SS (the slow view's longest clock
   # tree path), so their clock pins are reached that much earlier than the top's registers.
-  set lane_tree 315
+  set lane_tree 385
   set_clock_latency [expr {550 - $lane_tree}] [get_pins {g_lane[*].u_lane/clk}]
 }
 

@@ -1,9 +1,8 @@
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
-# The lane's skew share is 40 ps in the plan, section Clock tree and insertion budget. The
-# slew aim at SS keeps the typical corner's clock pins under 60 ps. Clock gates are copied next
-# to their registers, which takes two levels of buffers out of the tree.
-export CTS_ARGS = -max_skew 30 -max_slew 75 -clone_clock_gates
+# The tree builder's aims and options are the router's own and stand with its hooks: the lane's
+# skew share is 40 ps (the plan, section Clock tree and insertion budget), and clock gates are
+# copied next to their registers, which took two levels of buffers out of the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

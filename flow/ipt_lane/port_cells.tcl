@@ -211,6 +211,9 @@ foreach bterm [$block getBTerms] {
   set last_net [$bterm getNet]
   set base [safe_name "${name}_port"]
   $bterm disconnect
+  # The net behind the port buffer would keep the port's name, which a reader of the DEF takes
+  # for the port itself.
+  $last_net rename "${base}_driver"
   set port_net [odb::dbNet_create $block "${base}_net"]
   $bterm connect $port_net
   set buffer [port_buffer $block BUFx4_ASAP7_75t_SL $base $point]

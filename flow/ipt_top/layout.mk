@@ -1,8 +1,6 @@
 # CLOCK TREE AND REPAIR
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
-# The tree starts at the root gate by the west pin and runs east along the spine to a tap in
-# each lane column. Clock gates are copied next to their registers as in the lane.
-export CTS_ARGS = -max_skew 30 -max_slew 75 -clone_clock_gates
+# The tree is the plan's, built by clock_tree.tcl ahead of the stock step, which then keeps it.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

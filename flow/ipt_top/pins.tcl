@@ -19,9 +19,14 @@ proc port_names {patterns} {
 }
 
 # CLOCKS
-# core_clk enters on the spine's centre line, where the trunk starts. dec_clk enters at the
-# middle of the head's south edge, beside the decoder-clock logic.
-place_pin -pin_name core_clk -layer M6 -location [list 0 $spine_mid] -force_to_die_boundary
+# core_clk enters at the middle of the south edge, in the channel between lane columns 1 and 2,
+# so that the trunk reaches the head and the last column over half the die's length each (the
+# plan, section Clock tree and insertion budget). dec_clk enters at the middle of the head's
+# south edge, beside the decoder-clock logic.
+set lane_width [expr {[[[ord::get_db] findMaster ipt_lane] getWidth] / double($dbu)}]
+set channel $::env(CHANNEL_WIDTH)
+set clock_x [expr {$head_east + $channel + 2 * ($lane_width + $channel) - $channel / 2.0}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
 place_pin -pin_name dec_clk -layer M5 -location [list [expr {($core_lx + $head_east) / 2}] 0] -force_to_die_boundary
 
 # WEST EDGE
@@ -39,5 +44,4 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$core_lx + 1}] [
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks \
   -exclude top:* -exclude right:* \
-  -exclude [format "bottom:%.3f-%.3f" $head_east $die_width] \
-  -exclude [format "left:%.3f-%.3f" [expr {$spine_mid - 1}] [expr {$spine_mid + 1}]]
+  -exclude [format "bottom:%.3f-%.3f" $head_east $die_width]

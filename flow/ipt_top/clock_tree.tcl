@@ -1,0 +1,413 @@
+# The core tree, as the plan gives it in section Clock tree and insertion budget. core_clk enters
+# at the middle of the south edge and climbs a channel to the spine, where the trunk runs west to
+# the head and east to the last lane column. Every branch (the head, each spine stage, each lane
+# column's pair of clock pins, and the registers that stay clocked in idle) leaves the trunk
+# through a delay chain, a copy of the root gate, and a tap. The chains bring every register to
+# the lanes' registers, whose own trees the lane's timing view gives. The tree builder then
+# builds the head's and the stages' own trees from their taps.
+source $::env(PROJECT_DIR)/flow/common/pre_cts.tcl
+
+# The stock flow sources this file inside a procedure, and the procedures below share these.
+global block dbu delay_cell trunk_cell trunk_step spine_y tap_cell gate_cell enable_net test_net branches nodes
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_y 175.0
+set trunk_cell BUFx24_ASAP7_75t_SL
+set tap_cell BUFx16f_ASAP7_75t_SL
+set gate_cell ICGx8DC_ASAP7_75t_SL
+set delay_cell BUFx4_ASAP7_75t_R
+set trunk_step 170.0
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A new buffer at x, y on the input net; returns the buffer and its output net.
+proc clock_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set output [clock_net "${name}_clk"]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  place_at $inst $x $y
+  return [list $inst $output]
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+  }
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock tree: [$inst getName] has no clock input"
+}
+
+# LANE TREE
+# The longest clock tree path of the lane's slow view.
+set lane_tree 0.0
+foreach lib $::env(SLOW_LIB_FILES) {
+  if {![string match "*ipt_lane*" $lib]} {
+    continue
+  }
+  set text [read [set file [open $lib]]]
+  close $file
+  foreach {match values} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text] {
+    foreach value [split $values ","] {
+      set lane_tree [expr {max($lane_tree, $value)}]
+    }
+  }
+}
+if {$lane_tree <= 0} {
+  error "clock tree: no clock tree path in the lane's slow view"
+}
+puts [format "clock tree: lane trees %.1f ps" $lane_tree]
+
+# IDEAL LATENCIES
+# The latencies that stood in for the tree during placement would hide the tree from its
+# builder: the core clock's own, the earlier one at the lanes' clock pins, and the partner
+# clock's, for which the builder would make the whole tree wait.
+unset_clock_latency [get_clocks core_clk]
+unset_clock_latency [get_pins {g_lane[*].u_lane/clk}]
+unset_clock_latency -source [get_clocks core_clk_partner]
+
+# SINKS
+set root_gate [$block findInst u_clock_reset.u_root_gate.u_icg]
+set root_net [[$root_gate findITerm GCLK] getNet]
+set port_net [[$block findBTerm core_clk] getNet]
+set enable_net [[$root_gate findITerm ENA] getNet]
+set test_net [[$root_gate findITerm SE] getNet]
+
+set lane_pins {}
+set stage_sinks {}
+set head_sinks {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $root_gate} {
+    continue
+  }
+  set name [$inst getName]
+  # Names hold their brackets escaped.
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    dict lappend lane_pins [expr {$lane / 2}] $iterm
+  } elseif {[regexp {^g_column\\?\[(\d+)\\?\]} $name -> column]} {
+    dict lappend stage_sinks $column $iterm
+  } else {
+    lappend head_sinks $iterm
+  }
+}
+set ungated_sinks {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getInst] ne $root_gate} {
+    lappend ungated_sinks $iterm
+  }
+}
+
+set columns [lsort -integer [dict keys $lane_pins]]
+set column_x {}
+foreach column $columns {
+  set box [[lindex [dict get $lane_pins $column] 0] getBBox]
+  dict set column_x $column [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+
+# ROOT
+# The pin's wire climbs the channel to the spine, where the root buffer stands. The registers
+# that stay clocked leave from the head's node, the root gate is taken off the pin, and the
+# port net keeps the root buffer alone.
+set pin_box [[$block findBTerm core_clk] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+lassign [clock_buffer clock_root $trunk_cell $root_x $spine_y $port_net] inst root_trunk
+
+# CLOCK UNIT
+# The root gate's enable leaves the clock and reset unit late in the cycle and must reach every
+# gate copy, so the unit moves from the head to the root, half a trunk from the farthest copy.
+# The gate that forms the enable goes too; synthesis gave it a name of its own.
+set enable_driver [[$enable_net getFirstOutput] getInst]
+foreach inst [$block getInsts] {
+  if {([string match "u_clock_reset.*" [$inst getName]] && $inst ne $root_gate) || $inst eq $enable_driver} {
+    $inst setLocation [um $root_x] [um [expr {$spine_y + 8}]]
+  }
+}
+
+# TRUNK
+# Nodes where branches leave, with repeaters no more than trunk_step apart. The head's node is
+# at its east edge.
+proc trunk_to {name from_x to_x net} {
+  set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / $::trunk_step)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set at [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
+    lassign [clock_buffer "${name}_$step" $::trunk_cell $at $::spine_y $net] inst net
+  }
+  return $net
+}
+set head_x 36.0
+set nodes {}
+set west [lsort -real -decreasing [concat [lmap column $columns {expr {[dict get $column_x $column] < $root_x ? [dict get $column_x $column] : [continue]}}] $head_x]]
+set east [lsort -real -increasing [lmap column $columns {expr {[dict get $column_x $column] >= $root_x ? [dict get $column_x $column] : [continue]}}]]
+foreach side {west east} {
+  set x $root_x
+  set net $root_trunk
+  set index 0
+  foreach target [set $side] {
+    set net [trunk_to "clock_trunk_${side}_$index" $x $target $net]
+    dict set nodes [format %.3f $target] $net
+    set x $target
+    incr index
+  }
+}
+proc node_at {x} {
+  return [dict get $::nodes [format %.3f $x]]
+}
+
+# BRANCHES
+# A branch is a gate copy (none for the registers that stay clocked) and a tap. Its delay chain
+# goes in ahead of the first cell later.
+set branches {}
+proc branch {name x y node gate sinks} {
+  global block gate_cell tap_cell enable_net test_net branches
+  if {$gate ne ""} {
+    if {$gate eq "copy"} {
+      set copy [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] "${name}_gate"]
+      [$copy findITerm ENA] connect $enable_net
+      [$copy findITerm SE] connect $test_net
+    } else {
+      set copy $gate
+      $copy swapMaster [[ord::get_db] findMaster $gate_cell]
+      foreach pin {CLK GCLK} {
+        [$copy findITerm $pin] disconnect
+      }
+    }
+    [$copy findITerm CLK] connect $node
+    set gated [clock_net "${name}_gated"]
+    [$copy findITerm GCLK] connect $gated
+    place_at $copy [expr {$x - 3}] $y
+    lassign [clock_buffer "${name}_tap" $tap_cell $x $y $gated] tap net
+    set first $copy
+  } else {
+    lassign [clock_buffer "${name}_tap" $tap_cell $x $y $node] tap net
+    set first $tap
+  }
+  move_loads $sinks $net
+  dict set branches $name [list $first $tap $net]
+}
+# The RTL's root gate serves the head; the other branches get copies of it.
+move_loads [list [$root_gate findITerm CLK]] $port_net
+branch clock_head $head_x $spine_y [node_at $head_x] $root_gate $head_sinks
+# The registers that stay clocked are in the head, but for the clock and reset unit at the root.
+set unit_sinks {}
+set head_ungated {}
+foreach iterm $ungated_sinks {
+  if {[string match "u_clock_reset.*" [[$iterm getInst] getName]]} {
+    lappend unit_sinks $iterm
+  } else {
+    lappend head_ungated $iterm
+  }
+}
+branch clock_ungated [expr {$head_x - 4}] [expr {$spine_y + 6}] [node_at $head_x] "" $head_ungated
+branch clock_unit [expr {$root_x - 4}] [expr {$spine_y + 6}] $root_trunk "" $unit_sinks
+foreach column $columns {
+  set x [dict get $column_x $column]
+  branch "clock_lanes_$column" $x $spine_y [node_at $x] copy [dict get $lane_pins $column]
+  if {[dict exists $stage_sinks $column]} {
+    branch "clock_stage_$column" [expr {$x - 8}] [expr {$spine_y - 6}] [node_at $x] copy [dict get $stage_sinks $column]
+  }
+}
+if {[llength [$root_net getITerms]] == 0 && [llength [$root_net getBTerms]] == 0} {
+  odb::dbNet_destroy $root_net
+}
+
+# Nets behind the clock gates get trees only if they are named, and so do the other clocks.
+set branch_nets [lmap {name branch} $branches {lindex $branch 2}]
+set branch_nets [lmap net $branch_nets {expr {[string match "clock_lanes_*" [$net getName]] ? [continue] : $net}}]
+set other_nets [lmap port {dec_clk tap_tck} {[$block findBTerm $port] getNet}]
+set gated_nets {}
+set search [concat $branch_nets $other_nets]
+while {[llength $search]} {
+  set next {}
+  foreach net $search {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match "ICG*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          lappend gated_nets $gated
+          lappend next $gated
+        }
+      }
+    }
+  }
+  set search $next
+}
+puts "clock tree: [dict size $branches] branches, [llength $gated_nets] gated nets"
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# EVENING OUT
+# A branch is brought to its aim by a chain of delay buffers ahead of its first cell. The chain
+# is measured and corrected, because a buffer's delay depends on where it lands.
+proc pin_arrival {iterm} {
+  set pin [get_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  return [get_property $pin arrival_max_rise]
+}
+proc driver_cell {inst} {
+  set driver [[[clock_input $inst] getNet] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return ""
+  }
+  return [$driver getInst]
+}
+proc chain_of {first name} {
+  set found {}
+  set inst [driver_cell $first]
+  while {$inst ne "" && [string match "${name}_delay_*" [$inst getName]]} {
+    lappend found $inst
+    set inst [driver_cell $inst]
+  }
+  return $found
+}
+proc add_delay {first count name} {
+  set input [clock_input $first]
+  set net [$input getNet]
+  set box [$first getBBox]
+  set x [expr {[$box xMin] / double($::dbu)}]
+  set y [expr {[$box yMin] / double($::dbu)}]
+  set start [llength [chain_of $first $name]]
+  for {set k $start} {$k < $start + $count} {incr k} {
+    lassign [clock_buffer "${name}_delay_$k" $::delay_cell [expr {$x - 2 - 1.5 * ($k % 12)}] $y $net] inst net
+  }
+  move_loads [list $input] $net
+}
+proc remove_delay {first count name} {
+  foreach inst [lrange [chain_of $first $name] 0 [expr {$count - 1}]] {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    move_loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}] $input
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+# even_out NAME, aim, script that gives the branch's mean arrival
+proc even_out {name aim measure} {
+  set first [lindex [dict get $::branches $name] 0]
+  set step 30.0
+  for {set round 0} {$round < 4} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set mean [uplevel #0 $measure]
+    set miss [expr {$aim - $mean}]
+    puts [format "clock tree: %s round %d at %.1f ps, aim %.1f, %d delay buffers" $name $round $mean $aim [llength [chain_of $first $name]]]
+    if {abs($miss) < 0.6 * $step} {
+      return
+    }
+    set count [expr {int(round(abs($miss) / $step))}]
+    if {$miss > 0} {
+      add_delay $first $count $name
+    } else {
+      set chain [llength [chain_of $first $name]]
+      if {$chain == 0} {
+        return
+      }
+      remove_delay $first [expr {min($count, $chain)}] $name
+    }
+  }
+}
+
+# LANE PINS
+# Nearer columns wait for the farthest.
+set arrivals {}
+foreach column $columns {
+  dict set arrivals $column [pin_arrival [lindex [dict get $lane_pins $column] 0]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+foreach column $columns {
+  even_out "clock_lanes_$column" $latest [list pin_arrival [lindex [dict get $lane_pins $column] 0]]
+}
+
+# BRANCH TREES
+clock_tree_synthesis -clk_nets [lmap net [concat $branch_nets $other_nets $gated_nets] {$net getName}] \
+  {*}$::env(CLOCK_BRANCH_ARGS)
+estimate_parasitics -placement
+
+# REGISTERS
+# Each branch's registers are brought to the lanes' pins plus the lanes' own trees.
+set lane_pin_arrival [tcl::mathfunc::max {*}[lmap column $columns {pin_arrival [lindex [dict get $lane_pins $column] 0]}]]
+set aim [expr {$lane_pin_arrival + $lane_tree}]
+puts [format "clock tree: lane pins at %.1f ps, registers aimed at %.1f ps" $lane_pin_arrival $aim]
+
+proc registers_behind {net} {
+  set found {}
+  set search [list $net]
+  while {[llength $search]} {
+    set next {}
+    foreach net $search {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "SDF*" $master] || [string match "DFF*" $master]} {
+          lappend found [$inst getName]
+        } elseif {[string match "ICG*" $master]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[string match "BUF*" $master] || [string match "INV*" $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set search $next
+  }
+  return $found
+}
+proc mean_arrival {names} {
+  set arrivals {}
+  foreach name $names {
+    set pin [get_pins -quiet [list "$name/CLK"]]
+    if {[llength $pin]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "clock tree: no register arrival found"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+# The registers that stay clocked hold the tone port's input registers, which must sit near the
+# neighbours' own latency of 650 ps at SS (the plan, section Clock tree and insertion budget):
+# later, the port's hold needs more delay than its setup can give.
+set port_aim [expr {min($aim, 650.0)}]
+dict for {name branch} $branches {
+  if {[string match "clock_lanes_*" $name]} {
+    continue
+  }
+  set names [registers_behind [lindex $branch 2]]
+  if {[llength $names]} {
+    even_out $name [expr {$name eq "clock_ungated" ? $port_aim : $aim}] [list mean_arrival $names]
+  }
+}
+detailed_placement
