@@ -125,6 +125,8 @@ $(LANE_HANDOFF)/ipt_lane.spef: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane-handof
 	HANDOFF_DIR=$(CURDIR)/$(LANE_HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/ipt_lane/func.sdc RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl > $(LANE_HANDOFF)/handoff.log 2>&1 || (tail -20 $(LANE_HANDOFF)/handoff.log; exit 1)
 
+$(addprefix $(LANE_HANDOFF)/ipt_lane.,v def sdc): $(LANE_HANDOFF)/ipt_lane.spef
+
 $(LANE_HANDOFF)/ipt_lane.gds: $(LANE_RESULTS)/6_final.gds
 	mkdir -p $(LANE_HANDOFF)
 	cp $< $@
@@ -203,6 +205,8 @@ $(TOP_HANDOFF)/ipt_top.spef: $(TOP_RESULTS)/6_final.gds $(STAMPS)/top-handoff.su
 	mkdir -p $(TOP_HANDOFF)
 	HANDOFF_DIR=$(CURDIR)/$(TOP_HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/ipt_top/func.sdc RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl > $(TOP_HANDOFF)/handoff.log 2>&1 || (tail -20 $(TOP_HANDOFF)/handoff.log; exit 1)
+
+$(addprefix $(TOP_HANDOFF)/ipt_top.,v def sdc): $(TOP_HANDOFF)/ipt_top.spef
 
 $(TOP_HANDOFF)/ipt_top.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_HANDOFF)
