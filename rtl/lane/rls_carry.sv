@@ -38,7 +38,9 @@ module rls_carry #(
   if (DEPTH == 0) begin : g_pass
     assign q = d;
   end else begin : g_chain
-    logic [WIDTH-1:0] hold [DEPTH];
+    // Keep the hops in a packed array. An unpacked array can be read as a memory,
+    // and a memory with a write clock for every entry is not mapped back to flops.
+    logic [DEPTH-1:0][WIDTH-1:0] hold;
 
     // Each hop loads once per update, so it has a clock gate of its own in
     // place of a hold multiplexer on every bit.
