@@ -8,6 +8,7 @@ module clock_reset (
   input  logic tap_trst_n,
   input  logic scan_en,
   input  logic work_pending,     // some unit behind the root gate has work
+  input  logic head_reset,       // core_reset one cycle later, as the head takes it
   output logic root_clk,
   output logic root_open,        // the next core_clk edge reaches root_clk
   output logic core_reset,
@@ -30,7 +31,7 @@ module clock_reset (
 
   // The reset is held for 16 cycles after the synchroniser releases, and the
   // head waits 8 more before it accepts a beat, because the lanes leave reset
-  // up to five cycles later through the spine registers.
+  // up to six cycles later through the head and spine registers.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       release_count <= '0;
@@ -77,10 +78,18 @@ module clock_reset (
     end
   end
 
+  // The gate opens for a reset one cycle late, with the head's copy of the
+  // reset, so that no unit behind it sees an edge before its reset arrives.
+  logic reset_open;
+
+  always_ff @(posedge core_clk) begin
+    reset_open <= core_reset;
+  end
+
   ipt_clock_gate u_root_gate (
     .clk         (core_clk),
     .enable      (root_open),
-    .reset_active(core_reset),
+    .reset_active(reset_open),
     .scan_en     (scan_en),
     .gated_clk   (root_clk)
   );
@@ -98,7 +107,7 @@ module clock_reset (
 
   ipt_sync u_core_reset_to_dec (
     .clk(dec_clk),
-    .d  (core_reset),
+    .d  (head_reset),
     .q  (dec_core_reset)
   );
 

@@ -52,6 +52,7 @@ module ipt_top (
   logic tck_reset;
   logic core_tap_reset;
   logic work_pending;
+  logic head_reset_q;
 
   clock_reset u_clock_reset (
     .core_clk      (core_clk),
@@ -62,6 +63,7 @@ module ipt_top (
     .tap_trst_n    (tap_trst_n),
     .scan_en       (scan_en),
     .work_pending  (work_pending),
+    .head_reset    (head_reset_q),
     .root_clk      (root_clk),
     .root_open     (root_open),
     .core_reset    (core_reset),
@@ -71,6 +73,14 @@ module ipt_top (
     .tck_reset     (tck_reset),
     .core_tap_reset(core_tap_reset)
   );
+
+  // The clock unit sits at the clock root in the middle of the die. The reset
+  // is registered again at the head, and the head's units, column 0's gate and
+  // the decoder-clock crossing take it from there, because paths from the root
+  // to the head did not fit in one cycle after routing.
+  always_ff @(posedge core_clk) begin
+    head_reset_q <= core_reset;
+  end
 
   // SPINE BUSES
   // Index c is the input of spine stage c, so index 0 comes from the head and
@@ -140,7 +150,7 @@ module ipt_top (
     .core_clk          (core_clk),
     .clk               (root_clk),
     .root_open         (root_open),
-    .core_reset        (core_reset),
+    .core_reset        (head_reset_q),
     .core_started      (core_started),
     .scan_en           (scan_en),
     .tone_valid        (tone_valid),
@@ -190,7 +200,7 @@ module ipt_top (
     .soft_data     (soft_data),
     .core_clk      (core_clk),
     .clk           (root_clk),
-    .core_reset    (core_reset),
+    .core_reset    (head_reset_q),
     .scan_en       (scan_en),
     .out_valid     (soft_out_valid),
     .out_first     (soft_out_first),
@@ -204,7 +214,7 @@ module ipt_top (
 
   soft_scatter u_soft_scatter (
     .clk               (root_clk),
-    .core_reset        (core_reset),
+    .core_reset        (head_reset_q),
     .in_valid          (soft_out_valid),
     .in_first          (soft_out_first),
     .in_last           (soft_out_last),
@@ -241,7 +251,7 @@ module ipt_top (
 
   selection u_selection (
     .clk                    (root_clk),
-    .core_reset             (core_reset),
+    .core_reset             (head_reset_q),
     .cfg_push               (cfg_push),
     .cfg_word               (cfg_word),
     .cfg_prbs               (cfg_prbs),
@@ -266,7 +276,7 @@ module ipt_top (
 
   report_port u_report_port (
     .clk         (root_clk),
-    .core_reset  (core_reset),
+    .core_reset  (head_reset_q),
     .beat_valid  (selection_beat_valid),
     .beat_data   (selection_beat_data),
     .beat_ready  (selection_beat_ready),
@@ -294,7 +304,7 @@ module ipt_top (
   bist_control u_bist_control (
     .core_clk         (core_clk),
     .clk              (root_clk),
-    .core_reset       (core_reset),
+    .core_reset       (head_reset_q),
     .core_tap_reset   (core_tap_reset),
     .lane_bist_request(lane_bist_request),
     .lane_bist_run    (fwd_bist_run[0]),
@@ -323,7 +333,7 @@ module ipt_top (
   assign work_pending = (|head_pending_q) | selection_pending | ret_work[0];
 
   assign fwd_active[0] = head_sending;
-  assign fwd_reset[0] = core_reset;
+  assign fwd_reset[0] = head_reset_q;
 
   // SPINE STAGES
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
