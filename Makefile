@@ -215,6 +215,16 @@ $(TOP_HANDOFF)/ipt_top.gds: $(TOP_RESULTS)/6_final.gds
 top-early: $(TOP)/placed.def
 	signoff run signoff/ipt_top.toml --early $<
 
+# The bump feed points of the sign-off IR analysis lie on the top's M8 and M9 strap crossings,
+# so they are written again from the routed top whenever its grid changes. The lane's DEF has
+# no such straps, and the script must refuse it.
+.PHONY: bump-sources bump-sources-bad
+bump-sources: $(TOP)/final.def
+	$(PYTHON) scripts/bump_sources.py $< --out signoff/ipt_top.bumps.toml
+
+bump-sources-bad: $(LANE)/final.def
+	$(call must_fail,$(PYTHON) scripts/bump_sources.py $< --out $(FLOW_BUILD)/bumps_bad.toml,has no M8 or no M9 straps)
+
 # CHECKS
 KIT_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(call ss_lefs,$(SYNTH_VTS)) $(ASAP7_DIR)/lef/fakeram_256x128.lef
 floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(3) CHECK_LEFS="$(KIT_LEFS) $(4)" \
@@ -234,11 +244,12 @@ floorplan-check-bad:
 picture = PICTURE_WIDTH=$(4) PICTURE_LEFS="$(KIT_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_splash flow/common/picture.tcl > build/flow/$(basename $(notdir $(2))).log 2>&1
 
-pictures: $(LANE)/placed.def $(TOP)/placed.def
+pictures: $(LANE)/final.def $(TOP)/final.def
 	mkdir -p runs
-	$(call picture,$(LANE)/placed.def,runs/ipt_lane_placed.png,,1600)
-	$(call picture,$(TOP)/placed.def,build/flow/ipt_top_placed_large.png,$(LANE_MODEL)/ipt_lane.lef,8000)
-	convert build/flow/ipt_top_placed_large.png -resize 3000x runs/ipt_top_placed.png
+	PICTURE_CLOCKS=1 $(call picture,$(LANE)/final.def,runs/ipt_lane_routed.png,,1600)
+	PICTURE_CLOCKS=1 $(call picture,$(TOP)/final.def,build/flow/ipt_top_routed_large.png,$(LANE_MODEL)/ipt_lane.lef,8000)
+	convert build/flow/ipt_top_routed_large.png -resize 3000x runs/ipt_top_routed.png
+	convert runs/ipt_top_routed.png -resize 900x runs/ipt_top_routed_small.png
 
 # EQUIVALENCE
 # The placed netlist of each level, after scan swap, stitch and repair, against its RTL. The
@@ -287,6 +298,30 @@ function_check = signoff run signoff/$(1).toml --only lock,design,bench,mutants 
 early_check = signoff run signoff/$(1).toml --early $(2) -j $(THREADS) --out $(CI_BUILD)/signoff/$(1).early \
   > $(CI_BUILD)/$(1).early.log 2>&1; status=$$?; tail -3 $(CI_BUILD)/$(1).early.log; \
   [ $$status -eq 0 ] && tail -1 $(CI_BUILD)/$(1).early.log | grep -q "SIGNOFF PARTIAL"
+
+# SIGN-OFF
+# Both levels from their sources to GDS and their hand-off views, the sign-off command on each,
+# one at a time for memory, and the project's own checks of what the command does not measure.
+# It runs outside CI and goes on past a failure, so that one run shows every miss, and fails at
+# the end if any step did. The sign-off runs stand on lines of their own, so that make -n only
+# prints them. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_CHECKS ?= gatesim gatesim-bad layout-checks layout-checks-bad power power-ir power-bad \
+  floorplan-check flow-gate bump-sources-bad pictures
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/missed
+	-$(MAKE) --no-print-directory lane-final lane-handoff top-final top-handoff || echo layout >> $(SIGNOFF_OUT)/missed
+	-signoff run signoff/ipt_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ipt_lane > $(SIGNOFF_OUT)/ipt_lane.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/ipt_lane.log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/ipt_lane.log || echo ipt_lane >> $(SIGNOFF_OUT)/missed
+	-signoff run signoff/ipt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ipt_top > $(SIGNOFF_OUT)/ipt_top.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/ipt_top.log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/ipt_top.log || echo ipt_top >> $(SIGNOFF_OUT)/missed
+	-for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_OUT)/missed; done
+	@if [ -s $(SIGNOFF_OUT)/missed ]; then echo "signoff: not passed:" $$(cat $(SIGNOFF_OUT)/missed); exit 1; fi; \
+	  echo "signoff: every step passed"
 
 ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) \
   && echo "CI $(1) passed in $$(($$(date +%s) - start)) s" \

@@ -204,7 +204,7 @@ Clocks and modes
      - ``func``, ``bist``
      - ``shift``
    * - core
-     - ``core_clk``, west edge on the spine's centre line
+     - ``core_clk``, south edge, in the channel between lane columns 1 and 2
      - 833 ps
      - 10 ns
    * - decoder
@@ -224,28 +224,47 @@ SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with 5% on-chip variation.
 Clock tree and insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core tree is a trunk along the spine on M6 at double width and spacing,
-one tap per lane column feeding the north and south lane ``clk`` pins, and a
-branch for the head balanced to the lanes.
+The core tree enters in the middle of the south edge, climbs the channel
+between lane columns 1 and 2 to the spine, and runs as a trunk west to the
+head and east to the last column. Every branch leaves the trunk through a
+delay chain, a copy of the root clock gate and a tap: the head, each spine
+stage, each lane column's pair of ``clk`` pins, and the registers that stay
+clocked in idle. The chains bring every register to the lanes' registers,
+whose own trees are in the lane's timing view. The plan first put the pin on
+the west edge, at the spine's end; the measured trunk (63 ps for each
+170 um stage at SS) then reached the last column at 527 ps, and from the
+middle it reaches every column at 464 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment (SS, pin to flop)
      - Budget (ps)
-   * - root buffer and root clock gate
-     - 50
-   * - trunk to the far column
-     - 250
-   * - column tap and lane clock gate
-     - 50
+     - Routed (ps)
+   * - root buffer, trunk, delay chain, gate copy and tap to a lane pin
+     - 350
+     - 337 to 376
    * - lane tree
      - 200
+     - 325 to 395
    * - total
      - 550
+     - up to 786
 
-With a 5% late derate the total is 578 ps against the 650 ps cap. Skew is held
-to 120 ps flat, of which a lane's own tree may take 40 ps.
+With a 5% late derate the budget's total is 578 ps against the 650 ps cap.
+The routed figures are flat at SS with the 5% derate (run record "Flat
+timing, clock insertion and layout figures after routing"). The cap is not
+met yet: the lane's tree is almost twice its share, and the head's registers
+are brought to the lanes' latency. Skew is held to 120 ps flat, of which a
+lane's own tree may take 40 ps. It reads 277.8 ps over the top's registers
+and 69.4 ps inside a lane.
+
+The root gate's enable comes from registers at the full latency and must
+reach gate copies that are clocked 300 to 450 ps earlier, so the clock
+unit's registers hang on a branch of their own at the root. The core reset
+leaves that unit once and is registered again at the head, from where it
+reaches the head's units, column 0 and the decoder-clock crossing (run record
+"Top: the head's own copy of the core reset").
 
 The RE buffer and the detector build their trees to 650 ps and exchange data
 with us flop to flop. A port register clocked at our mean latency of 550 ps
@@ -326,8 +345,9 @@ input's first register within 20 um of its pin, so the lane's timing views
 show short port arcs (about 100 ps clock to output at SS) and the spine flops
 keep their share of the lane port budget.
 
-The tone stream, report, ``core_clk``, ``core_rst_n``, TAP and scan pins are
-on the west edge of the head. The soft port, ``dec_clk`` and ``dec_rst_n`` are
+The tone stream, report, ``core_rst_n``, TAP and scan pins are on the west
+edge of the head, and ``core_clk`` in the middle of the south edge (section
+Clock tree and insertion budget). The soft port, ``dec_clk`` and ``dec_rst_n`` are
 on the head's south edge, with the decoder-clock logic at the head's south
 end. The top routes to M7, and M8 and M9 carry only power. Supply enters from
 bumps on M9 at 50 um pitch, VDD and VSS alternating over the whole outline.

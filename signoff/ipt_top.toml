@@ -1,4 +1,4 @@
-include = "signoff/ipt_top.limits.toml"
+include = ["signoff/ipt_top.limits.toml", "signoff/ipt_top.bumps.toml"]
 design = "designs/ipt_top.json"
 
 [files]

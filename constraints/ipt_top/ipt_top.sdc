@@ -111,10 +111,14 @@ set_output_delay {*}$dec_mean -max 445 [get_ports soft_ready]
 set_output_delay {*}$dec_mean -min 0 [get_ports soft_ready]
 
 # TEST ACCESS PORT
+# The outside takes 40% of the TAP period, 8 ns of the functional 20 ns. At the 10 ns shift
+# period it keeps 40%, because TDO leaves on the falling edge and a fixed 8 ns would not fit
+# in the half period that remains.
 set tap_mean [at_mean_arrival tap_tck]
-set_input_delay {*}$tap_mean -max 8000 [get_ports {tap_tms tap_tdi}]
+set tap_outside [expr {0.4 * $tap_period}]
+set_input_delay {*}$tap_mean -max $tap_outside [get_ports {tap_tms tap_tdi}]
 set_input_delay {*}$tap_mean -min 0 [get_ports {tap_tms tap_tdi}]
-set_output_delay {*}$tap_mean -max 8000 [get_ports tap_tdo]
+set_output_delay {*}$tap_mean -max $tap_outside [get_ports tap_tdo]
 set_output_delay {*}$tap_mean -min 0 [get_ports tap_tdo]
 
 # SCAN PORTS
