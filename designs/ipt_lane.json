@@ -34,7 +34,7 @@
       "+cases=config_sequence +lane=7",
       "+cases=lane6_one_prb +lane=6",
       "+cases=lane1_two_prbs +lane=1",
-      "+cases=early_config +lane=0",
+      "+cases=early_config,slicer_edges +lane=0",
       "+cases=pairing_ahead,pairing_behind +lane=0",
       "+cases=pairing_behind,stream_errors +lane=3",
       "+cases=stream_errors,large_p_init +lane=0",

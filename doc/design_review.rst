@@ -42,10 +42,11 @@ First review
      - 273 PRBs at 4-PRB subbands need 207 bits of picks, more than one beat
      - medium
      - header beat and one or two pick beats
-     - top bench ``+cases=reports_51 +report_hold=12`` (all four sizes at 51
-       PRBs); 273 PRBs at 4-PRB subbands in ``config_sequence`` and
-       ``full_band_two_symbols``. 273 PRBs at 8 to 32 PRBs a subband are
-       checked only in the model's cases, not run at the top (weakness)
+     - top bench ``+cases=reports_51,rank2_saturation +report_hold=12`` (all
+       four sizes at 51 PRBs); 273 PRBs at 4-PRB subbands in
+       ``config_sequence`` and ``full_band_ties``. 273 PRBs at 8 to 32 PRBs a
+       subband are checked only in the model's cases, not run at the top
+       (weakness)
    * - O4, B1
      - cycles per stream beat at 273 PRBs read 6.33, not 6, because lane 7
        owns 21 PRBs
@@ -61,8 +62,10 @@ First review
      - every clock gate enable ORed with its domain's reset; the core reset
        is held 16 cycles after release
      - top bench ``+test=reset_core``, followed by the full-band case
-       ``full_band_two_symbols`` from the initial state; the four-state
-       power-up simulation is not yet a project script (open)
+       ``full_band_ties`` from the initial state; the four-state
+       power-up of the netlists in ``make gatesim`` (target
+       ``powerup-x``), where every control output must be known after
+       reset
    * - L2
      - the TAP reset needs ``tap_tck``; a stopped BIST leaves March data as
        hypothesis state
@@ -91,7 +94,7 @@ First review
      - end-of-slot sweep on an early configuration beat; the short slot's
        remaining symbols are freed as they arrive
      - top bench run with ``stream_errors`` and ``early_config_one_prb``,
-       lane bench ``+cases=early_config +lane=0``
+       lane bench ``+cases=early_config,slicer_edges +lane=0``
    * - B2
      - at-speed BIST draws about eleven times the full-load macro power, on
        one macro per lane
@@ -151,8 +154,9 @@ Second review
      - high
      - the scatter compares a soft slot with the oldest tone slot that still
        lacks soft symbols, and pops it only when all 14 are filled or voided
-     - top bench run with ``short_late_soft``: slot 7 is ended by slot 8's
-       configuration before any data, and its soft slot arrives late
+     - top bench run with ``late_soft_queue``: slot 120 is ended by slot
+       121's configuration before any data, and its soft slot arrives late,
+       behind four empty slots that fill the scatter's slot queue
    * - R6
      - port registers clocked 100 ps before the neighbours fail hold at the
        detector after a clean sign-off

@@ -242,23 +242,206 @@ def quantize(values, fraction, width):
     return re, im
 
 
+# SLICER EDGES
+
+def slice_limits(modulation):
+    """Smallest equalised value of each slicer level above the lowest (f = 12)."""
+    inverse = model.POINT_SCALE_INV[modulation]
+    half = model.LEVELS[modulation] // 2
+    limits = []
+    for j in range(1, half):
+        limits.append((j * (1 << 25) + inverse - 1) // inverse)
+        limits.append(-((j * (1 << 25)) // inverse))
+    return limits
+
+
+def edge_numerators(modulation, quotient, leading):
+    """Rank-1 numerators whose slice changes if the quotient were one lower."""
+    shift = 27 - leading
+    found = []
+    for limit in slice_limits(modulation):
+        ends = sorted((limit * (1 << shift) / quotient, limit * (1 << shift) / (quotient - 1)))
+        numerator = int(ends[0]) // 4 * 4 - 8
+        while numerator <= ends[1] + 8:
+            if (model.slice_axis(model.divide(numerator, (quotient, leading)), modulation) !=
+                    model.slice_axis(model.divide(numerator, (quotient - 1, leading)), modulation)):
+                found.append(numerator)
+            numerator += 4
+    return found
+
+
+def matched_re(state, residual):
+    return sum(state.h[a][0][0] * residual[a][0] + state.h[a][0][1] * residual[a][1] for a in range(4))
+
+
+def edge_tone(states, y, hs, soft):
+    """Moves y so that a rank-1 hypothesis slices its real axis on an edge.
+
+    The hypothesis taken is the one whose reciprocal lies nearest above a
+    whole quotient, and the edge is one where a quotient one unit low gives
+    another level. Rounding faults of the divider and the reciprocal then
+    change the error. y is returned unchanged when no edge can be reached.
+    """
+    best = None
+    for hyp in (1, 2, 3):
+        g00 = model.sat(sum(v[0] ** 2 + v[1] ** 2 for v in (states[hyp].h[a][0] for a in range(4))) >> 10, 18)
+        divisor = max(4 * g00, 16)
+        leading = 24 - divisor.bit_length()
+        mantissa = ((divisor << leading) >> 8) & 0xFFFF
+        if mantissa == 0x8000:
+            continue
+        fraction = ((1 << 31) % mantissa) / mantissa
+        if best is None or fraction < best[0]:
+            best = (fraction, hyp, model.recip(4 * g00))
+    if best is None:
+        return y
+    _, hyp, (quotient, leading) = best
+    state = states[hyp]
+    residual = model.cancel(y, hs, soft)
+    offset = [(y[a][0] - residual[a][0], y[a][1] - residual[a][1]) for a in range(4)]
+    current = matched_re(state, residual)
+
+    # The two largest coefficients of the real matched filter take the change
+    weights = sorted(((abs(state.h[a][0][part]), a, part) for a in range(4) for part in range(2)), reverse=True)
+    (c1, a1, part1), (c2, a2, part2) = weights[0], weights[1]
+    if c1 == 0 or c2 == 0:
+        return y
+    c1 = state.h[a1][0][part1]
+    c2 = state.h[a2][0][part2]
+    targets = sorted(edge_numerators(model.modulation_of(hyp), quotient, leading), key=lambda n: abs(32 * n - current))
+    for numerator in targets[:4]:
+        low = 128 * (numerator // 4)
+        for step1 in sorted(range(-400, 401), key=abs):
+            rest = current + c1 * step1
+            # c2 * step2 must land in [low - rest, low - rest + 127]
+            ends = (low - rest, low - rest + 127) if c2 > 0 else (low - rest + 127, low - rest)
+            step2 = -((-ends[0]) // c2)
+            if step2 * c2 > max(ends) or step2 * c2 < min(ends) or abs(step2) > 400:
+                continue
+            moved = [list(pair) for pair in y]
+            moved[a1][part1] += step1
+            moved[a2][part2] += step2
+            if any(not -2048 <= v <= 2047 for pair in moved for v in pair):
+                continue
+            moved = [tuple(pair) for pair in moved]
+            check = model.cancel(moved, hs, soft)
+            if any(check[a][p] != moved[a][p] - offset[a][p] for a in range(4) for p in range(2)):
+                continue
+            z = model.sat(matched_re(state, check) >> 7, 18)
+            if 4 * z == numerator:
+                return moved
+    return y
+
+
+# SUBBAND TIES
+
+class ToneError:
+    """The error power of one hypothesis on one tone, for states that stay fixed while r varies."""
+
+    def __init__(self, state, hyp):
+        self.rank = model.rank_of(hyp)
+        self.modulation = model.modulation_of(hyp)
+        self.h = state.h
+        h = state.h
+        self.g00 = model.sat(sum(h[a][0][0] ** 2 + h[a][0][1] ** 2 for a in range(4)) >> 10, 18)
+        if self.rank == 1:
+            self.reciprocal = model.recip(4 * self.g00)
+            return
+        self.g11 = model.sat(sum(h[a][1][0] ** 2 + h[a][1][1] ** 2 for a in range(4)) >> 10, 18)
+        cross = [model.cmul_conj(h[a][0], h[a][1]) for a in range(4)]
+        self.g01 = (model.sat(sum(c[0] for c in cross) >> 10, 18), model.sat(sum(c[1] for c in cross) >> 10, 18))
+        det = (self.g00 * self.g11 - (self.g01[0] ** 2 + self.g01[1] ** 2)) >> 12
+        self.reciprocal = model.recip(model.sat(det, 24))
+
+    def error(self, r):
+        h = self.h
+        z = []
+        for l in range(self.rank):
+            terms = [model.cmul_conj(h[a][l], r[a]) for a in range(4)]
+            z.append((model.sat(sum(t[0] for t in terms) >> 7, 18), model.sat(sum(t[1] for t in terms) >> 7, 18)))
+        if self.rank == 1:
+            numerators = [(model.sat(4 * z[0][0], 24), model.sat(4 * z[0][1], 24))]
+        else:
+            term0 = model.cmul(self.g01, z[1])
+            term1 = model.cmul_conj(self.g01, z[0])
+            numerators = [
+                (model.sat((self.g11 * z[0][0] - term0[0]) >> 12, 24), model.sat((self.g11 * z[0][1] - term0[1]) >> 12, 24)),
+                (model.sat((self.g00 * z[1][0] - term1[0]) >> 12, 24), model.sat((self.g00 * z[1][1] - term1[1]) >> 12, 24)),
+            ]
+        x = [(model.slice_axis(model.divide(n[0], self.reciprocal), self.modulation),
+              model.slice_axis(model.divide(n[1], self.reciprocal), self.modulation)) for n in numerators]
+        if self.rank == 1:
+            x.append((0, 0))
+        power = 0
+        for a in range(4):
+            products = [model.cmul(h[a][l], x[l]) for l in range(2)]
+            e_re = model.sat(r[a][0] - ((products[0][0] + products[1][0]) >> 15), 16)
+            e_im = model.sat(r[a][1] - ((products[0][1] + products[1][1]) >> 15), 16)
+            power += e_re * e_re + e_im * e_im
+        return model.usat(power >> 8, 32)
+
+
+def moved_tones(y, r, reach, stride):
+    """Copies of one tone with one part of y moved, smallest moves first, and their residuals."""
+    for step in sorted(range(-reach, reach + 1, stride), key=abs):
+        for a in range(4):
+            for part in range(2):
+                if step == 0 and (a, part) != (0, 0):
+                    continue
+                if not -2048 <= y[a][part] + step <= 2047:
+                    continue
+                y_moved = [list(pair) for pair in y]
+                r_moved = [list(pair) for pair in r]
+                y_moved[a][part] += step
+                r_moved[a][part] += step
+                yield [tuple(pair) for pair in y_moved], [tuple(pair) for pair in r_moved]
+
+
+def subband_scores(lanes, config, band):
+    size = config.subband_size()
+    first = band * size
+    last = min(first + size, config.prb_count)
+    scores = []
+    for hyp in range(model.HYPOTHESES):
+        total = 0
+        for prb in range(first, last):
+            lane = lanes[prb // model.PRBS_PER_LANE]
+            local = prb % model.PRBS_PER_LANE
+            if local in lane.states and local not in lane.fresh:
+                total += lane.states[local][hyp].metric
+        scores.append(total + ((config.weights[hyp] * config.noise * (last - first) * 168) >> 4))
+    return scores
+
+
+def tie_target(scores, even):
+    """Distance of the two best scores from a tie (even) or from the higher h winning by one."""
+    ranked = sorted(range(model.HYPOTHESES), key=lambda hyp: (scores[hyp], hyp))
+    low, high = sorted(ranked[:2])
+    room = scores[ranked[2]] - max(scores[low], scores[high])
+    return abs(scores[high] - scores[low] + (0 if even else 1)), room
+
+
 class Scenario:
     """One case: a serving link, one interferer channel per type and the streams."""
 
-    def __init__(self, name):
+    def __init__(self, name, interferer_power=INTERFERER_POWER):
         self.name = name
         self.rng = np.random.default_rng(zlib.crc32(name.encode()))
         self.serving = band_channel(self.rng, 2, SERVING_POWER)
-        self.interferers = [band_channel(self.rng, model.rank_of(hyp), INTERFERER_POWER) for hyp in range(8)]
+        self.interferers = [band_channel(self.rng, model.rank_of(hyp), interferer_power) for hyp in range(8)]
         self.tone_beats = []
         self.soft_data = {}
         self.soft_order = []
+        self.soft_length = {}
+        self.passes = []
+        self.tied = 0
 
-    def config(self, prb_count, subband_code, slot, inr_db=15.0, restart=False, forgetting=FORGETTING, p_init=P_INIT):
+    def config(self, prb_count, subband_code, slot, inr_db=15.0, restart=False, forgetting=FORGETTING, p_init=P_INIT,
+               weights=WEIGHTS):
         lam, lam_inv = lambda_pair(forgetting)
         noise_power = INTERFERER_POWER / 10 ** (inr_db / 10)
         noise = int(round(noise_power * 1024))
-        return model.Config(prb_count, subband_code, restart, slot, lam, lam_inv, to_fixed(p_init, 16, 24), noise, WEIGHTS)
+        return model.Config(prb_count, subband_code, restart, slot, lam, lam_inv, to_fixed(p_init, 16, 24), noise, weights)
 
     def soft_symbols(self, prb_count):
         """Serving QPSK soft symbols of one slot, shape (14, 12 P, 2), f = 6 integers."""
@@ -266,13 +449,18 @@ class Scenario:
         axis = lambda: (2 * self.rng.integers(0, 2, (model.SYMBOLS, tones, 2)) - 1) * 45
         return axis() + 1j * axis()
 
-    def add_slot(self, config, beats, interferer, past=0, soft=True, inr_db=15.0):
-        """Adds a configuration beat and its first data beats; interferer(prb) gives the type."""
+    def add_slot(self, config, beats, interferer, past=0, soft=True, inr_db=15.0, soft_length=model.SYMBOLS):
+        """Adds a configuration beat and its first data beats; interferer(prb) gives the type.
+
+        The soft slot ends after soft_length symbols, and the next soft slot
+        voids the rest.
+        """
         prb_count = config.prb_count
         self.tone_beats.append((1, config.encode()))
         soft_symbols = self.soft_symbols(prb_count)
         if soft:
             self.soft_order.append(config.slot)
+            self.soft_length[config.slot] = soft_length
         self.soft_data[config.slot] = soft_symbols
         order = model.symbol_order(prb_count)
         per_symbol = model.TONES_PER_PRB * prb_count
@@ -299,6 +487,93 @@ class Scenario:
             for _ in range(past):
                 self.tone_beats.append((0, int(self.rng.integers(0, 1 << 62))))
 
+    def slot_beats(self, slot):
+        """Index of the configuration beat of slot, its config and the PRB of each of its data beats."""
+        starts = [index for index, (cfg, _) in enumerate(self.tone_beats) if cfg]
+        start = next(index for index in starts if model.Config.decode(self.tone_beats[index][1]).slot == slot)
+        config = model.Config.decode(self.tone_beats[start][1])
+        end = min([index for index in starts if index > start] + [len(self.tone_beats)])
+        order = model.symbol_order(config.prb_count)
+        per_symbol = len(order)
+        prbs = []
+        for index in range(end - start - 1):
+            lane, lane_tone = order[index % per_symbol]
+            prbs.append(model.PRBS_PER_LANE * lane + lane_tone // model.TONES_PER_PRB)
+        return start, config, prbs
+
+    def move_tones(self, slot, mover):
+        """Runs the lanes through the data beats of slot, letting mover replace y before each tone.
+
+        mover(index, states, y, hs, soft, lanes, config) gets the data beat's
+        index in the slot and the eight states of its PRB, and returns y or a
+        new y. The lanes start from the model's state after the slots
+        before, and the slot must get its own soft slot.
+        """
+        start, config, prbs = self.slot_beats(slot)
+        if slot not in self.soft_order:
+            raise ValueError(f"slot {slot} has no soft data")
+        order = model.symbol_order(config.prb_count)
+        soft = self.soft_data[slot]
+        lanes = model.run(self.tone_beats[:start + 1], self.soft_slots())["lanes"]
+        for index in range(len(prbs)):
+            symbol = index // len(order)
+            lane, lane_tone = order[index % len(order)]
+            tone = model.PRBS_PER_LANE * model.TONES_PER_PRB * lane + lane_tone
+            y, hs = model.decode_tone(self.tone_beats[start + 1 + index][1])
+            soft_pairs = [(int(soft[symbol, tone, l].real), int(soft[symbol, tone, l].imag)) for l in range(2)]
+            states = lanes[lane].state_of(lane_tone // model.TONES_PER_PRB, config)
+            moved = mover(index, states, y, hs, soft_pairs, lanes, config)
+            if moved is not y:
+                y = moved
+                self.tone_beats[start + 1 + index] = (0, model.encode_tone(y, hs))
+            residual = model.cancel(y, hs, soft_pairs)
+            for hyp in range(model.HYPOTHESES):
+                states[hyp] = model.tone_update(states[hyp], residual, hyp, config.lam, config.lam_inv)
+
+    def edge_slot(self, slot):
+        """Moves tones of slot onto slicer edges (see edge_tone) at write time."""
+        def mover(index, states, y, hs, soft, lanes, config):
+            return edge_tone(states, y, hs, soft)
+
+        self.passes.append(lambda: self.move_tones(slot, mover))
+
+    def tie_slot(self, slot):
+        """Moves tones of slot so that every subband ends on a near tie, at write time.
+
+        Even subbands end with their two best scores equal, so the lower h
+        wins, and odd ones with the higher h ahead by one. Any change of a
+        metric in either direction then moves a pick. The last tone of a
+        subband sets the tie exactly, and the tones of the same PRB among the
+        eleven before it steer the two best scores together.
+        """
+        def mover(index, states, y, hs, soft, lanes, config):
+            band = beat_prbs[index] // config.subband_size()
+            if index not in steering[band]:
+                return y
+            final = index == steering[band][-1]
+            base = subband_scores(lanes, config, band)
+            errors = [ToneError(states[hyp], hyp) for hyp in range(model.HYPOTHESES)]
+            residual = model.cancel(y, hs, soft)
+            best = None
+            for y_moved, r_moved in moved_tones(y, residual, 4095 if final else 400, 1 if final else 25):
+                scores = [base[hyp] + errors[hyp].error(r_moved) for hyp in range(model.HYPOTHESES)]
+                distance, room = tie_target(scores, band % 2 == 0)
+                if final and distance == 0 and room > 0:
+                    self.tied += 1
+                    return y_moved
+                if not final and (best is None or distance - min(room, 200) < best[0]):
+                    best = (distance - min(room, 200), y_moved)
+            return best[1] if best else y
+
+        _, config, beat_prbs = self.slot_beats(slot)
+        steering = {}
+        for index, prb in enumerate(beat_prbs):
+            steering.setdefault(prb // config.subband_size(), []).append(index)
+        for band, indices in steering.items():
+            last_prb = beat_prbs[indices[-1]]
+            steering[band] = [index for index in indices[-model.TONES_PER_PRB:] if beat_prbs[index] == last_prb]
+        self.passes.append(lambda: self.move_tones(slot, mover))
+
     def add_stray_beats(self, count):
         for _ in range(count):
             self.tone_beats.append((0, int(self.rng.integers(0, 1 << 62))))
@@ -313,7 +588,7 @@ class Scenario:
         for number in self.soft_order:
             data = self.soft_data[number]
             symbols = []
-            for symbol in range(model.SYMBOLS):
+            for symbol in range(self.soft_length.get(number, model.SYMBOLS)):
                 words = []
                 for beat in range(data.shape[1] // 4):
                     pairs = [[(int(data[symbol, 4 * beat + t, l].real), int(data[symbol, 4 * beat + t, l].imag))
@@ -324,6 +599,8 @@ class Scenario:
         return slots
 
     def write(self):
+        for tone_pass in self.passes:
+            tone_pass()
         folder = CASES / self.name
         soft_slots = self.soft_slots()
         result = model.run(self.tone_beats, soft_slots)
@@ -425,6 +702,33 @@ def slot_cases():
     case.add_slot(case.config(273, 0, 91), 0, by_subband(4), soft=False)
     cases[case.name] = case
 
+    # A full-band symbol and five PRBs a lane of the next, with every
+    # subband ending on a near tie, so that a change in any lane's metrics
+    # moves a pick, and p_init at its rank-2 limit of 16. Three slots come
+    # first, so that the second symbol takes another place in the lanes'
+    # symbol queues: two empty ones and one whose soft slot ends after one
+    # symbol. That symbol is long enough for the headers of the empty slots
+    # to be built before the next soft slot voids the rest. The soft slot of
+    # the tuned slot ends after two symbols, and that of the last slot, which
+    # the stream leaves open, after one.
+    case = Scenario("full_band_ties")
+    for slot in (80, 81):
+        case.add_slot(case.config(0, 0, slot), 0, lambda prb: 0, soft=False)
+    case.add_slot(case.config(273, 0, 82), 8 * 12, lambda prb: 1, soft_length=1)
+    case.add_slot(case.config(273, 0, 83, inr_db=22.0, p_init=16.0), 3276 + 8 * 60, by_subband(4, 5), soft_length=2)
+    case.tie_slot(83)
+    case.add_slot(case.config(273, 0, 84), 0, by_subband(4), soft_length=1)
+    cases[case.name] = case
+
+    # tones moved onto slicer edges where a reciprocal one unit low changes
+    # the level, in a whole slot of four PRBs. The interferer is four times
+    # stronger than usual, so that g00 reaches 2**15 and the reciprocal's
+    # mantissa takes odd values.
+    case = Scenario("slicer_edges", interferer_power=1.0)
+    case.add_slot(case.config(4, 0, 130, inr_db=25.0), 14 * 48, lambda prb: 3 - prb % 4, inr_db=25.0)
+    case.edge_slot(130)
+    cases[case.name] = case
+
     # beats before the first configuration and past the configured count
     case = Scenario("stream_errors")
     case.add_stray_beats(5)
@@ -454,11 +758,33 @@ def slot_cases():
     case.add_slot(case.config(2, 0, 111, p_init=100.0), 0, lambda prb: 7, soft=False)
     cases[case.name] = case
 
+    # rank-2 types alone, with p_init three times its rank-2 limit, so that H
+    # saturates in lanes 0 and 1 and a saturated value moves a pick. Types 0
+    # to 4 take the largest weight, and the configured noise is 35 dB above
+    # that of the data, which keeps them out of every pick.
+    case = Scenario("rank2_saturation")
+    rank2_only = (255, 255, 255, 255, 255, 0, 0, 0)
+    for slot in (150, 151):
+        case.add_slot(case.config(44, 0, slot, inr_db=-10.0, p_init=48.0, weights=rank2_only), 192, lambda prb: 7,
+                      inr_db=25.0)
+    case.add_slot(case.config(44, 0, 152, p_init=48.0), 0, lambda prb: 7, soft=False)
+    cases[case.name] = case
+
     # a slot ended by the next configuration before any data, whose soft data comes late
     case = Scenario("short_late_soft")
     case.add_slot(case.config(2, 0, 7), 0, lambda prb: 2)
     case.add_slot(case.config(2, 0, 8), 2 * 24, lambda prb: 2)
     case.add_slot(case.config(2, 0, 9), 0, lambda prb: 2, soft=False)
+    cases[case.name] = case
+
+    # a slot ended before any data, whose soft data comes late, four empty
+    # slots and a whole slot: the empty slots wait behind the first in the
+    # scatter's slot queue, which fills while their reports leave
+    case = Scenario("late_soft_queue")
+    case.add_slot(case.config(1, 0, 120), 0, lambda prb: 2)
+    for slot in range(121, 125):
+        case.add_slot(case.config(0, 0, slot), 0, lambda prb: 2, soft=False)
+    case.add_slot(case.config(1, 0, 125), 14 * 12, lambda prb: 2)
     cases[case.name] = case
 
     # sustained workloads, which end inside their slot
@@ -525,6 +851,8 @@ def main():
             continue
         result = case.write()
         print(f"{name}: {len(case.tone_beats)} tone beats, {len(result['reports'])} report beats")
+        if case.tied:
+            print(f"  {case.tied} subbands tied")
         for line in describe(result):
             print("  " + line)
     return 0
