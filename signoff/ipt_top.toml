@@ -64,3 +64,41 @@ reason = "the top's flops join the chains by location after global placement, an
 scheme = "reset"
 from = ["core_rst_n", "dec_rst_n", "tap_trst_n"]
 reason = "each reset pin is asynchronous and enters through its own synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["head_reset_q"]
+reason = "the core reset enters the decoder domain through a two-stage synchroniser, and the decoder side holds soft_ready low while it is set"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_soft_port.write_gray", "u_soft_port.read_gray"]
+reason = "Gray-coded pointers of the soft FIFO, one bit changing per beat, each bit through a two-stage synchroniser into the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_soft_port.flush_request", "u_soft_port.flush_ack"]
+reason = "the flush after a decoder reset is a four-phase handshake, each level held until the other side's answer returns through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_soft_port.entry"]
+to = ["u_soft_port.out_data", "u_soft_port.out_first", "u_soft_port.out_last", "u_soft_port.out_slot"]
+reason = "FIFO words written in the decoder domain are read in the core domain only once the synchronised write pointer shows them written, and stay unchanged until the synchronised read pointer frees them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.lane_bist_request"]
+reason = "the BIST request of each lane leaves a TAP-domain flop and enters the core domain through a two-stage synchroniser; it changes only on Update-DR of MBIST_CTRL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_column[*].u_spine_stage.ret_bist_done", "g_column[*].u_spine_stage.ret_bist_fail"]
+reason = "each lane's BIST done and fail bits enter the TAP domain through two-stage synchronisers, and both hold their values from the end of a BIST until the next request"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func", "bist"]
+reason = "scan data moves only in shift mode; in function and BIST scan_en is held at 0, so the lanes' first scan flops take their functional inputs and scan_in reaches no register"

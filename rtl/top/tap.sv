@@ -140,7 +140,15 @@ module tap (
     end
   end
 
-  assign lane_bist_request = {8{control[0]}} & control[8:1];
+  // The request leaves from flops of its own, so that the core domain's
+  // synchronisers never see the AND of two bits that change together.
+  always_ff @(posedge tap_tck) begin
+    if (tck_reset) begin
+      lane_bist_request <= '0;
+    end else begin
+      lane_bist_request <= {8{control[0]}} & control[8:1];
+    end
+  end
 
   // TDO
   always_ff @(negedge tap_tck) begin
