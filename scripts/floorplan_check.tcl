@@ -185,6 +185,9 @@ if {$level eq "ipt_lane"} {
       set rows_ok 0
     }
     lappend gaps [expr {$sx0 - $previous_east}]
+    if {$column == 2} {
+      set clock_channel [list $previous_east $sx0]
+    }
     set previous_east $sx1
   }
   verdict lane_columns $rows_ok "each column holds an even lane north and an odd lane south, $spine_height um of spine between"
@@ -235,6 +238,10 @@ foreach bterm [$block getBTerms] {
       }
       if {$level eq "ipt_lane"} {
         set side_ok [expr {abs($y - $die_y0) < 0.2}]
+      } elseif {$name eq "core_clk"} {
+        # The clock enters in the channel between lane columns 1 and 2, on the south edge.
+        set side_ok [expr {abs($y - $die_y0) < 0.2 && [info exists clock_channel]
+                           && $x > [lindex $clock_channel 0] && $x < [lindex $clock_channel 1]}]
       } elseif {[regexp {^(soft_|dec_)} $name]} {
         set side_ok [expr {abs($y - $die_y0) < 0.2 && $x <= [um [$core xMin]] + $head_width}]
       } else {
