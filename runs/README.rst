@@ -1,13 +1,13 @@
 Layout runs
 ===========
 
-Every run is at SS (0.63 V, 100 C) with wires estimated from placement and
-ideal clocks, since no level has a clock tree yet. WNS, TNS and hold are the
-flow's detailed-placement figures in ps, from the layout constraints (the
-functional constraints with ``scan_en`` left free). No run has been routed,
-so there is no overflow or router DRC figure yet. Area is the standard-cell
-area in um2 without the SRAMs or lanes; utilisation counts cells, taps and
-macros over the core.
+Every run is at SS (0.63 V, 100 C). Up to the clock tree, WNS, TNS and hold
+are the flow's detailed-placement figures in ps, with wires estimated from
+placement and ideal clocks. From the clock tree on they are the flow's
+figures after routing (6_finish), with extracted wires and propagated
+clocks; overflow is the global router's last count and DRC the detailed
+router's. Area is the standard-cell area in um2 without the SRAMs or lanes;
+utilisation counts cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +154,39 @@ macros over the core.
      -
      - stock tree step on ci-final's lane; reset fan-out to 184 clock gate
        enables and port delays against an ideal clock; not used further
+   * - lane-route-4
+     - lane
+     - GDS
+     - +10.3
+     - 0
+     - +8.7
+     - 1,059
+     - 0
+     - 32,612 (design area with the SRAMs)
+     - leaf clusters of 40, gate copies; tree 366 to 385 ps; 6,994 hold
+       buffers, 115,459 cells, 66%; rebuilt unchanged in the later session
+   * - top-route-6
+     - top
+     - GDS
+     - -226.6
+     - -8,100
+     - +12.0
+     -
+     - 0
+     -
+     - the plan's trunk from a mid-die pin, gate copies at the branch ends;
+       136 failing endpoints
+   * - top-reset-2
+     - top
+     - GDS
+     - -252.5
+     - -5,934
+     - +10.9
+     - 469
+     - 0
+     - 412,457 (design area with the lanes)
+     - the head's own reset copy (RTL freeze); 121 failing endpoints, worst
+       in the clock unit; 64,567 cells
 
 The ci-final rows come from ``make ci`` in a fresh clone of the repository
 at 12 threads, whose placed netlists were also proved equal to the RTL.
@@ -166,3 +199,39 @@ Records of the runs that decided something:
 * "Lane: placed timing of the RLS array"
 * "Lane: first clock tree trial"
 * "Function checks and early sign-off in CI"
+* "Clock trees and first routing of both levels"
+* "Top: the head's own copy of the core reset"
+* "Flat timing, clock insertion and layout figures after routing"
+* "Power and static IR drop of the first routed views"
+* "Sign-off runs of the routed levels"
+
+Check runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What was run
+     - On
+   * - lane_full
+     - ``signoff run signoff/ipt_lane.toml -j 2 --record``, every check
+     - the routed lane of 19d7ef7 (unchanged since)
+   * - top_full
+     - ``signoff run signoff/ipt_top.toml -j 2 --record``, every check
+     - top-reset-2
+   * - top_slack
+     - ``signoff run signoff/ipt_top.toml --only slack,clocks,electrical``
+     - top-reset-2
+   * - sta-handoff-1, sta-handoff-2
+     - ``make layout-checks layout-checks-bad``
+     - hand-off views of top-route-6, then of top-reset-2
+   * - gatesim-2
+     - ``make gatesim gatesim-bad``
+     - hand-off netlists of lane-route-4 and top-reset-2
+   * - power-1
+     - ``make power power-ir power-bad``
+     - hand-off views of lane-route-4 and top-route-6
+   * - bench-3
+     - ``signoff run --only lock,design,bench,mutants`` at both levels
+     - the RTL and benches of 5d747ab
