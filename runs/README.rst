@@ -185,8 +185,20 @@ utilisation counts cells, taps and macros over the core.
      - 469
      - 0
      - 412,457 (design area with the lanes)
-     - the head's own reset copy (RTL freeze); 121 failing endpoints, worst
-       in the clock unit; 64,567 cells
+     - the head's own reset copy; 121 failing endpoints, worst in the
+       clock unit; 64,567 cells
+   * - top-tap-1
+     - top
+     - GDS
+     - -195.0
+     - -3,654
+     - +9.2
+     - 1,003
+     - 0
+     - 412,399 (design area with the lanes)
+     - the TAP's BIST request from flops of its own (RTL freeze); 126
+       failing endpoints, worst from the clock unit's root_open to a gate
+       copy's enable
 
 The ci-final rows come from ``make ci`` in a fresh clone of the repository
 at 12 threads, whose placed netlists were also proved equal to the RTL.
@@ -219,16 +231,20 @@ Check runs
      - the routed lane of 19d7ef7 (unchanged since)
    * - top_full
      - ``signoff run signoff/ipt_top.toml -j 2 --record``, every check
-     - top-reset-2
+     - top-tap-1
+   * - top_gatesim
+     - ``signoff run signoff/ipt_top.toml --only bench,gatesim``, after the
+       bench's assertion fix
+     - top-tap-1
    * - top_slack
      - ``signoff run signoff/ipt_top.toml --only slack,clocks,electrical``
      - top-reset-2
-   * - sta-handoff-1, sta-handoff-2
+   * - sta-handoff-1, -2, -3
      - ``make layout-checks layout-checks-bad``
-     - hand-off views of top-route-6, then of top-reset-2
-   * - gatesim-2
+     - hand-off views of top-route-6, top-reset-2 and top-tap-1
+   * - gatesim-2, gatesim-3
      - ``make gatesim gatesim-bad``
-     - hand-off netlists of lane-route-4 and top-reset-2
+     - hand-off netlists of lane-route-4 with top-reset-2, then top-tap-1
    * - power-1
      - ``make power power-ir power-bad``
      - hand-off views of lane-route-4 and top-route-6
