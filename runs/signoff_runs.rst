@@ -107,6 +107,38 @@ power-1, on the views before the last two RTL changes) reads 2.260% and
 3.019% against 1.6%. Why the two differ was not looked into; the project's
 figure stands as pending.
 
-Not run or not judged: the top's DRC and mutants in the whole run; antenna
-rules, which the kit does not have; the lane's DRC outside the sampled
-windows.
+Top, whole run with a verdict
+-----------------------------
+
+``top_full2`` repeated the whole run on the same routed top (top-tap-1, with
+the RTL of 19b509a and the bench fix above), with ``--record`` and ten jobs.
+It took 1 h 29 min, of which the DRC deck took about 66 min over 952 windows, and
+wrote the top's figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ipt_top (not signed off): 23 passed; failed: ir, levels;
+   open: mutants, slack, clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, faults, record
+   figures: synth_cells=23930 power_mw=637.04 period_ns=0.833
+   setup_slack_ns=-0.202 hold_slack_ns=-0.085562 bench_tone_cycles=47.99
+
+What passed that ``top_full`` had not reached: drc (3 of 3), lvs, gatesim
+(22 of 22), goals. Slack, clocks and electrical missed only as their pending
+rows say (the figures above, unchanged). Mutants missed as listed (25 of 30,
+85% needed). Two checks failed outright:
+
+.. code-block:: text
+
+   FAIL  ir      drop/VDD: 10.055 % (at most 1.6), 70.4 mV at g_lane[5].u_lane (866.16, 82.233)
+                 drop/VSS: 10.308 % (at most 1.6), 72.2 mV at g_lane[2].u_lane (538.272, 267.003)
+   FAIL  levels  ipt_lane: build/signoff/lane_full/report.json says FAIL
+
+The IR check now counts each lane at its own run's power (77.2 mW), 637 mW
+in all, where ``top_full`` had counted the top's cells alone (19.8 mW) and
+passed. With one M8 and one M9 strap a net every 50 um, the straps between
+the bumps and the lanes' middles drop 70 mV. The levels check reads the
+lane's last whole run, which failed.
+
+Not run or not judged: antenna rules, which the kit does not have; the
+lane's DRC outside the sampled windows.
