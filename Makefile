@@ -311,7 +311,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CHECKS ?= gatesim gatesim-bad layout-checks layout-checks-bad power power-ir power-bad \
-  floorplan-check flow-gate bump-sources-bad pictures
+  floorplan-check flow-gate bump-sources-bad scan-enable scan-enable-bad pictures
 
 .PHONY: signoff
 signoff:
@@ -364,4 +364,4 @@ ci-floorplan: floorplan-check vt-share
 	$(call must_fail,$(MAKE) --no-print-directory vt-share-bad,FAIL  ipt_lane  SLVT)
 	$(call must_fail,$(MAKE) --no-print-directory floorplan-check-bad,ipt_lane: .* passed$(comma) [1-9][0-9]* failed)
 
-ci-gate: flow-gate flow-gate-bad
+ci-gate: flow-gate flow-gate-bad scan-enable scan-enable-bad
