@@ -27,7 +27,8 @@ First review
      - three-entry configuration queue in the selection, filled in stream
        order, popped when the report leaves; the distributor holds a
        configuration beat while it is full
-     - top bench ``+cases=config_sequence``, lane bench
+     - top bench ``+cases=config_sequence_two_symbols`` (the same sequence
+       with the full-band soft slots cut to two symbols), lane bench
        ``+cases=config_sequence +lane=0`` and ``+lane=7``
    * - O2
      - a lane with one PRB (217 PRBs, lane 6) prefetches its PRB before the
@@ -44,9 +45,9 @@ First review
      - header beat and one or two pick beats
      - top bench ``+cases=reports_51,rank2_saturation +report_hold=12`` (all
        four sizes at 51 PRBs); 273 PRBs at 4-PRB subbands in
-       ``config_sequence`` and ``full_band_ties``. 273 PRBs at 8 to 32 PRBs a
-       subband are checked only in the model's cases, not run at the top
-       (weakness)
+       ``config_sequence_two_symbols`` and ``full_band_ties``. 273 PRBs at 8
+       to 32 PRBs a subband are checked only in the model's cases, not run at
+       the top (weakness)
    * - O4, B1
      - cycles per stream beat at 273 PRBs read 6.33, not 6, because lane 7
        owns 21 PRBs
@@ -85,8 +86,10 @@ First review
      - after a reset the streams pair slot n + 1 with soft slot n + 2
      - high
      - soft slots carry their number and are paired modulo 256
-     - top bench run with ``pairing_ahead`` and ``pairing_behind``, lane
-       bench ``+cases=pairing_ahead,pairing_behind``
+     - top bench run with ``pairing_ahead_one_prb`` and
+       ``pairing_behind_one_prb`` (the same pairings with one PRB a slot),
+       which also start ``+test=reset_core``, ``+test=reset_dec`` and
+       ``+test=trst``; lane bench ``+cases=pairing_ahead,pairing_behind``
    * - L5
      - an early configuration beat leaves the metrics uncopied and the
        scoreboard waiting for ever

@@ -657,6 +657,17 @@ def slot_cases():
     case.add_slot(case.config(273, 0, 9), 0, by_subband(4), soft=False)
     cases[case.name] = case
 
+    # the same sequence with the full-band soft slots cut to two symbols,
+    # which the top bench can afford. The next soft slot voids the rest of
+    # each, well before the header of its slot is built, and the last slot,
+    # which the stream leaves open, gets one soft symbol.
+    case = Scenario("config_sequence_two_symbols")
+    case.add_slot(case.config(273, 0, 6), 1600, by_subband(4), soft_length=2)
+    case.add_slot(case.config(51, 3, 7, restart=True, forgetting=0.9), 300, by_subband(32, 3))
+    case.add_slot(case.config(273, 0, 8, forgetting=0.99), 800, by_subband(4, 5), soft_length=2)
+    case.add_slot(case.config(273, 0, 9), 0, by_subband(4), soft_length=1)
+    cases[case.name] = case
+
     # one PRB in lane 6, then two PRBs in lane 1, a few symbols each
     case = Scenario("lane6_one_prb")
     case.add_slot(case.config(217, 1, 12), 2 * 2604 + 100, lambda prb: 3 if prb >= 216 else 1)
@@ -750,6 +761,21 @@ def slot_cases():
     case.add_slot(case.config(4, 0, 31), 96, lambda prb: 2)
     case.add_slot(case.config(4, 0, 32), 96, lambda prb: 2)
     case.add_slot(case.config(4, 0, 33), 0, lambda prb: 2, soft=False)
+    cases[case.name] = case
+
+    # the same two pairings with one PRB, which the top bench can afford
+    case = Scenario("pairing_ahead_one_prb")
+    case.add_slot(case.config(1, 0, 30), 24, lambda prb: 2, soft=False)
+    case.add_slot(case.config(1, 0, 31), 24, lambda prb: 2)
+    case.add_slot(case.config(1, 0, 32), 24, lambda prb: 2)
+    case.add_slot(case.config(1, 0, 33), 0, lambda prb: 2, soft=False)
+    cases[case.name] = case
+    case = Scenario("pairing_behind_one_prb")
+    case.add_soft_slot(29, 1)
+    case.add_slot(case.config(1, 0, 30), 24, lambda prb: 2)
+    case.add_slot(case.config(1, 0, 31), 24, lambda prb: 2)
+    case.add_slot(case.config(1, 0, 32), 24, lambda prb: 2)
+    case.add_slot(case.config(1, 0, 33), 0, lambda prb: 2, soft=False)
     cases[case.name] = case
 
     # p_init far above its useful range, so the gain divisor and P saturate in the lanes
