@@ -1,10 +1,14 @@
 include = "signoff/ipt_lane.limits.toml"
 design = "designs/ipt_lane.json"
 
+# The layout and its views lie under build/, or elsewhere with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/flow/ipt_lane/synth/ipt_lane.v"
-def = "build/flow/ipt_lane/final.def"
-gds = "build/flow/ipt_lane/final.gds"
+synth = "$build/flow/ipt_lane/synth/ipt_lane.v"
+def = "$build/flow/ipt_lane/final.def"
+gds = "$build/flow/ipt_lane/final.gds"
 
 # MODES
 [[mode]]

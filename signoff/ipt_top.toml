@@ -1,10 +1,14 @@
 include = ["signoff/ipt_top.limits.toml", "signoff/ipt_top.bumps.toml"]
 design = "designs/ipt_top.json"
 
+# The layout and its views lie under build/, or elsewhere with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/flow/ipt_top/synth/ipt_top.v"
-def = "build/flow/ipt_top/final.def"
-gds = "build/flow/ipt_top/final.gds"
+synth = "$build/flow/ipt_top/synth/ipt_top.v"
+def = "$build/flow/ipt_top/final.def"
+gds = "$build/flow/ipt_top/final.gds"
 
 # MODES
 [[mode]]
@@ -41,6 +45,14 @@ modes = ["shift"]
 input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
 
+# LANE POWER
+# For IR the requirement counts each SRAM at 1.5 mW while it is enabled. The lane's own run
+# counts the SRAMs' Liberty power instead (33.7 mW of its 77.2 mW), so each lane is taken here
+# at its full-load cell power, 44.2 mW for the busiest lane, plus its ten SRAMs at 1.5 mW times
+# their enabled share of 54 in 576 cycles, 1.4 mW (run power-1).
+[power]
+macro_mw.ipt_lane = 45.6
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
@@ -48,9 +60,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "ipt_lane"
-lef = "build/handoff/ipt_lane/ipt_lane.lef"
-gds = "build/handoff/ipt_lane/ipt_lane.gds"
-lib = { slow = "build/handoff/ipt_lane/ipt_lane_slow.lib", typical = "build/handoff/ipt_lane/ipt_lane_typical.lib", fast = "build/handoff/ipt_lane/ipt_lane_fast.lib" }
+lef = "$build/handoff/ipt_lane/ipt_lane.lef"
+gds = "$build/handoff/ipt_lane/ipt_lane.gds"
+lib = { slow = "$build/handoff/ipt_lane/ipt_lane_slow.lib", typical = "$build/handoff/ipt_lane/ipt_lane_typical.lib", fast = "$build/handoff/ipt_lane/ipt_lane_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -62,17 +62,23 @@ set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$outside -max 3000 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
-if {$sdc_mode ne "shift"} {
+if {$sdc_mode in {func bist}} {
   # The chain outputs carry data only while scan_en is high, which shift mode alone allows.
   set_false_path -to [get_ports scan_out*]
 }
 if {$sdc_mode in {func bist}} {
   # SI is read only while scan_en is high. The kit's scan flops keep one check on SI with no
   # condition on SE, so the shift paths are cut here and timed in shift mode.
+  # make scan-enable traces every SE pin to scan_en through buffers and an even number of
+  # inverters.
   set_false_path -to [get_pins -hierarchical */SI]
 }
 if {$sdc_mode eq "flow"} {
   # Layout times shift paths at the functional period, so that hold is repaired on them too.
-  # The scan controls are static in every mode that is signed off.
-  set_false_path -from [get_ports {scan_en scan_mode scan_in*}]
+  # The scan controls are static in every mode that is signed off. The chain ports keep their
+  # hold checks, so that their first and last links are repaired, and their setup belongs to
+  # the 10 ns shift clock.
+  set_false_path -from [get_ports {scan_en scan_mode}]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }

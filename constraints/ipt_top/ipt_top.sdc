@@ -94,12 +94,17 @@ set_input_delay -clock core_clk_partner -add_delay -max 415 $report_inputs
 set_output_delay -clock core_clk_partner -add_delay -max 415 $report_outputs
 
 # Layout times both corners in one session, where the partner latency can take only its SS
-# value, so partner hold is left to the sign-off runs, one corner each.
+# value, so partner hold is left to the sign-off runs, one corner each. At FF the partner's
+# registers (380 ps) stand about 50 ps before our registers' mean arrival, so layout repairs
+# input hold as if the inputs left 70 ps before that mean, at every corner.
 if {$sdc_mode ne "flow"} {
   set_input_delay -clock core_clk_partner -add_delay -min 0 $tone_inputs
   set_output_delay -clock core_clk_partner -add_delay -min 0 [get_ports tone_ready]
   set_input_delay -clock core_clk_partner -add_delay -min 0 $report_inputs
   set_output_delay -clock core_clk_partner -add_delay -min 0 $report_outputs
+} else {
+  set_input_delay {*}$core_mean -add_delay -min -70 $tone_inputs
+  set_input_delay {*}$core_mean -add_delay -min -70 $report_inputs
 }
 
 # SOFT-SYMBOL PORT
@@ -137,7 +142,7 @@ for {set chain 0} {$chain < 34} {incr chain} {
 }
 set_input_delay {*}$core_mean -max 3000 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_mean -min 0 [get_ports {scan_en scan_mode}]
-if {$sdc_mode ne "shift"} {
+if {$sdc_mode in {func bist}} {
   # The chains carry data only while scan_en is high, which shift mode alone allows. The lanes'
   # timing views keep no condition on scan_en, so the chain inputs are cut here.
   set_false_path -from [get_ports scan_in*]
@@ -146,12 +151,18 @@ if {$sdc_mode ne "shift"} {
 if {$sdc_mode in {func bist}} {
   # SI is read only while scan_en is high. The kit's scan flops keep one check on SI with no
   # condition on SE, so the shift paths are cut here and timed in shift mode.
+  # make scan-enable traces every SE pin, and each lane's scan_en pin, to scan_en through
+  # buffers and an even number of inverters.
   set_false_path -to [get_pins -hierarchical */SI]
 }
 if {$sdc_mode eq "flow"} {
   # Layout times shift paths at the functional period, so that hold is repaired on them too.
-  # The scan controls are static in every mode that is signed off.
+  # The scan controls are static in every mode that is signed off. The chain ports keep their
+  # hold checks, so that their first and last links are repaired, and their setup belongs to
+  # the 10 ns shift clock.
   set_false_path -from [get_ports {scan_en scan_mode}]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
   # A path into a lane's scan input carries data only in shift mode, whose clock is 10 ns,
   # twelve core periods, such as the link from a north lane's chain to the south lane's. Setup
   # on it therefore gets twelve periods here, and hold stays on the launch edge.

@@ -146,7 +146,33 @@ proc scan_q_net {block inst} {
   return $net
 }
 
+# A new buffer on the pin's own spot, pulled into the core.
+proc scan_pin_buffer {block master_name name bterm} {
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc scan_link {block chain in_net out_port name {buffer_name BUFx2_ASAP7_75t_R}} {
+  # A chain that starts at a scan_in port gets a buffer on the pin. The port then drives one
+  # cell, as every switching port must, and hold repair has a net of its own behind it.
+  set in_bterms [lmap bterm [$in_net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]
+  if {[llength $in_bterms]} {
+    set in_buffer [scan_pin_buffer $block BUFx2_ASAP7_75t_R "${name}_in" [lindex $in_bterms 0]]
+    set first_net [odb::dbNet_create $block "${name}_in_net"]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect $first_net
+    set in_net $first_net
+  }
   [[lindex $chain 0] findITerm SI] connect $in_net
   for {set index 1} {$index < [llength $chain]} {incr index} {
     set previous [scan_q_net $block [lindex $chain [expr {$index - 1}]]]
@@ -171,17 +197,7 @@ proc scan_link {block chain in_net out_port name {buffer_name BUFx2_ASAP7_75t_R}
     odb::dbNet_destroy $old_net
     set old_net $next_net
   }
-  set buffer_master [[ord::get_db] findMaster $buffer_name]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [scan_pin_buffer $block $buffer_name $name $out_bterm]
   [$buffer findITerm A] connect $tail
   [$buffer findITerm Y] connect $out_net
-  set pin [$out_bterm getBBox]
-  set core [$block getCoreArea]
-  set width [$buffer_master getWidth]
-  set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
 }

@@ -177,6 +177,14 @@ foreach side {west east} {
     incr index
   }
 }
+# The trunk's wires take twice the width and spacing. They carry half the lanes' insertion
+# delay, most of it in wire resistance over 500 um a side.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [$block getNets] {
+  if {$net eq $port_net || [string match "clock_root_clk" [$net getName]] || [string match "clock_trunk_*" [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
 proc node_at {x} {
   return [dict get $::nodes [format %.3f $x]]
 }
@@ -226,7 +234,46 @@ foreach iterm $ungated_sinks {
   }
 }
 branch clock_ungated [expr {$head_x - 4}] [expr {$spine_y + 6}] [node_at $head_x] "" $head_ungated
+# The registers that form the gates' enable leave on a branch of their own, 80 ps ahead of the
+# other registers, as far as the skew budget allows. Clocked with the others, they left the
+# enable a third of the period to cross half the trunk to the gate copies.
+proc enable_registers {net} {
+  set found {}
+  set seen {}
+  set search [list $net]
+  while {[llength $search]} {
+    set next {}
+    foreach net $search {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[lsearch -exact $seen [$inst getName]] >= 0} {
+        continue
+      }
+      lappend seen [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[string match "SDF*" $master] || [string match "DFF*" $master]} {
+        lappend found $inst
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set search $next
+  }
+  return $found
+}
+set enable_flops [enable_registers $enable_net]
+set enable_sinks [lmap iterm $unit_sinks {expr {[$iterm getInst] in $enable_flops ? $iterm : [continue]}}]
+set unit_sinks [lmap iterm $unit_sinks {expr {[$iterm getInst] in $enable_flops ? [continue] : $iterm}}]
+puts "clock tree: the enable comes from [llength $enable_sinks] registers: [lmap flop $enable_flops {$flop getName}]"
 branch clock_unit [expr {$root_x - 4}] [expr {$spine_y + 6}] $root_trunk "" $unit_sinks
+branch clock_enable [expr {$root_x + 4}] [expr {$spine_y + 6}] $root_trunk "" $enable_sinks
 foreach column $columns {
   set x [dict get $column_x $column]
   branch "clock_lanes_$column" $x $spine_y [node_at $x] copy [dict get $lane_pins $column]
@@ -397,17 +444,98 @@ proc mean_arrival {names} {
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-# The registers that stay clocked hold the tone port's input registers, which must sit near the
-# neighbours' own latency of 650 ps at SS (the plan, section Clock tree and insertion budget):
-# later, the port's hold needs more delay than its setup can give.
-set port_aim [expr {min($aim, 650.0)}]
+# GATED SUBTREES
+# The tree builder balances no net against the gated nets that hang from it, so registers
+# behind a clock gate came about 140 ps after the registers beside the gate: the tone port's
+# input registers against the skid buffer, the soft port's input word against its entries. The
+# registers beside the gates get delay buffers of their own, one chain a leaf net.
+proc direct_sinks {net} {
+  set registers {}
+  set gates {}
+  set search [list $net]
+  while {[llength $search]} {
+    set next {}
+    foreach net $search {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "SDF*" $master] || [string match "DFF*" $master]} {
+          lappend registers $iterm
+        } elseif {[string match "ICG*" $master]} {
+          lappend gates $inst
+        } elseif {[string match "BUF*" $master] || [string match "INV*" $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set search $next
+  }
+  return [list $registers $gates]
+}
+set chains 0
+foreach net [concat $branch_nets $other_nets] {
+  lassign [direct_sinks $net] registers gates
+  set gated {}
+  foreach gate $gates {
+    lappend gated {*}[registers_behind [[$gate findITerm GCLK] getNet]]
+  }
+  if {![llength $registers] || ![llength $gated]} {
+    continue
+  }
+  set late [mean_arrival $gated]
+  set early [mean_arrival [lmap iterm $registers {[$iterm getInst] getName}]]
+  set count [expr {int(round(($late - $early) / 34.0))}]
+  puts [format "clock tree: %s has %d registers beside its gates at %.1f ps and %d behind them at %.1f ps, %d delay buffers" \
+    [$net getName] [llength $registers] $early [llength $gated] $late $count]
+  if {$count < 1} {
+    continue
+  }
+  set by_leaf [dict create]
+  foreach iterm $registers {
+    dict lappend by_leaf [$iterm getNet] $iterm
+  }
+  dict for {leaf iterms} $by_leaf {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + [$box xMin] / double($dbu)}]
+      set y [expr {$y + [$box yMin] / double($dbu)}]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set input $leaf
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [clock_buffer "clock_even_${chains}_$k" $delay_cell [expr {$x + 1.5 * $k}] $y $input] inst input
+    }
+    move_loads $iterms $input
+    incr chains
+  }
+}
+puts "clock tree: $chains delay chains beside clock gates"
+detailed_placement
+estimate_parasitics -placement
+
+# Every branch takes the same aim. The tone port's input registers, which stay clocked, must
+# sit at the mean arrival of all registers, against which the port budgets count and which
+# sign-off's port skew check holds them to.
 dict for {name branch} $branches {
   if {[string match "clock_lanes_*" $name]} {
     continue
   }
   set names [registers_behind [lindex $branch 2]]
-  if {[llength $names]} {
-    even_out $name [expr {$name eq "clock_ungated" ? $port_aim : $aim}] [list mean_arrival $names]
+  if {![llength $names]} {
+    continue
+  }
+  if {$name eq "clock_enable"} {
+    set gate_pins [lmap {other branch} $::branches {expr {[string match "*_gate" [[lindex $branch 0] getName]] ? [[lindex $branch 0] findITerm CLK] : [continue]}}]
+    set gate_arrival [expr {[tcl::mathop::+ {*}[lmap pin $gate_pins {pin_arrival $pin}]] / [llength $gate_pins]}]
+    even_out $name [expr {max($gate_arrival, $aim - 80.0)}] [list mean_arrival $names]
+  } else {
+    even_out $name $aim [list mean_arrival $names]
   }
 }
 detailed_placement

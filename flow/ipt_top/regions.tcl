@@ -22,7 +22,9 @@ set region_fill 0.4
 
 # UNITS OF THE ANCHORS
 # Registers and clock gates carry their module path in their names. Lane k serves column k/2,
-# and the decoder-clock registers and the soft port go to the head's south end.
+# and the decoder-clock registers and the soft port go to the head's south end. The clock and
+# reset unit's registers stand at the clock root, where the tree puts them, and its logic must
+# go with them: left in the head, it sent each of their paths across half the die and back.
 proc anchor_unit {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -38,6 +40,9 @@ proc anchor_unit {inst} {
   }
   if {[string match "u_soft_port.*" $name]} {
     return "decoder"
+  }
+  if {[string match "u_clock_reset.*" $name] && ![string match "ICG*" $master]} {
+    return "clock"
   }
   if {![string match "ICG*" $master] && [scan_clock_port [$inst findITerm CLK]] eq "dec_clk"} {
     return "decoder"
@@ -191,6 +196,19 @@ set decoder_height [expr {[member_area [dict get $members decoder] $dbu] / ($hea
 set decoder_top [expr {$core_ly + $decoder_height}]
 dict set boxes decoder [list $core_lx $core_ly [expr {$head_east - $edge_margin}] $decoder_top]
 dict set boxes head [list $core_lx [expr {$decoder_top + $edge_margin}] [expr {$head_east - $edge_margin}] $core_uy]
+
+# The clock unit's region is centred on the core_clk pin, in the spine between the stages of
+# columns 1 and 2, and sized from its members at the planned fill.
+set clock_pin [[$block findBTerm core_clk] getBBox]
+set clock_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
+set gap_west [lindex [dict get $boxes column1] 2]
+set gap_east [lindex [dict get $boxes column2] 0]
+set clock_south [expr {$spine_south + $spine_margin}]
+set clock_north [expr {$spine_north - $spine_margin}]
+set clock_width [expr {[member_area [dict get $members clock] $dbu] / (($clock_north - $clock_south) * $region_fill)}]
+set clock_west [expr {max($gap_west + $edge_margin, $clock_x - $clock_width / 2)}]
+set clock_east [expr {min($gap_east - $edge_margin, $clock_west + $clock_width)}]
+dict set boxes clock [list $clock_west $clock_south $clock_east $clock_north]
 
 # REGIONS AND GROUPS
 dict for {unit box} $boxes {
