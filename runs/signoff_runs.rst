@@ -142,3 +142,26 @@ lane's last whole run, which failed.
 
 Not run or not judged: antenna rules, which the kit does not have; the
 lane's DRC outside the sampled windows.
+
+Second pass, lane
+-----------------
+
+``lane_full3`` ran every check on the lane of the second layout pass
+(``lane-route-5``: scan input buffers, hold kept on the chain ports, SLVT
+clock tree with a 60 ps slew aim), with ``--record`` and four jobs, in
+1 h 11 min.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ipt_lane (not signed off): 26 passed; failed: ir; not
+   applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: synth_cells=92039 cell_area_um2=18232 power_mw=74.028
+   period_ns=0.833 setup_slack_ns=0.031083 hold_slack_ns=0.005924
+   fail drop/VSS: 0.86186 % (at most 0.8), 6.03 mV at clkbuf_leaf_60__024330_ (272.43, 127.44)
+
+Slack (+31.1 ps setup, +5.9 ps hold), electrical, clocks (the TT clock slew
+that the 75 ps aim had let reach 73 ps now passes), DRC, gatesim (24 of 24),
+mutants and every other check passed. The VSS drop rose from 0.59% in
+``lane_full`` to 0.862%, against the lane's 0.8%, at a leaf buffer of the new
+tree; VDD reads 0.75%. It was added to the pending list after the run
+started, so the run's verdict is FAIL rather than OPEN.
