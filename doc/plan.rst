@@ -243,36 +243,47 @@ middle it reaches every column at 464 ps.
      - Routed (ps)
    * - root buffer, trunk, delay chain, gate copy and tap to a lane pin
      - 350
-     - 337 to 376
+     - 336 to 387
    * - lane tree
      - 200
-     - 325 to 395
+     - 237 to 305
    * - total
      - 550
-     - up to 786
+     - up to 709
 
 With a 5% late derate the budget's total is 578 ps against the 650 ps cap.
-The routed figures are flat at SS with the 5% derate (run record "Flat
-timing, clock insertion and layout figures after routing"). The cap is not
-met yet: the lane's tree is almost twice its share, and the head's registers
-are brought to the lanes' latency. Skew is held to 120 ps flat, of which a
-lane's own tree may take 40 ps. It reads 277.8 ps over the top's registers
-and 69.4 ps inside a lane.
+The routed figures are flat at SS with the 5% derate, on the second layout
+pass (run record "Second layout pass", run sta-handoff-7). The lane's tree
+takes SLVT buffers; with RVT buffers it took 325 to 395 ps. The cap is not
+met yet: the lane's tree is still above its share, and the top's registers
+are aimed at the lane pins plus the lane view's longest tree path, about
+65 ps after the lanes' mean flop. Skew is held to 120 ps flat, of which a
+lane's own tree may take 40 ps. It reads 173.3 ps over the top's registers
+and 67.9 ps inside a lane.
 
-The root gate's enable comes from registers at the full latency and must
-reach gate copies that are clocked 300 to 450 ps earlier, so the clock
-unit's registers hang on a branch of their own at the root. The core reset
-leaves that unit once and is registered again at the head, from where it
-reaches the head's units, column 0 and the decoder-clock crossing (run record
-"Top: the head's own copy of the core reset").
+The trunk's wires take twice the width and spacing. Every branch is brought
+to one aim, and the registers beside each clock gate get delay chains of
+their own to meet the registers behind it, since the tree builder balances
+no net against the gated nets below it.
+
+The root gate's enable must reach every gate copy along the trunk, and the
+gate copies are clocked 300 to 450 ps before the registers. The clock
+unit's registers and logic therefore stand at the root, half a trunk from
+the farthest copy, and the two registers that form the enable leave on a
+branch of their own, 80 ps ahead of the other registers, as far as the skew
+budget allows. The core reset leaves that unit once and is registered again
+at the head, from where it reaches the head's units, column 0 and the
+decoder-clock crossing (run record "Top: the head's own copy of the core
+reset").
 
 The RE buffer and the detector build their trees to 650 ps and exchange data
-with us flop to flop. A port register clocked at our mean latency of 550 ps
-would launch 100 ps before the neighbour captures, which eats the
-detector's hold margin, and on the tone input it takes 100 ps from the time
-left after the 375 ps input delay. We therefore time the tone and report ports
-against an outside clock with the neighbours' 650 ps latency, and the clock
-tree places the port registers near that latency, within the cap.
+with us flop to flop. We therefore also time the tone and report ports
+against an outside clock with the neighbours' latency (650 ps at SS, 490 at
+TT, 380 at FF), beside the mean-arrival budgets. Our port registers stand at
+the mean arrival of all registers, which sign-off's port skew check holds
+them to. At FF the neighbours' registers stand about 50 ps before ours, so
+layout repairs input hold as if the tone and report inputs left 70 ps before
+our mean arrival.
 
 Floorplan
 ---------
@@ -351,6 +362,12 @@ Clock tree and insertion budget). The soft port, ``dec_clk`` and ``dec_rst_n`` a
 on the head's south edge, with the decoder-clock logic at the head's south
 end. The top routes to M7, and M8 and M9 carry only power. Supply enters from
 bumps on M9 at 50 um pitch, VDD and VSS alternating over the whole outline.
+M7 has a 0.544 um strap a net every 10.8 um, M8 a 2 um strap (its widest) a
+net every 6.24 um and M9 a 5.24 um strap a net every 12.48 um, since eight
+lanes draw about 1.5 W/mm2 from under layers of 0.4 ohm a square. For IR
+each bump feeds the crossings of its net under a 16 um pad, and each lane
+counts at its full-load cell power plus its SRAMs at 1.5 mW while enabled,
+45.6 mW.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

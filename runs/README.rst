@@ -199,6 +199,86 @@ utilisation counts cells, taps and macros over the core.
      - the TAP's BIST request from flops of its own (RTL freeze); 126
        failing endpoints, worst from the clock unit's root_open to a gate
        copy's enable
+   * - lane-trial-1
+     - lane
+     - GDS
+     - +12.1
+     - 0
+     - met
+     - 
+     - 0
+     - 
+     - SLVT tree buffers, scan input buffers (second pass); 75 ps slew aim, 11 clock pins at 73 ps at TT
+   * - top-trial-1
+     - top
+     - GDS
+     - -45.5
+     - -165
+     - met
+     - 
+     - 0
+     - 
+     - second pass, first try: port buffers kept, clock unit region, one aim, gated subtrees, M8/M9 every 12.48 um; worst root_open to a gate copy
+   * - top-trial-2
+     - top
+     - GDS
+     - -20.4
+     - -261
+     - 172 misses
+     - 
+     - 0
+     - 
+     - enable branch at the gate copies, trunk rule, partner hold in layout
+   * - top-trial-3
+     - top
+     - GDS
+     - -18.6
+     - -135
+     - 259 misses
+     - 
+     - 0
+     - 
+     - SLVT delay cells; dropped (hold at FF, skew)
+   * - top-trial-4
+     - top
+     - GDS
+     - -91.7
+     - -1,159
+     - -4.4
+     - 1,764
+     - 0
+     -
+     - RVT delay cells again, enable branch 80 ps ahead, M8 2 um every 6.24 um and M9 5.24 um every 12.48 um; the same figures as top-route-7
+   * - top-trial-5
+     - top
+     - GDS
+     - -56.0
+     - -5,740
+     - 236 misses
+     - 
+     - 0
+     - 
+     - M7 strap every 5.4 um; dropped (routing)
+   * - lane-route-5
+     - lane
+     - GDS
+     - +22.8
+     - 0
+     - +5.8
+     - 1,551
+     - 0
+     - 32,454 (design area with the SRAMs)
+     - second pass: scan input buffers, SLVT tree at a 60 ps slew aim; tree 235 to 266 ps
+   * - top-route-7
+     - top
+     - GDS
+     - -91.7
+     - -1,159
+     - -4.4
+     - 1,764
+     - 0
+     - 411,611 (design area with the lanes)
+     - second pass as top-trial-4 (same layout), on lane-route-5; worst report_ready to report_valid, where layout times the partner clock at its SS latency at both corners
 
 The ci-final rows come from ``make ci`` in a fresh clone of the repository
 at 12 threads, whose placed netlists were also proved equal to the RTL.
@@ -251,3 +331,29 @@ Check runs
    * - bench-3
      - ``signoff run --only lock,design,bench,mutants`` at both levels
      - the RTL and benches of 5d747ab
+   * - top_full2
+     - ``signoff run signoff/ipt_top.toml -j 10 --record``, every check
+     - top-tap-1
+   * - exp_top, exp_top2, exp_top3, exp_top4
+     - ``signoff run signoff/ipt_top.toml -D build=... --only`` slack,
+       electrical, clocks, and power and ir from exp_top2 on
+     - top-trial-1 to -4
+   * - exp3_ir
+     - the same ``--only power,ir`` with each lane at 77.2 mW
+     - top-trial-3
+   * - lane_full3
+     - ``signoff run signoff/ipt_lane.toml -j 4 --record``, every check
+     - lane-route-5
+   * - sta-handoff-7
+     - ``make layout-checks`` and ``vt-share``
+     - hand-off views of lane-route-5 and top-route-7
+   * - gatesim-7
+     - ``make gatesim gatesim-bad``
+     - hand-off netlists of lane-route-5 and top-route-7
+   * - bench4
+     - ``signoff run --only lock,design,bench,mutants`` at both levels
+     - the RTL and benches of 6144d7c
+   * - power-4
+     - ``make power-ir`` (stopped when the lane's views changed), then the
+       IR script on copies of the views
+     - hand-off views of lane-route-4 and top-tap-1
