@@ -367,7 +367,8 @@ net every 6.24 um and M9 a 5.24 um strap a net every 12.48 um, since eight
 lanes draw about 1.5 W/mm2 from under layers of 0.4 ohm a square. For IR
 each bump feeds the crossings of its net under a 16 um pad, and each lane
 counts at its full-load cell power plus its SRAMs at 1.5 mW while enabled,
-45.6 mW.
+45.6 mW. The M9 straps break the DRC deck's 2 um width limit (sign-off run
+top_full3) and must be narrowed.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

@@ -344,6 +344,9 @@ Check runs
    * - lane_full3
      - ``signoff run signoff/ipt_lane.toml -j 4 --record``, every check
      - lane-route-5
+   * - top_full3
+     - ``signoff run signoff/ipt_top.toml -j 8 --record``, every check
+     - top-route-7
    * - sta-handoff-7
      - ``make layout-checks`` and ``vt-share``
      - hand-off views of lane-route-5 and top-route-7

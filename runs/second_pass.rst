@@ -114,3 +114,9 @@ In trial 4, ``report_ready`` to ``report_valid`` missed setup by 75.5 ps:
 the head branch came 78 ps before the mean arrival at sign-off, although
 the flow's estimate put every branch at one aim, and the partner-hold
 buffers on that input then took the rest.
+
+The whole run of the final layout (``top_full3``, run record "Sign-off runs
+of the routed levels") then failed its DRC deck on the 5.24 um M9 straps:
+the deck allows M9 2 um at most (M9.W.5, 216 markers), while the technology
+LEF that layout reads sets no limit. The grid needs M9 straps of 2 um or
+less, and its IR drop measured again.

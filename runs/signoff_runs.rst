@@ -165,3 +165,33 @@ mutants and every other check passed. The VSS drop rose from 0.59% in
 ``lane_full`` to 0.862%, against the lane's 0.8%, at a leaf buffer of the new
 tree; VDD reads 0.75%. It was added to the pending list after the run
 started, so the run's verdict is FAIL rather than OPEN.
+
+Second pass, top
+----------------
+
+``top_full3`` ran every check on the top of the second pass
+(``top-route-7``, on the views of ``lane-route-5``), with ``--record`` and
+eight jobs, in 1 h 32 min. A first start of it was killed by the kernel for
+memory while ``lane_full3`` ran beside it, and was started again alone.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ipt_top (not signed off): 24 passed; failed: drc; open:
+   mutants, ir, slack, levels; not applicable: frozen, antenna, rebuilt,
+   faults, record
+   figures: synth_cells=25344 power_mw=384.72 period_ns=0.833
+   setup_slack_ns=-0.075484 hold_slack_ns=0.003593 slot_us=241.87
+   fail rule/M9.W.5: 216 of 'Max. width of M9 : 2000nm' at (582.49, 176.62)
+     in ipt_top, (931.93, 176.62) in ipt_top, (264.25, 173.61) in ipt_top
+     and 213 more; stock blocks have none
+
+Against ``top_full2``, electrical (port buffers) and clocks (port skew) now
+pass, hold passes at every corner, setup reads -75.5 ps at the report port
+instead of -202 ps, and IR reads 1.707% and 2.038% instead of 10.06% and
+10.31%, with each lane at 45.6 mW (power_mw 384.72 against 637.04). The DRC
+deck found the second pass's 5.24 um M9 straps wider than the 2 um that the
+deck allows; the technology LEF sets no width limit on M9, so layout did
+not see it. That is a fault of the new grid, listed in the pending list with
+its fix (M9 no wider than 2 um), which has not been laid out or measured
+yet. The levels check found the lane's run failed and is open under its
+pending row.
