@@ -362,13 +362,18 @@ Clock tree and insertion budget). The soft port, ``dec_clk`` and ``dec_rst_n`` a
 on the head's south edge, with the decoder-clock logic at the head's south
 end. The top routes to M7, and M8 and M9 carry only power. Supply enters from
 bumps on M9 at 50 um pitch, VDD and VSS alternating over the whole outline.
-M7 has a 0.544 um strap a net every 10.8 um, M8 a 2 um strap (its widest) a
-net every 6.24 um and M9 a 5.24 um strap a net every 12.48 um, since eight
-lanes draw about 1.5 W/mm2 from under layers of 0.4 ohm a square. For IR
-each bump feeds the crossings of its net under a 16 um pad, and each lane
-counts at its full-load cell power plus its SRAMs at 1.5 mW while enabled,
-45.6 mW. The M9 straps break the DRC deck's 2 um width limit (sign-off run
-top_full3) and must be narrowed.
+The lane columns stand at one pitch of 328.32 um. M7 has a 0.544 um strap a
+net every 10.944 um, a thirtieth of that pitch, placed so that a VSS and a VDD
+strap stand 0.4 um either side of every lane's middle. Sign-off feeds a lane
+at the middle of each of its M6 pin straps, and with M7 straps at any other
+phase that current ran several um sideways on 0.288 um of M6. M8 and M9 have
+2 um straps, the widest that the DRC deck allows, a net every 6.25 um, since
+eight lanes draw about 1.5 W/mm2 from under layers of 0.4 ohm a square. The
+bump pitch is eight strap pitches, and the straps are placed so that each
+bump lies 1.56 um from the nearest strap of either net and covers three
+straps of its own net a layer under its 16 um pad. For IR each bump feeds the
+crossings of its net under its pad, and each lane counts at its full-load
+cell power plus its SRAMs at 1.5 mW while enabled, 45.6 mW.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

@@ -33,11 +33,17 @@ set grid 0.432
 
 # PLACE THE LANES
 # Lane k is column k/2 and row k%2. Even lanes are north (R0) and odd lanes south (MX), so
-# every lane's port edge faces the spine. Column 0 is next to the head.
+# every lane's port edge faces the spine. Column 0 is next to the head. The columns stand at
+# one pitch, which the top's M7 straps divide evenly (pdn.tcl).
+set first_x [expr {ceil(($core_lx + $::env(HEAD_WIDTH) + $::env(CHANNEL_WIDTH)) / $grid) * $grid}]
+set column_pitch [expr {ceil(($lane_width + $::env(CHANNEL_WIDTH)) / $grid) * $grid}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+if {$first_x + 3 * $column_pitch + $lane_width > $core_ux} {
+  error "the lanes end east of the core ([expr {$first_x + 3 * $column_pitch + $lane_width}] > $core_ux um)"
+}
 dict for {lane inst} $lanes {
   set column [expr {$lane / 2}]
-  set x [expr {$core_lx + $::env(HEAD_WIDTH) + $::env(CHANNEL_WIDTH) + $column * ($lane_width + $::env(CHANNEL_WIDTH))}]
-  set x [expr {ceil($x / $grid) * $grid}]
+  set x [expr {$first_x + $column * $column_pitch}]
   if {$lane % 2 == 0} {
     place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
   } else {
