@@ -67,7 +67,8 @@
       "+test=reset_core +cases=pairing_ahead_one_prb,full_band_ties +report_hold=12 +dec_ratio=1",
       "+test=reset_dec +cases=pairing_behind_one_prb,pairing_ahead_one_prb",
       "+test=trst +case=pairing_behind_one_prb +dec_ratio=1",
-      "+test=bist +sram_fault=g_lane[0].u_lane.u_state.g_sram[3] +sram_fault_bit=77 +expect_fail=01 +dec_ratio=1"
+      "+test=bist +sram_fault=g_lane[0].u_lane.u_state.g_sram[3] +sram_fault_bit=77 +expect_fail=01 +dec_ratio=1",
+      "+test=bist_soft +case=soft_during_bist +bist_lanes=80 +dec_ratio=1"
     ],
     "timescale": "1ns/1ps"
   },

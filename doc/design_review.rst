@@ -75,7 +75,10 @@ First review
        every fresh bit is set, soft symbols voided, metric buffers emptied,
        ``state_lost`` reported
      - top bench ``+test=trst`` (TAP reset with ``tap_tck`` stopped in
-       mid-BIST, then a slot), lane bench ``+test=bist``
+       mid-BIST, then a slot) and ``+test=bist_soft
+       +case=soft_during_bist`` (a BIST of lane 7 stopped while soft words
+       wait in its write buffer, and the words must still reach the SRAM),
+       lane bench ``+test=bist``
    * - L3
      - a decoder reset alone resets one side of the Gray-coded FIFO
      - high

@@ -813,6 +813,18 @@ def slot_cases():
     case.add_slot(case.config(1, 0, 125), 14 * 12, lambda prb: 2)
     cases[case.name] = case
 
+    # soft words that reach lane 7 during its BIST. The top bench starts the
+    # BIST once slot 140's report is built and stops it when the soft stream
+    # has stalled behind lane 7's full write buffer, so the words held there
+    # are the first of PRB 252 in slot 141. A weak interferer and a low
+    # configured noise leave subband 63 to those tones: losing any one of
+    # the first three words, to zeros or ones, moves its pick.
+    case = Scenario("soft_during_bist", interferer_power=0.01)
+    case.add_slot(case.config(1, 0, 140), 12, lambda prb: 1, soft_length=1)
+    case.add_slot(case.config(273, 0, 141, inr_db=20.0), 96, lambda prb: 7, inr_db=20.0, soft_length=1)
+    case.add_slot(case.config(1, 0, 142), 0, lambda prb: 1, soft_length=1)
+    cases[case.name] = case
+
     # sustained workloads, which end inside their slot
     case = Scenario("full_load")
     case.add_slot(case.config(273, 0, 0, inr_db=20.0), 3 * 3276, lambda prb: 3, inr_db=20.0)
