@@ -44,7 +44,7 @@ TOP_RESULTS := $(TOP)/results/asap7/ipt_top/base
 LANE_VIEWS := $(LANE_HANDOFF)
 LANE_PLACE_FILES := $(addprefix flow/ipt_lane/,config.mk macros.tcl pdn.tcl pins.tcl port_cells.tcl scan_stitch.tcl) \
   $(addprefix flow/common/,scan_swap.tcl scan_lib.tcl)
-LANE_TREE_FILES := flow/ipt_lane/layout.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
+LANE_TREE_FILES := flow/ipt_lane/layout.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/hold_eco.tcl
 TOP_PLACE_FILES := $(addprefix flow/ipt_top/,config.mk macros.tcl pdn.tcl pins.tcl regions.tcl release_regions.tcl place_repair.tcl scan_stitch.tcl) \
   $(addprefix flow/common/,scan_swap.tcl scan_lib.tcl)
 TOP_TREE_FILES := flow/ipt_top/layout.mk flow/ipt_top/clock_tree.tcl flow/ipt_top/final_layers.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
@@ -99,9 +99,13 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane-tree.sum
 	rm -f $(LANE_RESULTS)/4_* $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
 	$(call locked,ipt_lane) $(call orfs,ipt_lane) cts
 
+# The routed lane then gets a hold ECO with extracted parasitics (flow/common/hold_eco.tcl).
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
 	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
 	$(call locked,ipt_lane) $(call orfs,ipt_lane) route
+	ECO_HOLD_MARGIN=4 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl > $(LANE)/hold_eco.log 2>&1 || (tail -20 $(LANE)/hold_eco.log; exit 1)
+	grep "hold eco:" $(LANE)/hold_eco.log
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	rm -f $(LANE_RESULTS)/6_*
