@@ -9,6 +9,9 @@
 # Layouts go under build/flow, or FLOW_BUILD, and the reports of ci and equivalence under build/ci.
 
 THREADS ?= 4
+# Synthesis and layout run at one pinned thread count, since the router's results repeat
+# exactly only at a fixed count; THREADS sets the sign-off jobs and the rest.
+FLOW_THREADS ?= 8
 SYNTH_VTS ?= R L SL
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
