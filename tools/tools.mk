@@ -22,7 +22,7 @@ define synthesize
 	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
 	SYNTH_LIBS="$(call ss_libs,$(SYNTH_VTS))" SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACKBOXES="$(6)" \
 	SYNTH_TECH_LEF=$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(call ss_lefs,$(SYNTH_VTS))" \
-	SYNTH_DONT_USE="$(CELLS_BARRED)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE="$(CELLS_BARRED)" SYNTH_THREADS=$(FLOW_THREADS) \
 	$(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
 	grep -h "FLOW-040\|SLACK\|slack" $(2)/synth.log | tail -3
 endef
@@ -42,7 +42,7 @@ CLOCK_BRANCH_ARGS := -max_skew 30 -max_slew 75
 # skipped: the netlist and constraints are copied in, and make is told not to remake them.
 orfs = $(MAKE) --no-print-directory -f $(ORFS_MAKEFILE) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_BARRED)" \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LAYOUT_BARRED)" \
   CTS_ARGS="$(CTS_ARGS_$(1))" CLOCK_BRANCH_ARGS="$(CLOCK_BRANCH_ARGS)" \
   -o $(CURDIR)/$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
   -o $(CURDIR)/$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
@@ -56,7 +56,7 @@ define start_layout
 endef
 
 # pnr_script SCRIPT, log: one script of the project's own on the router
-pnr_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1
+pnr_script = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
 # VIEWS
 # lane_view CORNER, libraries, database, Liberty out, [LEF out], [SPEF]
