@@ -21,7 +21,11 @@ def pending_keys(path):
 
 
 def slack_listed(keys, level):
-    return any(key == f"{level}:slack" or key.startswith(f"{level}:slack:") for key in keys)
+    # A sign-off slack row covers the flow's figure too. flow_slack:LEVEL is the project's own
+    # row for a flow figure that misses where sign-off's slack passes, since the flow times the
+    # partner clock by a stand-in (the top's constraints, section TONE STREAM AND REPORT).
+    return any(key == f"{level}:slack" or key.startswith(f"{level}:slack:") or key == f"flow_slack:{level}"
+               for key in keys)
 
 
 def section(text, title, path):
