@@ -50,7 +50,7 @@ LANE_PLACE_FILES := $(addprefix flow/ipt_lane/,config.mk macros.tcl pdn.tcl pins
 LANE_TREE_FILES := flow/ipt_lane/layout.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/hold_eco.tcl
 TOP_PLACE_FILES := $(addprefix flow/ipt_top/,config.mk macros.tcl pdn.tcl pins.tcl regions.tcl release_regions.tcl place_repair.tcl scan_stitch.tcl) \
   $(addprefix flow/common/,scan_swap.tcl scan_lib.tcl)
-TOP_TREE_FILES := flow/ipt_top/layout.mk flow/ipt_top/clock_tree.tcl flow/ipt_top/final_layers.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_TREE_FILES := flow/ipt_top/layout.mk flow/ipt_top/clock_tree.tcl flow/ipt_top/port_eco.tcl flow/ipt_top/final_layers.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
 
 # Stages are remade when the content of their inputs changes, not their dates: a stamp holds
 # the inputs' checksums and is rewritten only when they change, so a new checkout of the same
@@ -190,9 +190,16 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-tree.sum
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(top_orfs) cts
 
+# The routed top then gets a setup ECO by threshold voltage on its port paths
+# (flow/ipt_top/port_eco.tcl).
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(top_orfs) route
+	$(call top_port_eco)
+
+top_port_eco = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ipt_top/port_eco.tcl > $(TOP)/port_eco.log 2>&1 || (tail -20 $(TOP)/port_eco.log; exit 1); \
+	  grep "port eco:" $(TOP)/port_eco.log | grep -v "port eco: swap"
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE)/final.gds
 	rm -f $(TOP_RESULTS)/6_*
@@ -278,7 +285,8 @@ top-equivalence: $(TOP_RESULTS)/3_place.odb
 # Placed slack at the slow corner, placement legality and supply connections, read from the
 # flow's reports. flow-gate-bad runs the gate on edited copies of the top's reports: one it
 # cannot read, one with unlisted negative slack, one with an illegal placement and a cut-off
-# supply. The last run, with the slack listed, must pass.
+# supply. The last two runs, with the slack listed as sign-off's or as the flow's own row, must
+# pass.
 GATE_CASES := tests/cases/flow_gate
 
 .PHONY: flow-gate flow-gate-bad
@@ -291,6 +299,7 @@ flow-gate-bad:
 	$(call must_fail,$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/illegal --pending $(GATE_CASES)/pending_listed ipt_top,FAIL  ipt_top  placement)
 	$(call must_fail,$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/illegal --pending $(GATE_CASES)/pending_listed ipt_top,FAIL  ipt_top  supply)
 	$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/negative --pending $(GATE_CASES)/pending_listed ipt_top
+	$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/negative --pending $(GATE_CASES)/pending_flow ipt_top
 
 # CONTINUOUS INTEGRATION
 # Every sign-off run writes to its own folder, which it empties first. A check that is meant to
