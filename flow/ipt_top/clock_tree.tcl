@@ -422,7 +422,7 @@ proc registers_behind {net} {
           lappend found [$inst getName]
         } elseif {[string match "ICG*" $master]} {
           lappend next [[$inst findITerm GCLK] getNet]
-        } elseif {[string match "BUF*" $master] || [string match "INV*" $master]} {
+        } elseif {[string match "BUF*" $master] || [string match "*INV*" $master]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
@@ -448,7 +448,12 @@ proc mean_arrival {names} {
 # The tree builder balances no net against the gated nets that hang from it, so registers
 # behind a clock gate came about 140 ps after the registers beside the gate: the tone port's
 # input registers against the skid buffer, the soft port's input word against its entries. The
-# registers beside the gates get delay buffers of their own, one chain a leaf net.
+# registers beside the gates get delay buffers of their own, one chain a leaf net. Routed, a
+# chain's buffer took about 40 ps at SS, where the placement's estimate gave 34, and the port
+# registers behind four of them came 43 ps after the mean of all registers, beyond sign-off's
+# 5% (run top_full6); so a chain now takes 40 ps a buffer and stops short of the gated
+# registers rather than passing them. The tree builder's inverter pairs (CKINV*) are followed
+# like buffers; the decoder clock's tree has them, and was left unbalanced.
 proc direct_sinks {net} {
   set registers {}
   set gates {}
@@ -466,7 +471,7 @@ proc direct_sinks {net} {
           lappend registers $iterm
         } elseif {[string match "ICG*" $master]} {
           lappend gates $inst
-        } elseif {[string match "BUF*" $master] || [string match "INV*" $master]} {
+        } elseif {[string match "BUF*" $master] || [string match "*INV*" $master]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
@@ -487,7 +492,7 @@ foreach net [concat $branch_nets $other_nets] {
   }
   set late [mean_arrival $gated]
   set early [mean_arrival [lmap iterm $registers {[$iterm getInst] getName}]]
-  set count [expr {int(round(($late - $early) / 34.0))}]
+  set count [expr {int(($late - $early) / 40.0)}]
   puts [format "clock tree: %s has %d registers beside its gates at %.1f ps and %d behind them at %.1f ps, %d delay buffers" \
     [$net getName] [llength $registers] $early [llength $gated] $late $count]
   if {$count < 1} {
