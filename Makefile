@@ -197,7 +197,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(top_orfs) route
 	$(call top_port_eco)
 
-top_port_eco = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+top_port_eco = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=16 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ipt_top/port_eco.tcl > $(TOP)/port_eco.log 2>&1 || (tail -20 $(TOP)/port_eco.log; exit 1); \
 	  grep "port eco:" $(TOP)/port_eco.log | grep -v "port eco: swap "
 
