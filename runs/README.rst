@@ -279,6 +279,76 @@ utilisation counts cells, taps and macros over the core.
      - 0
      - 411,611 (design area with the lanes)
      - second pass as top-trial-4 (same layout), on lane-route-5; worst report_ready to report_valid, where layout times the partner clock at its SS latency at both corners
+   * - lane-route-6
+     - lane
+     - GDS
+     - +17.8
+     - 0
+     - -1.3
+     - 744
+     - 0
+     - 32,386 (design area with the SRAMs)
+     - third pass: M5 straps every 2.7 um a net; 8 threads
+   * - top-route-8
+     - top
+     - GDS
+     - -77.5
+     - -1,495
+     - -8.1
+     - 36
+     - 0
+     - 411,466 (design area with the lanes)
+     - third pass on lane-route-6: M8 and M9 at 2 um every 6.25 um, M7 at 10.944 um straddling each lane's middle, lane columns at one pitch; 8 threads
+   * - lane-route-7
+     - lane
+     - GDS
+     - +17.9
+     - 0
+     - +9.8
+     - 744
+     - 0
+     - 32,539 (design area with the SRAMs)
+     - lane-route-6 with the hold ECO on the routed lane (``flow/common/hold_eco.tcl``): 2,324 cells new or resized, worst hold -1.29 ps before with extracted wires; 8 threads
+   * - top-route-9
+     - top
+     - GDS
+     - -78.4
+     - -1,377
+     - -5.7
+     - 25
+     - 0
+     - 411,559 (design area with the lanes)
+     - top-route-8's flow on lane-route-7, synthesis and layout again from the new views; 8 threads
+   * - top-trial-6
+     - top
+     - GDS
+     - -83.2
+     - -5,939
+     -
+     -
+     - 0
+     -
+     - top-route-8 with a spacing-only rule on the trunk; mean register arrival 647.7 ps (from 679.5), not taken
+   * - top-route-10
+     - top
+     - GDS
+     - -4.4
+     - -4.4
+     - -24.1
+     - 25
+     - 0
+     - 411,559 (design area with the lanes)
+     - top-route-9 rebuilt on a new machine (same database), then the setup ECO by threshold voltage (``flow/ipt_top/port_eco.tcl``): 305 cells to SLVT; both misses at the fast corner, where the flow's one session keeps the partner clock's slow latency; +120.0 ps at the slow corner; 8 threads
+   * - top-route-11
+     - top
+     - GDS
+     - -13.3
+     - -21.7
+     - -24.0
+     - 821
+     - 0
+     - 411,559 (design area with the lanes)
+     - top-route-10 with delay chains beside clock gates at 40 ps a buffer rounded down and CKINV pairs followed (dec_clk now balanced), and the ECO's hold margin at 16 ps: 369 cells to SLVT; setup at column 0's fwd_soft_wr_valid[6], hold at report_valid against the flow's stand-in for the partner clock; 8 threads
 
 The ci-final rows come from ``make ci`` in a fresh clone of the repository
 at 12 threads, whose placed netlists were also proved equal to the RTL.
@@ -296,6 +366,8 @@ Records of the runs that decided something:
 * "Flat timing, clock insertion and layout figures after routing"
 * "Power and static IR drop of the first routed views"
 * "Sign-off runs of the routed levels"
+* "Second layout pass: scan ports, clock tree and the top's grid"
+* "Third layout pass: the top's grid and the lane's M5 straps"
 
 Check runs
 ----------
@@ -360,3 +432,53 @@ Check runs
      - ``make power-ir`` (stopped when the lane's views changed), then the
        IR script on copies of the views
      - hand-off views of lane-route-4 and top-tap-1
+   * - exp5_lane_ir, exp5_top_ir
+     - ``signoff run ... -D build=... --only ir`` at each level
+     - lane-route-6 and top-route-8 in their build folder
+   * - bench5
+     - ``signoff run signoff/ipt_top.toml --only lock,design,bench,mutants -j 4``
+     - the RTL and top bench of 36e5354
+   * - sta-handoff-8
+     - ``make layout-checks`` (flat timing, then ``clock-report
+       layout-figures`` after its failure)
+     - hand-off views of lane-route-6 and top-route-8, and again
+       (sta-handoff-9) of lane-route-7 and top-route-9
+   * - gatesim-8
+     - ``make gatesim``
+     - hand-off netlists of lane-route-6 and top-route-8
+   * - lane_full4, top_full4
+     - ``signoff run ... -j 4 --record`` (lane), ``-j 6`` (top), every
+       check; both ended unfinished when their machine stopped
+     - lane-route-7, top-route-9
+   * - lane_full5, top_full5
+     - the same runs on the layouts rebuilt on a new machine; both were
+       stopped, the top's after its slack check (OPEN, 52 of 54 items), the
+       lane's with it after 2,346 s, when every check it had finished had
+       passed
+     - lane-route-7 and top-route-9, rebuilt
+   * - exp_timing2
+     - ``signoff run signoff/ipt_top.toml --only timing -j 3`` in a build
+       folder of its own
+     - top-route-10 there (the same database as in the main build)
+   * - gatesim-10
+     - ``make gatesim gatesim-bad``
+     - hand-off netlists of lane-route-7 and top-route-10
+   * - lane_full6
+     - ``signoff run signoff/ipt_lane.toml -j 4 --record``, every check
+     - lane-route-7
+   * - top_full6
+     - ``signoff run signoff/ipt_top.toml -j 6 --record``, every check;
+       stopped after its clocks check failed on port skew, with slack, LVS
+       and mutants passed
+     - top-route-10 on lane-route-7
+   * - exp_timing3, exp_timing4
+     - ``signoff run signoff/ipt_top.toml --only timing -j 4`` in a build
+       folder of its own
+     - the tree of top-route-11 with the ECO's hold margin at 8 ps, then
+       at 16 ps (top-route-11 itself)
+   * - top_full7
+     - ``signoff run signoff/ipt_top.toml -j 6 --record``, every check
+     - top-route-11 on lane-route-7
+   * - sta-handoff-10, gatesim-11
+     - ``make layout-checks``, then ``make gatesim gatesim-bad``
+     - hand-off views of lane-route-7 and top-route-11

@@ -1,30 +1,30 @@
 name,figure,value
-ipt_lane,cell_area_um2,18231.9
+ipt_lane,cell_area_um2,18317.2
 ipt_lane,core_area_um2,49419.2
 ipt_lane,die_area_um2,50562
 ipt_lane,excepted_endpoints,46114
 ipt_lane,exceptions,6
-ipt_lane,hold_slack_ns,0.005924
+ipt_lane,hold_slack_ns,0.009118
 ipt_lane,period_ns,0.833
-ipt_lane,power_mw,74.0276
-ipt_lane,setup_slack_ns,0.031083
+ipt_lane,power_mw,74.4915
+ipt_lane,setup_slack_ns,0.024345
 ipt_lane,synth_cells,92039
-ipt_lane,timed_endpoints,98558
-ipt_lane,wire_length_um,1.02273e+06
+ipt_lane,timed_endpoints,98585
+ipt_lane,wire_length_um,1.03184e+06
 ipt_top,bench_steady_from_ns,3456.5
 ipt_top,bench_steady_to_ns,33444.5
 ipt_top,bench_tone_cycles,47.99
-ipt_top,cell_area_um2,6937.05
+ipt_top,cell_area_um2,6820.99
 ipt_top,core_area_um2,471258
 ipt_top,die_area_um2,474250
 ipt_top,excepted_endpoints,16980
 ipt_top,exceptions,21
-ipt_top,hold_slack_ns,0.003593
+ipt_top,hold_slack_ns,0.002884
 ipt_top,max_delays_ns,1.944
 ipt_top,period_ns,0.833
-ipt_top,power_mw,384.715
-ipt_top,setup_slack_ns,-0.075484
+ipt_top,power_mw,384.067
+ipt_top,setup_slack_ns,-0.006106
 ipt_top,slot_us,241.87
-ipt_top,synth_cells,25344
+ipt_top,synth_cells,24590
 ipt_top,timed_endpoints,42028
-ipt_top,wire_length_um,1.20029e+06
+ipt_top,wire_length_um,1.20836e+06
