@@ -8,14 +8,14 @@
 source $::env(PROJECT_DIR)/flow/common/pre_cts.tcl
 
 # The stock flow sources this file inside a procedure, and the procedures below share these.
-global block dbu delay_cell trunk_cell trunk_step spine_y tap_cell gate_cell enable_net test_net branches nodes
+global block dbu trunk_cell trunk_step spine_y tap_cell gate_cell enable_net test_net branches nodes enable_cell enable_y chain_cell
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_y 175.0
 set trunk_cell BUFx24_ASAP7_75t_SL
 set tap_cell BUFx16f_ASAP7_75t_SL
 set gate_cell ICGx8DC_ASAP7_75t_SL
-set delay_cell BUFx4_ASAP7_75t_R
+set chain_cell BUFx4_ASAP7_75t_SL
 set trunk_step 170.0
 
 proc um {value} {
@@ -65,25 +65,33 @@ proc clock_input {inst} {
   error "clock tree: [$inst getName] has no clock input"
 }
 
-# LANE TREE
-# The longest clock tree path of the lane's slow view.
-set lane_tree 0.0
-foreach lib $::env(SLOW_LIB_FILES) {
-  if {![string match "*ipt_lane*" $lib]} {
-    continue
-  }
-  set text [read [set file [open $lib]]]
-  close $file
-  foreach {match values} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text] {
-    foreach value [split $values ","] {
-      set lane_tree [expr {max($lane_tree, $value)}]
+# LANE TREES
+# The shortest and longest clock tree paths of the lane's slow view. The top's registers aim at
+# the lanes' mean register, which lies about midway between the two.
+proc view_paths {type} {
+  set found 0.0
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {![string match "*ipt_lane*" $lib]} {
+      continue
+    }
+    set text [read [set file [open $lib]]]
+    close $file
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $type]
+    foreach {match values} [regexp -all -inline $pattern $text] {
+      foreach value [split $values ","] {
+        set found [expr {max($found, $value)}]
+      }
     }
   }
+  if {$found <= 0} {
+    error "clock tree: no $type clock tree path in the lane's slow view"
+  }
+  return $found
 }
-if {$lane_tree <= 0} {
-  error "clock tree: no clock tree path in the lane's slow view"
-}
-puts [format "clock tree: lane trees %.1f ps" $lane_tree]
+set lane_tree_min [view_paths min]
+set lane_tree_max [view_paths max]
+set lane_tree [expr {($lane_tree_min + $lane_tree_max) / 2.0}]
+puts [format "clock tree: lane trees %.1f to %.1f ps, aim at %.1f ps" $lane_tree_min $lane_tree_max $lane_tree]
 
 # IDEAL LATENCIES
 # The latencies that stood in for the tree during placement would hide the tree from its
@@ -152,9 +160,19 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK
-# Nodes where branches leave, with repeaters no more than trunk_step apart. The head's node is
-# at its east edge.
+# Each half of the trunk runs from the root to a node midway between its two lane columns and
+# branches there to each column, so that every column's pins lie three repeaters and 492 um
+# from the root. Balanced so, the columns need no delay chains; with a chain ahead of the
+# nearer columns' gates, the placement estimate (which puts the trunk about 30% faster than
+# extraction) left them up to 35 ps early. The head's node, at its east edge, has a branch of
+# its own from the western middle node. That third wire puts the western columns about 15 ps
+# after the eastern ones, but a branch from the root moved the head's registers 20 ps later and
+# cost 110 ps of setup between the clock unit and the head. Repeaters stand no more than
+# trunk_step apart.
 proc trunk_to {name from_x to_x net} {
+  if {abs($to_x - $from_x) < 1.0} {
+    return $net
+  }
   set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / $::trunk_step)))}]
   for {set step 1} {$step <= $steps} {incr step} {
     set at [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
@@ -164,22 +182,25 @@ proc trunk_to {name from_x to_x net} {
 }
 set head_x 36.0
 set nodes {}
-set west [lsort -real -decreasing [concat [lmap column $columns {expr {[dict get $column_x $column] < $root_x ? [dict get $column_x $column] : [continue]}}] $head_x]]
+set west [lsort -real -decreasing [lmap column $columns {expr {[dict get $column_x $column] < $root_x ? [dict get $column_x $column] : [continue]}}]]
 set east [lsort -real -increasing [lmap column $columns {expr {[dict get $column_x $column] >= $root_x ? [dict get $column_x $column] : [continue]}}]]
 foreach side {west east} {
-  set x $root_x
-  set net $root_trunk
+  set targets [set $side]
+  set middle($side) [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+  set middle_net($side) [trunk_to "clock_trunk_${side}" $root_x $middle($side) $root_trunk]
   set index 0
-  foreach target [set $side] {
-    set net [trunk_to "clock_trunk_${side}_$index" $x $target $net]
-    dict set nodes [format %.3f $target] $net
-    set x $target
+  foreach target $targets {
+    dict set nodes [format %.3f $target] [trunk_to "clock_trunk_${side}_$index" $middle($side) $target $middle_net($side)]
     incr index
   }
 }
-# The trunk's wires take twice the width and spacing. They carry half the lanes' insertion
-# delay, most of it in wire resistance over 500 um a side.
-create_ndr -name clock_trunk -width *2 -spacing *2
+dict set nodes [format %.3f $head_x] [trunk_to clock_trunk_head $middle(west) $head_x $middle_net(west)]
+lappend west $head_x
+
+# The trunk's wires take twice the spacing, which the router keeps. A wider wire would need cuts
+# as wide under it, which the kit's vias are not, so the router writes any wider rule at the
+# least width without its spacing (DRT-9973).
+create_ndr -name clock_trunk -spacing *2
 foreach net [$block getNets] {
   if {$net eq $port_net || [string match "clock_root_clk" [$net getName]] || [string match "clock_trunk_*" [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -193,7 +214,7 @@ proc node_at {x} {
 # A branch is a gate copy (none for the registers that stay clocked) and a tap. Its delay chain
 # goes in ahead of the first cell later.
 set branches {}
-proc branch {name x y node gate sinks} {
+proc branch {name x y node gate sinks {tap 1}} {
   global block gate_cell tap_cell enable_net test_net branches
   if {$gate ne ""} {
     if {$gate eq "copy"} {
@@ -211,7 +232,12 @@ proc branch {name x y node gate sinks} {
     set gated [clock_net "${name}_gated"]
     [$copy findITerm GCLK] connect $gated
     place_at $copy [expr {$x - 3}] $y
-    lassign [clock_buffer "${name}_tap" $tap_cell $x $y $gated] tap net
+    if {$tap} {
+      lassign [clock_buffer "${name}_tap" $tap_cell $x $y $gated] tap net
+    } else {
+      set tap $copy
+      set net $gated
+    }
     set first $copy
   } else {
     lassign [clock_buffer "${name}_tap" $tap_cell $x $y $node] tap net
@@ -234,53 +260,64 @@ foreach iterm $ungated_sinks {
   }
 }
 branch clock_ungated [expr {$head_x - 4}] [expr {$spine_y + 6}] [node_at $head_x] "" $head_ungated
-# The registers that form the gates' enable leave on a branch of their own, 80 ps ahead of the
-# other registers, as far as the skew budget allows. Clocked with the others, they left the
-# enable a third of the period to cross half the trunk to the gate copies.
-proc enable_registers {net} {
-  set found {}
-  set seen {}
-  set search [list $net]
-  while {[llength $search]} {
-    set next {}
-    foreach net $search {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || $driver eq ""} {
-        continue
-      }
-      set inst [$driver getInst]
-      if {[lsearch -exact $seen [$inst getName]] >= 0} {
-        continue
-      }
-      lappend seen [$inst getName]
-      set master [[$inst getMaster] getName]
-      if {[string match "SDF*" $master] || [string match "DFF*" $master]} {
-        lappend found $inst
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend next [$iterm getNet]
-        }
-      }
-    }
-    set search $next
-  }
-  return $found
-}
-set enable_flops [enable_registers $enable_net]
-set enable_sinks [lmap iterm $unit_sinks {expr {[$iterm getInst] in $enable_flops ? $iterm : [continue]}}]
-set unit_sinks [lmap iterm $unit_sinks {expr {[$iterm getInst] in $enable_flops ? [continue] : $iterm}}]
-puts "clock tree: the enable comes from [llength $enable_sinks] registers: [lmap flop $enable_flops {$flop getName}]"
 branch clock_unit [expr {$root_x - 4}] [expr {$spine_y + 6}] $root_trunk "" $unit_sinks
-branch clock_enable [expr {$root_x + 4}] [expr {$spine_y + 6}] $root_trunk "" $enable_sinks
 foreach column $columns {
   set x [dict get $column_x $column]
-  branch "clock_lanes_$column" $x $spine_y [node_at $x] copy [dict get $lane_pins $column]
+  branch "clock_lanes_$column" $x $spine_y [node_at $x] copy [dict get $lane_pins $column] 0
   if {[dict exists $stage_sinks $column]} {
     branch "clock_stage_$column" [expr {$x - 8}] [expr {$spine_y - 6}] [node_at $x] copy [dict get $stage_sinks $column]
   }
 }
+# ENABLE
+# The root gate's enable runs beside the trunk on repeaters of its own, placed as the trunk's
+# are, and each gate takes it from the nearest node. Left to repair, it crossed half the trunk
+# on small buffers in 380 ps, and its registers had to be clocked 80 ps ahead of the others.
+set enable_cell BUFx12f_ASAP7_75t_SL
+set enable_y [expr {$spine_y + 9}]
+proc enable_to {name from_x to_x net} {
+  set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / $::trunk_step)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set at [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::enable_cell] "${name}_$step"]
+    set output [odb::dbNet_create $::block "${name}_${step}_enable"]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    place_at $inst $at $::enable_y
+    set net $output
+  }
+  return $net
+}
+set enable_nodes {}
+foreach side {west east} {
+  set x $root_x
+  set net $enable_net
+  set index 0
+  foreach target [set $side] {
+    set net [enable_to "clock_enable_${side}_$index" $x $target $net]
+    dict set enable_nodes [format %.3f $target] $net
+    set x $target
+    incr index
+  }
+}
+set gates [list $root_gate]
+dict for {name branch} $branches {
+  set first [lindex $branch 0]
+  if {[string match "ICG*" [[$first getMaster] getName]] && $first ne $root_gate} {
+    lappend gates $first
+  }
+}
+foreach gate $gates {
+  set gate_x [expr {[[$gate getBBox] xMin] / double($dbu)}]
+  set nearest ""
+  dict for {x net} $enable_nodes {
+    if {$nearest eq "" || abs($x - $gate_x) < abs($nearest - $gate_x)} {
+      set nearest $x
+    }
+  }
+  move_loads [list [$gate findITerm ENA]] [dict get $enable_nodes $nearest]
+}
+puts "clock tree: the enable reaches [llength $gates] gates on [dict size $enable_nodes] nodes"
+
 if {[llength [$root_net getITerms]] == 0 && [llength [$root_net getBTerms]] == 0} {
   odb::dbNet_destroy $root_net
 }
@@ -309,6 +346,21 @@ while {[llength $search]} {
 }
 puts "clock tree: [dict size $branches] branches, [llength $gated_nets] gated nets"
 
+# REGISTER GATES
+# Synthesis gives the RTL's register-level gates as ICGx2 in RVT. The skid buffer's gate took
+# 42 ps at SS and left a 64 ps slew into its subtree, the longest way of the tree, so these gates
+# take a stronger SLVT cell.
+set register_gate_cell ICGx4_ASAP7_75t_SL
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match "ICG*" $master] && $master ne $gate_cell} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $register_gate_cell]
+    $inst setDoNotTouch $kept
+  }
+}
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -336,7 +388,10 @@ proc chain_of {first name} {
   }
   return $found
 }
-proc add_delay {first count name} {
+proc add_delay {first count name {master ""}} {
+  if {$master eq ""} {
+    set master $::chain_cell
+  }
   set input [clock_input $first]
   set net [$input getNet]
   set box [$first getBBox]
@@ -344,7 +399,7 @@ proc add_delay {first count name} {
   set y [expr {[$box yMin] / double($::dbu)}]
   set start [llength [chain_of $first $name]]
   for {set k $start} {$k < $start + $count} {incr k} {
-    lassign [clock_buffer "${name}_delay_$k" $::delay_cell [expr {$x - 2 - 1.5 * ($k % 12)}] $y $net] inst net
+    lassign [clock_buffer "${name}_delay_$k" $master [expr {$x - 2 - 1.5 * ($k % 12)}] $y $net] inst net
   }
   move_loads [list $input] $net
 }
@@ -361,27 +416,42 @@ proc remove_delay {first count name} {
 # even_out NAME, aim, script that gives the branch's mean arrival
 proc even_out {name aim measure} {
   set first [lindex [dict get $::branches $name] 0]
-  set step 30.0
-  for {set round 0} {$round < 4} {incr round} {
+  set step 25.0
+  for {set round 0} {$round < 5} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     set mean [uplevel #0 $measure]
     set miss [expr {$aim - $mean}]
-    puts [format "clock tree: %s round %d at %.1f ps, aim %.1f, %d delay buffers" $name $round $mean $aim [llength [chain_of $first $name]]]
-    if {abs($miss) < 0.6 * $step} {
-      return
-    }
-    set count [expr {int(round(abs($miss) / $step))}]
-    if {$miss > 0} {
-      add_delay $first $count $name
+    set chain [chain_of $first $name]
+    puts [format "clock tree: %s round %d at %.1f ps, aim %.1f, %d delay buffers" $name $round $mean $aim [llength $chain]]
+    if {$miss < 0 && [llength $chain]} {
+      remove_delay $first [expr {min([llength $chain], int(ceil(-$miss / $step)))}] $name
+    } elseif {$miss > $step} {
+      add_delay $first [expr {int($miss / $step)}] $name
     } else {
-      set chain [llength [chain_of $first $name]]
-      if {$chain == 0} {
-        return
-      }
-      remove_delay $first [expr {min($count, $chain)}] $name
+      break
     }
   }
+
+  # The chain's buffers are SLVT. Each swap of one to LVT and then RVT adds a few ps, which
+  # brings the branch to within a few ps below its aim, where a whole buffer would overshoot.
+  foreach inst [chain_of $first $name] {
+    foreach slower {L R} {
+      set master [[$inst getMaster] getName]
+      regsub {_ASAP7_75t_\w+$} $master "_ASAP7_75t_$slower" twin
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set mean [uplevel #0 $measure]
+      if {$mean > $aim} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setDoNotTouch 1
+        break
+      }
+      $inst setDoNotTouch 1
+    }
+  }
+  set mean [uplevel #0 $measure]
+  puts [format "clock tree: %s trimmed to %.1f ps, aim %.1f" $name $mean $aim]
 }
 
 # LANE PINS
@@ -448,12 +518,12 @@ proc mean_arrival {names} {
 # The tree builder balances no net against the gated nets that hang from it, so registers
 # behind a clock gate came about 140 ps after the registers beside the gate: the tone port's
 # input registers against the skid buffer, the soft port's input word against its entries. The
-# registers beside the gates get delay buffers of their own, one chain a leaf net. Routed, a
-# chain's buffer took about 40 ps at SS, where the placement's estimate gave 34, and the port
-# registers behind four of them came 43 ps after the mean of all registers, beyond sign-off's
-# 5% (run top_full6); so a chain now takes 40 ps a buffer and stops short of the gated
-# registers rather than passing them. The tree builder's inverter pairs (CKINV*) are followed
-# like buffers; the decoder clock's tree has them, and was left unbalanced.
+# registers beside the gates get delay buffers of their own, one chain a leaf net. The chains
+# take the same SLVT buffer as the branches' chains, about 25 ps at SS by the placement's
+# estimate and by extraction alike. RVT buffers were estimated at 40 ps and came out at 30 when
+# routed, which left the spine stages' enable registers 50 ps before the stages' other
+# registers. The tree builder's inverter pairs (CKINV*) are followed like buffers; the decoder
+# clock's tree has them, and was left unbalanced.
 proc direct_sinks {net} {
   set registers {}
   set gates {}
@@ -492,7 +562,7 @@ foreach net [concat $branch_nets $other_nets] {
   }
   set late [mean_arrival $gated]
   set early [mean_arrival [lmap iterm $registers {[$iterm getInst] getName}]]
-  set count [expr {int(($late - $early) / 40.0)}]
+  set count [expr {int(round(($late - $early) / 25.0))}]
   puts [format "clock tree: %s has %d registers beside its gates at %.1f ps and %d behind them at %.1f ps, %d delay buffers" \
     [$net getName] [llength $registers] $early [llength $gated] $late $count]
   if {$count < 1} {
@@ -514,7 +584,7 @@ foreach net [concat $branch_nets $other_nets] {
     set y [expr {$y / [llength $iterms]}]
     set input $leaf
     for {set k 0} {$k < $count} {incr k} {
-      lassign [clock_buffer "clock_even_${chains}_$k" $delay_cell [expr {$x + 1.5 * $k}] $y $input] inst input
+      lassign [clock_buffer "clock_even_${chains}_$k" $chain_cell [expr {$x + 1.5 * $k}] $y $input] inst input
     }
     move_loads $iterms $input
     incr chains
@@ -535,12 +605,6 @@ dict for {name branch} $branches {
   if {![llength $names]} {
     continue
   }
-  if {$name eq "clock_enable"} {
-    set gate_pins [lmap {other branch} $::branches {expr {[string match "*_gate" [[lindex $branch 0] getName]] ? [[lindex $branch 0] findITerm CLK] : [continue]}}]
-    set gate_arrival [expr {[tcl::mathop::+ {*}[lmap pin $gate_pins {pin_arrival $pin}]] / [llength $gate_pins]}]
-    even_out $name [expr {max($gate_arrival, $aim - 80.0)}] [list mean_arrival $names]
-  } else {
-    even_out $name $aim [list mean_arrival $names]
-  }
+  even_out $name $aim [list mean_arrival $names]
 }
 detailed_placement

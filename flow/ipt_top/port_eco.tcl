@@ -103,7 +103,7 @@ for {set round 0} {$round < 4} {incr round} {
       }
       set name [$inst getName]
       set master [[$inst getMaster] getName]
-      if {[sequential $master] || [dict exists $tried $name,$master]} {
+      if {[sequential $master] || [$inst isDoNotTouch] || [dict exists $tried $name,$master]} {
         continue
       }
       dict set tried $name,$master 1
