@@ -93,18 +93,24 @@ set_output_delay -clock core_clk_partner -add_delay -max 375 [get_ports tone_rea
 set_input_delay -clock core_clk_partner -add_delay -max 415 $report_inputs
 set_output_delay -clock core_clk_partner -add_delay -max 415 $report_outputs
 
-# Layout times both corners in one session, where the partner latency can take only its SS
-# value, so partner hold is left to the sign-off runs, one corner each. At FF the partner's
-# registers (380 ps) stand about 50 ps before our registers' mean arrival, so layout repairs
-# input hold as if the inputs left 70 ps before that mean, at every corner.
+# Layout times both corners in one session, where the partner latency can take one value only.
+# Its hold at FF is met instead by an offset from our own mean arrival, the partner's fast
+# latency less our mean at FF once the tree stands, which leaves hold at SS about 30 ps
+# pessimistic. Before the tree, the inputs leave 70 ps before our mean.
 if {$sdc_mode ne "flow"} {
   set_input_delay -clock core_clk_partner -add_delay -min 0 $tone_inputs
   set_output_delay -clock core_clk_partner -add_delay -min 0 [get_ports tone_ready]
   set_input_delay -clock core_clk_partner -add_delay -min 0 $report_inputs
   set_output_delay -clock core_clk_partner -add_delay -min 0 $report_outputs
 } else {
-  set_input_delay {*}$core_mean -add_delay -min -70 $tone_inputs
-  set_input_delay {*}$core_mean -add_delay -min -70 $report_inputs
+  set partner_offset -70
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set partner_offset [expr {[dict get {slow 650 typical 490 fast 380} fast] - [mean_clock_arrival core_clk fast]}]
+  }
+  set_input_delay {*}$core_mean -add_delay -min $partner_offset $tone_inputs
+  set_input_delay {*}$core_mean -add_delay -min $partner_offset $report_inputs
+  set_output_delay {*}$core_mean -add_delay -min [expr {-$partner_offset}] [get_ports tone_ready]
+  set_output_delay {*}$core_mean -add_delay -min [expr {-$partner_offset}] $report_outputs
 }
 
 # SOFT-SYMBOL PORT
