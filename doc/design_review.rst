@@ -172,3 +172,107 @@ Second review
        port registers near that latency
      - constraints in place; the clock tree that balances the port
        registers is not built yet (open)
+
+Clock tree review
+-----------------
+
+The clock section of the plan was rewritten when the tree was rebuilt to
+the insertion cap, and reviewed again by a reader who had only the
+requirements and that section. The run names are those of the run record
+"Clock closure".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - skew taken as late maximum less early minimum, with 5% either way,
+       reads 123.8 ps on the budget's numbers
+     - high
+     - none to the tree: skew is defined in the plan as the spread of late
+       arrivals, and the early derate is applied in every setup and hold
+       check, where such a pair of registers is timed
+     - flat timing and sign-off's setup and hold in every mode
+   * - K2
+     - a nearer column delayed past the farthest one breaks the insertion
+       cap (375 + 280 = 655 ps)
+     - medium
+     - the columns are balanced by the trunk's shape; a chain is added only
+       below the farthest column and never passes it
+     - clock report, column pins within 15 ps
+   * - K3
+     - partner registers earlier than 650 ps at SS shorten the report's
+       setup and the tone input's hold
+     - medium
+     - none: the specification gives the partners' trees at 650 ps, and the
+       ports are timed at that latency and at our own mean arrival
+     - sign-off timing of the tone and report ports
+   * - K4
+     - output hold against a partner at 650 ps at SS has no check
+     - medium
+     - sign-off's slow run times every port's hold against the partner
+       clock at 650 ps; the plan says so
+     - sign-off, hold at SS
+   * - K5
+     - test modes: a gate copy closed by a 0 in the enable registers during
+       shift stops both lanes' chains
+     - medium
+     - every gate copy takes ``scan_en`` on its test enable; the shift
+       clock enters at the same pin with no multiplexer
+     - scan shift simulation through every chain on the routed netlists
+   * - K6
+     - the registers that must stay clocked sit after a gate, and the first
+       idle cycle stops the enable's own registers
+     - medium
+     - they hang from taps without a gate (the tone port, and the clock
+       unit with the enable's registers); the plan's wording is corrected
+     - top bench idle cases with the root gate closed
+   * - K7
+     - one gate copy serves both lanes of a column, so two busy lanes in
+       two columns run four lane trees
+     - medium
+     - none: each lane has its own gate inside (the lane's clock unit),
+       and the two-lane power case is measured against its 40% budget
+     - two-lane power run
+   * - K8
+     - the head's branch, the farthest from the root, has no row in the
+       budget
+     - medium
+     - the budget has a row for the head's node, and the head's registers
+       are held to the same aim
+     - clock report, the top's registers
+   * - K9
+     - delay chains of cells scale differently from trunk wire at FF, so a
+       chained column may arrive early at FF
+     - medium
+     - the columns now need no chains, being balanced by the trunk's shape
+     - flat hold at FF between the top and the lanes
+   * - K10
+     - the decoder clock has no budget
+     - medium
+     - the plan names its entry and its own tree in the head, balanced
+       against its register-level gates; the project's clock report
+       covers the core clock only
+     - sign-off's clock checks of ``dec_clk`` (port skew, slew)
+   * - K11
+     - the reason given against aiming at the lanes' longest path does not
+       follow from the table
+     - low
+     - the reason is now the insertion cap (up to 709 ps)
+     - plan text
+   * - K12
+     - the 175 um climb is longer than the 170 um repeater spacing
+     - low
+     - stated as an exception: the climb is one wire from the pin to the
+       root buffer
+     - plan text
+   * - K13
+     - the gate copies' early clock is misstated against the table
+     - low
+     - restated from the measured tree
+     - plan text

@@ -224,66 +224,116 @@ SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with 5% on-chip variation.
 Clock tree and insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core tree enters in the middle of the south edge, climbs the channel
-between lane columns 1 and 2 to the spine, and runs as a trunk west to the
-head and east to the last column. Every branch leaves the trunk through a
-delay chain, a copy of the root clock gate and a tap: the head, each spine
-stage, each lane column's pair of ``clk`` pins, and the registers that stay
-clocked in idle. The chains bring every register to the lanes' registers,
-whose own trees are in the lane's timing view. The plan first put the pin on
-the west edge, at the spine's end; the measured trunk (63 ps for each
-170 um stage at SS) then reached the last column at 527 ps, and from the
-middle it reaches every column at 464 ps.
+The specification caps insertion at 650 ps from the block pin to any
+register and skew at 120 ps. We judge both flat at SS, with the 5% late
+derate, over the top's registers and every register of the eight lanes.
+Skew is the spread of the registers' late arrivals. The early side of the
+on-chip variation is timed in every setup and hold check.
+
+The core tree enters in the middle of the south edge and climbs the channel
+between lane columns 1 and 2 to the root buffer on the spine. Each half of
+the trunk runs from the root to a node midway between its two lane columns
+and branches there to each column, so every column's lane pins lie three
+repeaters and 492 um from the root. The head has a branch of its own from
+the western middle node. Repeaters are BUFx24, at most 170 um apart, except
+for the 175 um climb from the pin, which is one wire. The trunk runs on M6
+at the least width with twice the spacing. The router cannot widen wires on
+M2 to M7 of this kit, because a wider wire would need cuts as wide under it
+(DRT-9973), so the trunk costs about 0.42 ps a um at SS. M8 and M9 carry
+power only.
+
+Each lane column's pair of ``clk`` pins is driven by a copy of the root
+clock gate alone. The head, each spine stage and the clock unit get a gate
+copy and a tap, from which the tree builder builds their own trees. The
+registers that stay clocked in idle (the tone port and the clock unit) hang
+from taps without a gate. Every gate copy takes ``scan_en`` on its test
+enable, so shift and capture pass every gate. The shift clock enters at the
+same pin, with no multiplexer.
+
+Budget
+^^^^^^
 
 .. list-table::
    :header-rows: 1
 
-   * - Segment (SS, pin to flop)
+   * - Segment (SS, 5% late derate, pin to register)
      - Budget (ps)
-     - Routed (ps)
-   * - root buffer, trunk, delay chain, gate copy and tap to a lane pin
-     - 350
-     - 336 to 387
-   * - lane tree
-     - 200
-     - 237 to 305
-   * - total
-     - 550
-     - up to 709
+   * - pin to the root buffer's output (175 um climb)
+     - 100
+   * - root to a column's node (492 um, three repeaters)
+     - 215
+   * - gate copy and wire to the lane pins
+     - 45
+   * - lane tree, lane pin to register
+     - 215 to 280
+   * - lane registers, every column
+     - 575 to 640
+   * - root to the head's node (566 um, four repeaters)
+     - 290
+   * - the top's registers
+     - 575 to 640, aimed at the lanes' mean
 
-With a 5% late derate the budget's total is 578 ps against the 650 ps cap.
-The routed figures are flat at SS with the 5% derate, on the second layout
-pass (run record "Second layout pass", run sta-handoff-7). The lane's tree
-takes SLVT buffers; with RVT buffers it took 325 to 395 ps. The cap is not
-met yet: the lane's tree is still above its share, and the top's registers
-are aimed at the lane pins plus the lane view's longest tree path, about
-65 ps after the lanes' mean flop. Skew is held to 120 ps flat, of which a
-lane's own tree may take 40 ps. It reads 173.3 ps over the top's registers
-and 67.9 ps inside a lane.
+The insertion budget adds to 640 ps, 10 ps inside the cap. Skew adds to
+65 ps inside a lane and 15 ps between columns, 80 ps against 120, with the
+top's registers inside the lanes' window. The trunk's share is fixed by the
+distance from the pin to the farthest column at 0.42 ps a um, and the lane
+tree's by its own builder, so the insertion margin is small and is watched
+in every layout (run record "Clock closure").
 
-The trunk's wires take twice the width and spacing. Every branch is brought
-to one aim, and the registers beside each clock gate get delay chains of
-their own to meet the registers behind it, since the tree builder balances
-no net against the gated nets below it.
+The lane tree is the builder's own, with gate copies next to their
+registers, at a skew aim of 30 ps. Its late arrivals spread over 62.5 ps
+when routed. A tighter aim (15 ps) made the tree 32 ps longer and narrowed
+it by 4.5 ps, and a looser one (45 ps) gave the same tree, so the lane keeps
+30 ps and the budget takes its measured spread.
 
-The root gate's enable must reach every gate copy along the trunk, and the
-gate copies are clocked 300 to 450 ps before the registers. The clock
-unit's registers and logic therefore stand at the root, half a trunk from
-the farthest copy, and the two registers that form the enable leave on a
-branch of their own, 80 ps ahead of the other registers, as far as the skew
-budget allows. The core reset leaves that unit once and is registered again
-at the head, from where it reaches the head's units, column 0 and the
-decoder-clock crossing (run record "Top: the head's own copy of the core
-reset").
+Aims
+^^^^
+
+* The columns are balanced by the trunk's shape. A nearer column is
+  delayed only if it comes 25 ps or more before the farthest, and never
+  past it.
+* The top's registers are aimed at the lanes' mean register: the lane pins
+  plus the midpoint of the shortest and longest clock tree paths of the
+  lane's slow view. Aimed at the longest path, they stood 65 ps after the
+  lanes' mean and up to 709 ps from the pin, beyond the insertion cap.
+* A branch is brought to its aim by a chain of SLVT buffers (about 25 ps
+  each at SS), and the chain's buffers are then swapped to LVT or RVT one
+  at a time, so that the branch ends a few ps before its aim.
+* The registers beside each clock gate get chains of their own to meet the
+  registers behind it, since the tree builder balances no net against the
+  gated nets below it. The RTL's register-level gates are sized up to an
+  SLVT ICGx4, because the skid buffer's gate was the longest way of the tree.
+
+Root gate enable
+^^^^^^^^^^^^^^^^
+
+The root gate's enable must reach every gate copy, and the farthest copy
+(the head's) is clocked about 300 ps before the registers. The clock and
+reset unit stands at the root, and its enable runs beside the trunk on
+repeaters of its own (BUFx12f, placed as the trunk's), with each gate taking
+it from the nearest node. Left to repair, the enable crossed half the trunk
+on small buffers in 380 ps, and its two registers had to be clocked 80 ps
+ahead of the others, outside the skew window. On the repeaters they are
+clocked with the other registers. The core reset leaves the unit once and is
+registered again at the head, from where it reaches the head's units,
+column 0 and the decoder-clock crossing (run record "Top: the head's own
+copy of the core reset").
+
+Partner clocks
+^^^^^^^^^^^^^^
 
 The RE buffer and the detector build their trees to 650 ps and exchange data
 with us flop to flop. We therefore also time the tone and report ports
 against an outside clock with the neighbours' latency (650 ps at SS, 490 at
 TT, 380 at FF), beside the mean-arrival budgets. Our port registers stand at
 the mean arrival of all registers, which sign-off's port skew check holds
-them to. At FF the neighbours' registers stand about 50 ps before ours, so
-layout repairs input hold as if the tone and report inputs left 70 ps before
-our mean arrival.
+them to. Layout times both corners in one session, where the partner can
+take one latency only, so it repairs port hold against an offset from our
+own mean arrival: the partner's fast latency less our mean at FF, once the
+tree stands.
+
+The decoder clock enters on the head's south edge and has its own tree in
+the head, balanced in the same way against its register-level gates.
 
 Floorplan
 ---------
