@@ -25,13 +25,14 @@ LAYOUT_BARRED := $(filter-out ICG*,$(CELLS_BARRED))
 
 include tools/tools.mk
 
-# Hand-off views of each level: netlist, DEF, SPEF, SDC, GDS, and the lane's LEF and Liberty.
+# Hand-off views of each level (mk/handoff.mk), which names the layout's results and is
+# included once they are defined.
 LANE_HANDOFF ?= build/handoff/ipt_lane
 TOP_HANDOFF ?= build/handoff/ipt_top
 
 # Checks of the project's own, each in an include of its topic; their tool commands stand in tools/.
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
-include $(wildcard mk/*.mk)
+include $(filter-out mk/handoff.mk,$(wildcard mk/*.mk))
 
 design_files = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json)
 design_clocks = $(shell $(PYTHON) -c "import json; print(' '.join(clock['port'] for clock in json.load(open('designs/$(1).json'))['clocks']))")
@@ -74,7 +75,6 @@ LANE_MODEL ?= $(LANE_VIEWS)
 lane-synth: $(LANE)/synth/ipt_lane.v
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb $(LANE)/placed.def
-lane-views: $(LANE_VIEWS)/ipt_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/ipt_lane_$(corner).lib)
 
 STAMP_lane-synth = $(LANE_RTL) constraints/ipt_lane/func.sdc constraints/ipt_lane/ipt_lane.sdc tools/synth.tcl
 $(LANE)/synth/ipt_lane.v: $(STAMPS)/lane-synth.sum
@@ -120,36 +120,6 @@ $(LANE)/final.gds: $(LANE_RESULTS)/6_final.gds
 $(LANE)/final.def: $(LANE_RESULTS)/6_final.gds flow/common/write_def.tcl flow/common/wiring.tcl
 	LAYOUT_DB=6_final.odb LAYOUT_DEF=$(CURDIR)/$@ $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl > $(LANE)/write_final_def.log
 	WIRING_REPORT=$(CURDIR)/$(LANE)/reports/asap7/ipt_lane/base/6_wiring.rpt $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/wiring.tcl > $(LANE)/wiring.log
-
-# HAND-OFF AND VIEWS
-# Netlist, SPEF, SDC and DEF come from the routed database, and the timing views from that SPEF,
-# one corner a session.
-lane-handoff: $(LANE_HANDOFF)/ipt_lane.spef $(LANE_HANDOFF)/ipt_lane.gds lane-views
-
-STAMP_lane-handoff = flow/common/handoff.tcl constraints/ipt_lane/func.sdc constraints/ipt_lane/ipt_lane.sdc
-$(LANE_HANDOFF)/ipt_lane.spef: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane-handoff.sum
-	mkdir -p $(LANE_HANDOFF)
-	HANDOFF_DIR=$(CURDIR)/$(LANE_HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/ipt_lane/func.sdc RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
-	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl > $(LANE_HANDOFF)/handoff.log 2>&1 || (tail -20 $(LANE_HANDOFF)/handoff.log; exit 1)
-
-$(addprefix $(LANE_HANDOFF)/ipt_lane.,v def sdc): $(LANE_HANDOFF)/ipt_lane.spef
-
-$(LANE_HANDOFF)/ipt_lane.gds: $(LANE_RESULTS)/6_final.gds
-	mkdir -p $(LANE_HANDOFF)
-	cp $< $@
-
-STAMP_lane-views = flow/ipt_lane/views.tcl constraints/ipt_lane/func.sdc constraints/ipt_lane/ipt_lane.sdc
-LANE_VIEW_INPUTS := $(LANE_HANDOFF)/ipt_lane.spef $(STAMPS)/lane-views.sum
-lane_routed_view = $(call lane_view,$(1),$(2),$(LANE_RESULTS)/6_final.odb,$(3),$(4),$(LANE_HANDOFF)/ipt_lane.spef)
-
-$(LANE_VIEWS)/ipt_lane_slow.lib $(LANE_VIEWS)/ipt_lane.lef: $(LANE_VIEW_INPUTS)
-	$(call lane_routed_view,slow,$(call ss_libs,$(SYNTH_VTS)),$(LANE_VIEWS)/ipt_lane_slow.lib,$(LANE_VIEWS)/ipt_lane.lef)
-
-$(LANE_VIEWS)/ipt_lane_typical.lib: $(LANE_VIEW_INPUTS)
-	$(call lane_routed_view,typical,$(call corner_libs,TT,$(SYNTH_VTS)),$@,)
-
-$(LANE_VIEWS)/ipt_lane_fast.lib: $(LANE_VIEW_INPUTS)
-	$(call lane_routed_view,fast,$(call corner_libs,FF,$(SYNTH_VTS)),$@,)
 
 lane-early: $(LANE)/placed.def
 	signoff run signoff/ipt_lane.toml --early $<
@@ -212,20 +182,6 @@ $(TOP)/final.def: $(TOP_RESULTS)/6_final.gds flow/common/write_def.tcl flow/comm
 	LAYOUT_DB=6_final.odb LAYOUT_DEF=$(CURDIR)/$@ $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl > $(TOP)/write_final_def.log
 	WIRING_REPORT=$(CURDIR)/$(TOP)/reports/asap7/ipt_top/base/6_wiring.rpt $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/wiring.tcl > $(TOP)/wiring.log
 
-top-handoff: $(TOP_HANDOFF)/ipt_top.spef $(TOP_HANDOFF)/ipt_top.gds
-
-STAMP_top-handoff = flow/common/handoff.tcl constraints/ipt_top/func.sdc constraints/ipt_top/ipt_top.sdc
-$(TOP_HANDOFF)/ipt_top.spef: $(TOP_RESULTS)/6_final.gds $(STAMPS)/top-handoff.sum
-	mkdir -p $(TOP_HANDOFF)
-	HANDOFF_DIR=$(CURDIR)/$(TOP_HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/ipt_top/func.sdc RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
-	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl > $(TOP_HANDOFF)/handoff.log 2>&1 || (tail -20 $(TOP_HANDOFF)/handoff.log; exit 1)
-
-$(addprefix $(TOP_HANDOFF)/ipt_top.,v def sdc): $(TOP_HANDOFF)/ipt_top.spef
-
-$(TOP_HANDOFF)/ipt_top.gds: $(TOP_RESULTS)/6_final.gds
-	mkdir -p $(TOP_HANDOFF)
-	cp $< $@
-
 top-early: $(TOP)/placed.def
 	signoff run signoff/ipt_top.toml --early $<
 
@@ -238,6 +194,8 @@ bump-sources: $(TOP)/final.def
 
 bump-sources-bad: $(LANE)/final.def
 	$(call must_fail,$(PYTHON) scripts/bump_sources.py $< --out $(FLOW_BUILD)/bumps_bad.toml,has no M8 or no M9 straps)
+
+include mk/handoff.mk
 
 # CHECKS
 KIT_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(call ss_lefs,$(SYNTH_VTS)) $(ASAP7_DIR)/lef/fakeram_256x128.lef

@@ -31,10 +31,10 @@ POWER_LANE_NETLIST ?= $(LANE_HANDOFF)/ipt_lane.v
 POWER_TOP_NETLIST ?= $(TOP_HANDOFF)/ipt_top.v
 POWER_LANE_LAYOUT ?= $(LANE_HANDOFF)/ipt_lane.def
 POWER_TOP_LAYOUT ?= $(TOP_HANDOFF)/ipt_top.def
-POWER_LANE_SDC ?= $(LANE_HANDOFF)/ipt_lane.sdc
-POWER_TOP_SDC ?= $(TOP_HANDOFF)/ipt_top.sdc
-POWER_LANE_SPEF ?= $(LANE_HANDOFF)/ipt_lane.spef
-POWER_TOP_SPEF ?= $(TOP_HANDOFF)/ipt_top.spef
+POWER_LANE_SDC ?= $(LANE_HANDOFF)/ipt_lane_func_typical.sdc
+POWER_TOP_SDC ?= $(TOP_HANDOFF)/ipt_top_func_typical.sdc
+POWER_LANE_SPEF ?= $(LANE_HANDOFF)/ipt_lane_typical.spef
+POWER_TOP_SPEF ?= $(TOP_HANDOFF)/ipt_top_typical.spef
 POWER_LANE_LEF ?= $(LANE_HANDOFF)/ipt_lane.lef
 POWER_LANE_LIB ?= $(LANE_HANDOFF)/ipt_lane_typical.lib
 endif

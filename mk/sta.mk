@@ -13,17 +13,21 @@ STA_LANE_DIR ?= $(STA_BUILD)/placed/ipt_lane
 STA_TOP_DIR ?= $(STA_BUILD)/placed/ipt_top
 STA_LANE_LEF ?= $(LANE_MODEL)/ipt_lane.lef
 STA_CLOCKS ?= ideal
+STA_LANE_SPEF ?= $(STA_LANE_DIR)/ipt_lane.spef
+STA_TOP_SPEF ?= $(STA_TOP_DIR)/ipt_top.spef
 else
 STA_LANE_DIR ?= $(LANE_HANDOFF)
 STA_TOP_DIR ?= $(TOP_HANDOFF)
 STA_LANE_LEF ?= $(LANE_HANDOFF)/ipt_lane.lef
 STA_CLOCKS ?= propagated
+# The kit has one extraction deck, so the hand-off SPEF of every corner holds the same
+# parasitics, and the slow one serves the fast sessions too.
+STA_LANE_SPEF ?= $(STA_LANE_DIR)/ipt_lane_slow.spef
+STA_TOP_SPEF ?= $(STA_TOP_DIR)/ipt_top_slow.spef
 endif
 STA_LANE_NETLIST ?= $(STA_LANE_DIR)/ipt_lane.v
-STA_LANE_SPEF ?= $(STA_LANE_DIR)/ipt_lane.spef
 STA_LANE_DEF ?= $(STA_LANE_DIR)/ipt_lane.def
 STA_TOP_NETLIST ?= $(STA_TOP_DIR)/ipt_top.v
-STA_TOP_SPEF ?= $(STA_TOP_DIR)/ipt_top.spef
 STA_TOP_DEF ?= $(STA_TOP_DIR)/ipt_top.def
 
 STA_LIBS_SS = $(call ss_libs,$(SYNTH_VTS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib

@@ -28,9 +28,9 @@ if {[file extension $layout] eq ".odb"} {
   read_def $layout
 }
 
-# The hand-off constraints name the slow library for their input drivers. The name is dropped
-# and the drivers taken from the typical library, because a second copy of those cells would
-# give them slow delays.
+# The hand-off constraints name the library of their input drivers. The name is dropped and
+# the drivers taken from the typical library that is read here, because constraints of another
+# corner would need a second copy of those cells with that corner's delays.
 need_file $::env(POWER_SDC)
 set handle [open $::env(POWER_SDC)]
 set constraints [regsub -all -- {-library \S+ } [read $handle] ""]

@@ -1,15 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-# CONSTRAINTS
-# The functional constraints with the tree built, so that port delays follow the tree.
-set ::clock_tree_built 1
-set sdc_mode func
-source $::env(HANDOFF_SDC)
-
 # NET NAMES
 # A net that bears a port's name but is not the port's net would be renamed by the netlist
-# writer alone, and SPEF and SDC would then name another net. It is renamed here for all three.
+# writer alone, and the SPEF and the hand-off SDC would then name another net. It is renamed
+# here for all of them.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   set name [$net getName]
@@ -20,11 +15,14 @@ foreach net [$block getNets] {
 }
 
 # PARASITICS
+# The kit has one extraction deck, so every corner gets the same parasitics, as in sign-off,
+# and the corners differ in their cell libraries alone.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # VIEWS
 set out $::env(HANDOFF_DIR)
-write_spef $out/$::env(DESIGN_NAME).spef
+foreach corner $::env(HANDOFF_CORNERS) {
+  write_spef $out/$::env(DESIGN_NAME)_$corner.spef
+}
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$::env(DESIGN_NAME).v
-write_sdc -no_timestamp $out/$::env(DESIGN_NAME).sdc
 write_def $out/$::env(DESIGN_NAME).def

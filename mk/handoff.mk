@@ -1,0 +1,84 @@
+# HAND-OFF VIEWS
+# Each level's views come from its final database: GDS, routed netlist, DEF, a SPEF for each
+# corner that sign-off times, and an SDC for each mode and corner; the lane adds its LEF and a
+# Liberty view for each corner. Corners are named slow, typical and fast (SS, TT and FF).
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift bist
+HANDOFF_LOGS := build/handoff/logs
+
+kit_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+handoff_kit_libs = $(call corner_libs,$(call kit_corner,$(1)),$(SYNTH_VTS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+
+# handoff_set FOLDER, LEVEL
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(mode)_$(corner).sdc))
+handoff_set = $(1)/$(2).gds $(1)/$(2).v $(1)/$(2).def $(call handoff_spefs,$(1),$(2)) $(call handoff_sdcs,$(1),$(2))
+
+LANE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/ipt_lane_$(corner).lib)
+LANE_HANDOFF_SET := $(call handoff_set,$(LANE_HANDOFF),ipt_lane) $(LANE_VIEWS)/ipt_lane.lef $(LANE_LIBS)
+TOP_HANDOFF_SET := $(call handoff_set,$(TOP_HANDOFF),ipt_top)
+
+# handoff_extract LEVEL, folder, layout call: netlist, DEF and SPEFs from the final database
+define handoff_extract
+	mkdir -p $(2) $(HANDOFF_LOGS)
+	HANDOFF_DIR=$(CURDIR)/$(2) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(3) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1)
+endef
+
+# handoff_sdc LEVEL, folder, MODE_CORNER, libraries: one mode's constraints written as plain SDC
+# at one corner, in a session of its own
+handoff_sdc = mkdir -p $(HANDOFF_LOGS); \
+  $(call sta_session,flow/common/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)_$(3).sdc.log,\
+    HANDOFF_LEVEL=$(1) HANDOFF_LIBS="$(4)" HANDOFF_NETLIST=$(2)/$(1).v \
+    HANDOFF_SPEF=$(2)/$(1)_$(word 2,$(subst _, ,$(3))).spef SIGNOFF_ROLE=$(word 2,$(subst _, ,$(3))) \
+    HANDOFF_SOURCE_SDC=constraints/$(1)/$(word 1,$(subst _, ,$(3))).sdc HANDOFF_SDC=$(2)/$(1)_$(3).sdc)
+
+# LANE
+lane-handoff: $(LANE_HANDOFF_SET)
+
+STAMP_lane-handoff = flow/common/handoff.tcl
+$(LANE_HANDOFF)/ipt_lane.v $(LANE_HANDOFF)/ipt_lane.def $(call handoff_spefs,$(LANE_HANDOFF),ipt_lane) &: \
+  $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane-handoff.sum
+	$(call handoff_extract,ipt_lane,$(LANE_HANDOFF),$(call orfs,ipt_lane))
+
+$(LANE_HANDOFF)/ipt_lane.gds: $(LANE_RESULTS)/6_final.gds
+	mkdir -p $(LANE_HANDOFF)
+	cp $< $@
+
+STAMP_lane-sdc = flow/common/handoff_sdc.tcl $(wildcard constraints/ipt_lane/*.sdc)
+$(LANE_HANDOFF)/ipt_lane_%.sdc: $(LANE_HANDOFF)/ipt_lane.v $(STAMPS)/lane-sdc.sum
+	$(call handoff_sdc,ipt_lane,$(LANE_HANDOFF),$*,$(call handoff_kit_libs,$(word 2,$(subst _, ,$*))))
+
+# The timing views are read without the input drivers, each corner in a session of its own,
+# from that corner's SPEF (flow/ipt_lane/views.tcl).
+lane-views: $(LANE_VIEWS)/ipt_lane.lef $(LANE_LIBS)
+
+STAMP_lane-views = flow/ipt_lane/views.tcl constraints/ipt_lane/func.sdc constraints/ipt_lane/ipt_lane.sdc
+lane_routed_view = $(call lane_view,$(1),$(call corner_libs,$(call kit_corner,$(1)),$(SYNTH_VTS)),$(LANE_RESULTS)/6_final.odb,$(2),$(3),$(LANE_HANDOFF)/ipt_lane_$(1).spef)
+
+$(LANE_VIEWS)/ipt_lane_slow.lib $(LANE_VIEWS)/ipt_lane.lef &: $(LANE_HANDOFF)/ipt_lane_slow.spef $(STAMPS)/lane-views.sum
+	$(call lane_routed_view,slow,$(LANE_VIEWS)/ipt_lane_slow.lib,$(LANE_VIEWS)/ipt_lane.lef)
+
+$(LANE_VIEWS)/ipt_lane_typical.lib: $(LANE_HANDOFF)/ipt_lane_typical.spef $(STAMPS)/lane-views.sum
+	$(call lane_routed_view,typical,$@,)
+
+$(LANE_VIEWS)/ipt_lane_fast.lib: $(LANE_HANDOFF)/ipt_lane_fast.spef $(STAMPS)/lane-views.sum
+	$(call lane_routed_view,fast,$@,)
+
+# TOP
+# The top's GDS is the merged one, with the lane's GDS in each lane outline.
+top-handoff: $(TOP_HANDOFF_SET)
+
+STAMP_top-handoff = flow/common/handoff.tcl
+$(TOP_HANDOFF)/ipt_top.v $(TOP_HANDOFF)/ipt_top.def $(call handoff_spefs,$(TOP_HANDOFF),ipt_top) &: \
+  $(TOP_RESULTS)/6_final.gds $(STAMPS)/top-handoff.sum
+	$(call handoff_extract,ipt_top,$(TOP_HANDOFF),$(top_orfs))
+
+$(TOP_HANDOFF)/ipt_top.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_HANDOFF)
+	cp $< $@
+
+STAMP_top-sdc = flow/common/handoff_sdc.tcl $(wildcard constraints/ipt_top/*.sdc)
+$(TOP_HANDOFF)/ipt_top_%.sdc: $(TOP_HANDOFF)/ipt_top.v $(LANE_LIBS) $(STAMPS)/top-sdc.sum
+	$(call handoff_sdc,ipt_top,$(TOP_HANDOFF),$*,$(call handoff_kit_libs,$(word 2,$(subst _, ,$*))) $(LANE_VIEWS)/ipt_lane_$(word 2,$(subst _, ,$*)).lib)
