@@ -285,7 +285,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CHECKS ?= gatesim gatesim-bad layout-checks layout-checks-bad power power-ir power-bad \
-  floorplan-check flow-gate bump-sources-bad scan-enable scan-enable-bad pictures
+  floorplan-check flow-gate bump-sources-bad scan-enable scan-enable-bad handoff-check handoff-check-bad pictures
 
 .PHONY: signoff
 signoff:
@@ -317,7 +317,7 @@ ci-function:
 	$(call function_check,ipt_lane)
 	$(call function_check,ipt_top)
 
-ci-flow: lane-final lane-handoff top-final top-handoff
+ci-flow: lane-final lane-handoff top-final top-handoff handoff-check handoff-check-bad
 
 ci-early: $(LANE)/placed.def $(TOP)/placed.def
 	mkdir -p $(CI_BUILD)
