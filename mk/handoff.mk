@@ -84,24 +84,30 @@ $(TOP_HANDOFF)/ipt_top_%.sdc: $(TOP_HANDOFF)/ipt_top.v $(LANE_LIBS) $(STAMPS)/to
 	$(call handoff_sdc,ipt_top,$(TOP_HANDOFF),$*,$(call handoff_kit_libs,$(word 2,$(subst _, ,$*))) $(LANE_VIEWS)/ipt_lane_$(word 2,$(subst _, ,$*)).lib)
 
 # STANDING ALONE
-# The top's set is timed on its own in a fresh session for each mode at SS and FF: its
-# netlist, SPEF and SDC, the lane's Liberty and the kit's cell and SRAM Liberty. A missing
-# view, an SDC line that is not plain SDC, a warning while reading the SPEF or the SDC, or an
-# unconstrained endpoint fails the check. Slack is reported, not judged, since sign-off judges
-# it. No rule here names a view as a prerequisite, so the check never starts the flow.
+# Each level's set is timed on its own in a fresh session for each mode at SS and FF: its
+# netlist, SPEF and SDC and the kit's cell and SRAM Liberty, and at the top the lane's
+# Liberty. A missing view of either level, an SDC line that is not plain SDC, a warning while
+# reading the SPEF or the SDC, or an unconstrained endpoint fails the check. Slack is
+# reported, not judged, since sign-off judges it. No rule here names a view as a
+# prerequisite, so the check never starts the flow.
 HANDOFF_CHECK_CORNERS := slow fast
 HANDOFF_CHECK_OUT ?= build/handoff/check
-HANDOFF_CHECK_SUMMARIES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_OUT)/$(mode)_$(corner).summary))
+HANDOFF_CHECK_SUMMARIES := $(foreach level,ipt_top ipt_lane,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_OUT)/$(level)_$(mode)_$(corner).summary)))
 
-# handoff_check MODE_CORNER, lane folder, top folder, output folder
+# handoff_check LEVEL_MODE_CORNER, lane folder, top folder, output folder
+check_level = $(word 1,$(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
+check_corner = $(word 4,$(subst _, ,$(1)))
+check_folder = $(if $(filter ipt_top,$(call check_level,$(1))),$(3),$(2))
 handoff_check = mkdir -p $(4); rm -f $(4)/$(1).summary; \
   $(call sta_session,scripts/handoff_check.tcl,$(4)/$(1).log,\
-    CHECK_MODE=$(word 1,$(subst _, ,$(1))) CHECK_CORNER=$(word 2,$(subst _, ,$(1))) \
+    CHECK_LEVEL=$(call check_level,$(1)) CHECK_MODE=$(word 3,$(subst _, ,$(1))) CHECK_CORNER=$(call check_corner,$(1)) \
     CHECK_SET="$(call handoff_set,$(2),ipt_lane) $(2)/ipt_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/ipt_lane_$(corner).lib) $(call handoff_set,$(3),ipt_top)" \
-    CHECK_KIT_LIBS="$(call handoff_kit_libs,$(word 2,$(subst _, ,$(1))))" \
-    CHECK_LANE_LIB=$(2)/ipt_lane_$(word 2,$(subst _, ,$(1))).lib CHECK_NETLIST=$(3)/ipt_top.v \
-    CHECK_SPEF=$(3)/ipt_top_$(word 2,$(subst _, ,$(1))).spef CHECK_SDC=$(3)/ipt_top_$(1).sdc \
-    CHECK_REPORT=$(4)/$(1).rpt CHECK_SUMMARY=$(4)/$(1).summary)
+    CHECK_KIT_LIBS="$(call handoff_kit_libs,$(call check_corner,$(1)))" \
+    CHECK_LANE_LIB=$(2)/ipt_lane_$(call check_corner,$(1)).lib \
+    CHECK_NETLIST=$(call check_folder,$(1),$(2),$(3))/$(call check_level,$(1)).v \
+    CHECK_SPEF=$(call check_folder,$(1),$(2),$(3))/$(call check_level,$(1))_$(call check_corner,$(1)).spef \
+    CHECK_SDC=$(call check_folder,$(1),$(2),$(3))/$(1).sdc CHECK_REPORT=$(4)/$(1).rpt CHECK_SUMMARY=$(4)/$(1).summary)
 
 .PHONY: handoff-check handoff-check-bad
 handoff-check: $(HANDOFF_CHECK_SUMMARIES)
@@ -110,9 +116,9 @@ handoff-check: $(HANDOFF_CHECK_SUMMARIES)
 $(HANDOFF_CHECK_OUT)/%.summary: FORCE
 	@$(call handoff_check,$*,$(LANE_HANDOFF),$(TOP_HANDOFF),$(HANDOFF_CHECK_OUT))
 
-# The set with the lane's slow Liberty left out, and the set with the functional SDC at SS
-# replaced by one that clocks core_clk alone: the check must fail on the missing file, and on
-# the endpoints that the other clocks leave untimed.
+# The top's set with the lane's slow Liberty left out, and the top's set with the functional SDC
+# at SS replaced by one that clocks core_clk alone: the check must fail on the missing file, and
+# on the endpoints that the other clocks leave untimed.
 HANDOFF_BAD := build/handoff/check_bad
 HANDOFF_BAD_SDC := tests/cases/sta/core_clock_only.sdc
 
@@ -120,7 +126,7 @@ handoff-check-bad:
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/no_lane_lib/ipt_lane $(HANDOFF_BAD)/one_clock/ipt_top
 	ln -s $(abspath $(filter-out $(LANE_VIEWS)/ipt_lane_slow.lib,$(LANE_HANDOFF_SET))) $(HANDOFF_BAD)/no_lane_lib/ipt_lane
-	$(call must_fail,$(call handoff_check,func_slow,$(HANDOFF_BAD)/no_lane_lib/ipt_lane,$(TOP_HANDOFF),$(HANDOFF_BAD)/no_lane_lib),HANDOFF FAIL func slow: missing file $(HANDOFF_BAD)/no_lane_lib/ipt_lane/ipt_lane_slow.lib)
+	$(call must_fail,$(call handoff_check,ipt_top_func_slow,$(HANDOFF_BAD)/no_lane_lib/ipt_lane,$(TOP_HANDOFF),$(HANDOFF_BAD)/no_lane_lib),HANDOFF FAIL ipt_top func slow: missing file $(HANDOFF_BAD)/no_lane_lib/ipt_lane/ipt_lane_slow.lib)
 	ln -s $(abspath $(filter-out %_func_slow.sdc,$(TOP_HANDOFF_SET))) $(HANDOFF_BAD)/one_clock/ipt_top
 	cp $(HANDOFF_BAD_SDC) $(HANDOFF_BAD)/one_clock/ipt_top/ipt_top_func_slow.sdc
-	$(call must_fail,$(call handoff_check,func_slow,$(LANE_HANDOFF),$(HANDOFF_BAD)/one_clock/ipt_top,$(HANDOFF_BAD)/one_clock),HANDOFF FAIL func slow: [0-9]* unconstrained endpoints)
+	$(call must_fail,$(call handoff_check,ipt_top_func_slow,$(LANE_HANDOFF),$(HANDOFF_BAD)/one_clock/ipt_top,$(HANDOFF_BAD)/one_clock),HANDOFF FAIL ipt_top func slow: [0-9]* unconstrained endpoints)

@@ -36,22 +36,24 @@ Runs
   synthesis or layout stage ran, and the lane's LEF and Liberty views came
   out byte for byte as before.
 * ``handoff-check-1``: ``make handoff-check handoff-check-bad
-  STA_THREADS=3``, 9.2 s and 1.6 s.
+  STA_THREADS=3``, 30.9 s for the twelve sessions of both levels and 1.8 s
+  for the bad inputs.
 * ``handoff-sta-1``: by hand, the top's set in OpenSTA 3.1.0 in func and
-  shift at SS and FF, to compare timers, and the lane's set in the router's
-  timer in every mode at SS and FF.
+  shift at SS and FF, with its default delay calculator and with arnoldi
+  and prima, to compare timers.
 * ``sta-handoff-11``: ``make`` of the flat timing summaries ``func_SS`` and
   ``func_FF`` on the renamed SPEFs, 1 min 44 s. They repeat sta-handoff-10
   (setup -13.29 ps at SS, hold -10.03 ps at FF).
 
-The top's set alone
--------------------
+Each set alone
+--------------
 
 ``make handoff-check`` reads the top's netlist, SPEF and SDC, the lane's
 Liberty and the kit's cell and SRAM Liberty, in a fresh session for each
-mode at SS and FF. No session found an unconstrained endpoint or a warning
-while reading. The 50 unannotated drivers are the unused carry outputs
-(``CON``) of adder cells. Slack is in ps.
+mode at SS and FF, and the lane's set in the same way without a lane
+Liberty. No session found an unconstrained endpoint or a warning while
+reading. Each level has 50 drivers without parasitics, all unused outputs
+of adder cells (``CON``) and, in the lane, two unused ``SN``. Slack is in ps.
 
 .. list-table::
    :header-rows: 1
@@ -91,30 +93,31 @@ Sign-off's figures are those of ``top_full7``. The worst paths are the same
 ones (``fwd_soft_wr_valid[6]`` at SS, ``report_ready`` to
 ``u_report_port.report_valid`` at FF). OpenSTA on the same files
 (``handoff-sta-1``) read -9.54 ps of setup at SS and +11.41 ps of hold at
-FF, so the hold difference is not the router's timer. At FF the capture
+FF, so the hold difference is not the router's timer. With the arnoldi
+delay calculator OpenSTA read +138.86 ps of setup and +7.66 ps of hold at
+FF, and -8.77 ps of setup at SS, so the delay calculation of the long clock
+and port nets moves these figures by several ps. At FF the capture
 clock reaches ``u_report_port.report_valid`` 23 ps later in sign-off than
 in either timer here, with each trunk stage about 6 ps slower, although the
 trunk nets' parasitics agree within 4%. We have not traced the cause.
 Until it is, the hand-off set reads hold at FF about 8.5 ps better than
 sign-off, and an integrator should take sign-off's figure.
 
-The lane's set read in the same way gave +17.89 ps of setup at SS and
-+13.13 ps of hold at FF in func, against +24.3 and +9.4 ps in
-``lane_full6``.
+The lane's set gave +17.89 ps of setup at SS and +13.13 ps of hold at FF
+in func and bist, and +21.13 and +9.75 ps of hold in shift at SS and FF,
+against +24.3, +9.4, +22.1 and +9.1 ps in ``lane_full6``.
 
 Bad inputs
 ----------
 
 ``make handoff-check-bad`` must see two failures, and it did::
 
-    HANDOFF FAIL func slow: missing file build/handoff/check_bad/no_lane_lib/ipt_lane/ipt_lane_slow.lib
-    HANDOFF FAIL func slow: 9777 unconstrained endpoints, the first report_data[0]
+    HANDOFF FAIL ipt_top func slow: missing file build/handoff/check_bad/no_lane_lib/ipt_lane/ipt_lane_slow.lib
+    HANDOFF FAIL ipt_top func slow: 9777 unconstrained endpoints, the first report_data[0]
 
 Not checked
 -----------
 
-* The lane's set is checked for plain SDC only. Its timing was read by
-  hand, as above, and no make target times it alone.
 * The typical corner is written but not timed by the check.
 * The GDS files are copied from the flow, and nothing checks here that the
   top's holds the lane's cell.

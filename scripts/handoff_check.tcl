@@ -1,5 +1,11 @@
+set level $::env(CHECK_LEVEL)
+set views [list $::env(CHECK_NETLIST) $::env(CHECK_SPEF) $::env(CHECK_SDC)]
+if {$level eq "ipt_top"} {
+  lappend views $::env(CHECK_LANE_LIB)
+}
+
 proc fail_check {message} {
-  puts "HANDOFF FAIL $::env(CHECK_MODE) $::env(CHECK_CORNER): $message"
+  puts "HANDOFF FAIL $::level $::env(CHECK_MODE) $::env(CHECK_CORNER): $message"
   exit 1
 }
 
@@ -10,9 +16,9 @@ foreach path [list {*}$::env(CHECK_SET) {*}$::env(CHECK_KIT_LIBS)] {
     fail_check "missing file $path"
   }
 }
-foreach name {CHECK_LANE_LIB CHECK_NETLIST CHECK_SPEF CHECK_SDC} {
-  if {[lsearch -exact $::env(CHECK_SET) $::env($name)] < 0} {
-    fail_check "$::env($name) is not a file of the hand-off set"
+foreach path $views {
+  if {[lsearch -exact $::env(CHECK_SET) $path] < 0} {
+    fail_check "$path is not a file of the hand-off set"
   }
 }
 
@@ -41,20 +47,21 @@ foreach path [lsearch -all -inline -glob $::env(CHECK_SET) *.sdc] {
 }
 
 # DESIGN
-# The top links from the kit's cell and SRAM Liberty and the lane's Liberty, nothing else.
+# A level links from the kit's cell and SRAM Liberty, and the top from the lane's Liberty too,
+# nothing else.
 if {[catch {
-  foreach lib [list {*}$::env(CHECK_KIT_LIBS) $::env(CHECK_LANE_LIB)] {
+  foreach lib [list {*}$::env(CHECK_KIT_LIBS) {*}[lrange $views 3 end]] {
     read_liberty $lib
   }
   read_verilog $::env(CHECK_NETLIST)
 } message]} {
   fail_check "reading the libraries and netlist: $message"
 }
-if {[catch {link_design ipt_top} message] || ![llength [get_cells -quiet *]]} {
-  fail_check "ipt_top did not link: $message"
+if {[catch {link_design $level} message] || ![llength [get_cells -quiet *]]} {
+  fail_check "$level did not link: $message"
 }
 set lanes [get_cells -quiet -filter "ref_name == ipt_lane" *]
-if {[llength $lanes] != 8} {
+if {$level eq "ipt_top" && [llength $lanes] != 8} {
   fail_check "expected 8 lanes linked to the lane's Liberty, found [llength $lanes]"
 }
 
@@ -124,8 +131,8 @@ foreach name $names {
 
 # SETUP AND HOLD
 set report [open $::env(CHECK_REPORT) w]
-puts $report "Hand-off timing of ipt_top, mode $::env(CHECK_MODE), corner $::env(CHECK_CORNER)"
-puts $report "[file tail $::env(CHECK_NETLIST)] [file tail $::env(CHECK_SPEF)] [file tail $::env(CHECK_SDC)] [file tail $::env(CHECK_LANE_LIB)]"
+puts $report "Hand-off timing of $level, mode $::env(CHECK_MODE), corner $::env(CHECK_CORNER)"
+puts $report [lmap path $views {file tail $path}]
 puts $report "unannotated drivers $unannotated"
 puts $report "\nUNCONSTRAINED ENDPOINTS ([llength $unconstrained])"
 foreach name $unconstrained {
@@ -154,9 +161,9 @@ foreach {check side} {setup max hold min} {
 close $report
 
 set handle [open $::env(CHECK_SUMMARY) w]
-puts $handle "$::env(CHECK_MODE) $::env(CHECK_CORNER) $figures"
+puts $handle "$level $::env(CHECK_MODE) $::env(CHECK_CORNER) $figures"
 close $handle
 if {[llength $unconstrained]} {
   fail_check "[llength $unconstrained] unconstrained endpoints, the first [lindex $unconstrained 0]"
 }
-puts "HANDOFF $::env(CHECK_MODE) $::env(CHECK_CORNER): $figures"
+puts "HANDOFF $level $::env(CHECK_MODE) $::env(CHECK_CORNER): $figures"
