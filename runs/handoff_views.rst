@@ -119,7 +119,13 @@ Not checked
 -----------
 
 * The typical corner is written but not timed by the check.
-* The GDS files are copied from the flow, and nothing checks here that the
-  top's holds the lane's cell.
+* The GDS files are copied from the flow. Read once by hand in KLayout
+  (``handoff-gds-1``), the top's holds the ``ipt_lane`` cell (318 x 159 um,
+  shapes on 35 layers) eight times, but no make target checks it.
+* At SS the functional SDC of the top refers the core clock's port budgets
+  to ``u_selection.g_pick[5].entry[0]``, where sign-off's session picked
+  ``u_selection.metric_in_data[32]``, whose late clock arrival is 2.9 ps
+  earlier. Both sit at the mean within a few ps, but the port budgets of
+  the set are offset from sign-off's by that much.
 * The power analysis now reads the typical SPEF and SDC, and has not been
   run on them.
