@@ -125,7 +125,7 @@ Not checked
 * At SS the functional SDC of the top refers the core clock's port budgets
   to ``u_selection.g_pick[5].entry[0]``, where sign-off's session picked
   ``u_selection.metric_in_data[32]``, whose late clock arrival is 2.9 ps
-  earlier. Both sit at the mean within a few ps, but the port budgets of
-  the set are offset from sign-off's by that much.
+  earlier, so the port budgets of the set are offset from sign-off's by
+  that much. The cause was not traced.
 * The power analysis now reads the typical SPEF and SDC, and has not been
   run on them.
