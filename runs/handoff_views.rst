@@ -23,9 +23,9 @@ The kit has one extraction deck, and sign-off extracts once and times every
 corner with those parasitics. The hand-off does the same: the three SPEFs of
 a level hold one extraction, and the corners differ in their cell, SRAM and
 lane libraries alone. The via resistances are those of the database, which
-are the kit's (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7), so the trunk nets of the top come out
-within 4% in capacitance and 1% in resistance of sign-off's extraction of
-run ``top_full7``.
+are the kit's (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7).
+The top's west trunk nets come out within 4% in capacitance and 1% in
+resistance of sign-off's extraction in run ``top_full7``.
 
 Runs
 ----
