@@ -1,0 +1,662 @@
+Clonmel-IPT integration notes
+=============================
+
+``ipt_top`` is delivered as one hard block of 1,355 x 350 um in ASAP7. It
+holds the eight ``ipt_lane`` macros, the stream ports, the selection and
+report, the test access port and the clock and reset root. It has three
+clock domains (core, decoder, TAP), three asynchronous active-low resets and
+one supply pair fed from bumps on M9. The hand-off views are the GDS (lanes
+merged in), the routed netlist, DEF, SPEF and SDC of the top, and for the
+lane also its LEF and Liberty at SS, TT and FF. The top itself has no LEF
+and no Liberty view.
+
+The design is not signed off. The lane's whole sign-off run (``lane_full6``,
+on layout lane-route-7) ends in SIGNOFF PASS. The top's (``top_full7``, on
+top-route-11) ends in SIGNOFF OPEN with one setup endpoint 6.1 ps short at
+SS. The open items that bear on integration are listed at the end.
+
+These notes give what the views do not show. Beat layouts, field meanings and
+the outcome of every error are in the interface specification, and the
+derivations of the floorplan, clocking and budgets are in the plan. Figures
+name the run that made them, as listed in the run table in ``runs/``.
+Outlines and pin positions were read from the hand-off DEF of top-route-11
+and the LEF of lane-route-7.
+
+Outline and floorplan
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ipt_top``
+     - ``ipt_lane``
+   * - outline
+     - 1,355 x 350 um (die 474,250 um2)
+     - 318 x 159 um
+   * - core area
+     - 0.972, 0.81 to 1,354.022, 349.11 um
+     - 1.188, 1.08 to 316.812, 157.68 um
+   * - signal routing
+     - M2 to M7
+     - M2 to M6
+   * - supply
+     - M1, M2 rails, M5, M6 straps in the head and spine, M7 straps over
+       the lanes, M8 and M9 supply only
+     - M1, M2 rails, M5 straps, M6 straps as the supply pins
+   * - pins
+     - west edge (529 pins, M4) and south edge (143 pins, M5)
+     - south edge only (496 signal pins, M5), ``clk`` at x = 159 um
+
+The outlines agree with ``DIE_AREA`` in ``flow/ipt_top/config.mk`` and
+``flow/ipt_lane/config.mk``, the hand-off DEF and the lane's LEF
+(``SIZE 318 BY 159``).
+
+Lane k stands in column k / 2 and row k % 2. Lanes 0, 2, 4 and 6 are in the
+north row (R0, origin y = 189.81 um), lanes 1, 3, 5 and 7 in the south row
+(MX, origin y = 0.81 um), so every lane's pin edge faces the 30 um spine
+between the rows. The columns start at x = 50.976 um and stand 328.32 um
+apart. The 40 um head column at the west end holds the port logic, with the
+decoder-clock logic at its south end. The channels between lane columns are
+10.3 to 10.5 um wide (run sta-handoff-10) and carry wires only, because a
+row halo of 10.5 um keeps standard cells out of them. Inside a lane the ten
+SRAMs stand along the north edge with a 1 um halo and a 3 um placement
+keep-out in front of each pin edge.
+
+For the chip the whole outline counts as blocked on M1 to M9. The lane's LEF
+obstructs M1 to M6 over its full area, the top routes signals up to M7, and
+M8 and M9 are covered by supply straps (2 um wide, one strap a net every
+6.25 um, so 64% of each layer). No chip wire may cross the block, and the
+bump pads described under Power are the only connection above M9.
+
+Ports and budgets
+-----------------
+
+The tone stream, the soft-symbol port and the report use valid/ready. A beat
+moves on a rising edge where valid and ready are both high, the sender holds
+the beat while valid is high and ready low, and ready depends only on
+internal state (the interface specification, section Top-level ports). Our
+ready and valid outputs leave registers. A port may hold ready, or
+``report_valid``, low for a cycle after a transfer, so the partner must not
+count on more than one beat every two cycles.
+
+.. list-table:: Top-level ports (delays in ps, max / min)
+   :header-rows: 1
+   :widths: 13 33 10 11 11 22
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Edge, layer, span
+   * - tone stream
+     - in ``tone_valid``, ``tone_cfg``, ``tone_data[255:0]``; out
+       ``tone_ready``
+     - ``core_clk``
+     - 375 / 0
+     - 375 / 0
+     - west, M4, y 177.5 to 202.3 um
+   * - report
+     - out ``report_valid``, ``report_data[191:0]``; in ``report_ready``
+     - ``core_clk``
+     - 415 / 0
+     - 415 / 0
+     - west, M4, y 131.9 to 150.4 um
+   * - soft symbols
+     - in ``soft_valid``, ``soft_first``, ``soft_last``,
+       ``soft_slot[7:0]``, ``soft_data[127:0]``; out ``soft_ready``
+     - ``dec_clk``
+     - 445 / 0
+     - 445 / 0
+     - south, M5, x 11.3 to 34.8 um
+   * - test access
+     - in ``tap_tms``, ``tap_tdi``; out ``tap_tdo`` (falling edge)
+     - ``tap_tck``
+     - 8,000 / 0
+     - 8,000 / 0
+     - west, M4, y 85.6 to 85.9 um
+   * - scan
+     - in ``scan_en``, ``scan_mode``, ``scan_in[33:0]``; out
+       ``scan_out[33:0]``
+     - chain's own, shift only
+     - 3,000 / 0
+     - 3,000 / 0
+     - west, M4, y 86.1 to 92.7 um
+   * - clocks
+     - ``core_clk``, ``dec_clk``, ``tap_tck``
+     -
+     -
+     -
+     - south M5 x 702.0 um, south M5 x 21.0 um, west M4 y 85.6 um
+   * - resets
+     - ``core_rst_n``, ``dec_rst_n``, ``tap_trst_n``
+     - asynchronous
+     - 833, 1,111 and 833 to the first synchroniser stage
+     -
+     - west M4 y 202.4 um, south M5 x 39.9 um, west M4 y 86.0 um
+   * - supply
+     - ``VDD``, ``VSS``
+     -
+     -
+     -
+     - M9 bump sites over the whole outline (no supply pins in the DEF)
+
+The TAP delays are 40% of the ``tap_tck`` period (8 ns at 20 ns, 4 ns at the
+10 ns shift period, because ``tap_tdo`` leaves on the falling edge). In shift
+mode the functional ports keep their delays against the 10 ns clocks. Every
+input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded
+with 10 fF. Pins are 0.024 x 0.084 um, 0.096 um apart on the west edge, and
+the groups on the west edge run from north to south in the order tone and
+``core_rst_n``, report, scan, TAP.
+
+Port delays count from the mean clock arrival at our own port registers, as
+sign-off measures them, not from the clock pin. The integrator needs these
+arrivals to place the partners' clocks. They were read by sign-off's port
+skew check in ``top_full7`` (all 33 items passed):
+
+.. list-table:: Mean clock arrival at the port registers (ps from the pin)
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS
+     - TT
+     - FF
+     - Spread about the mean at SS (limit)
+   * - ``core_clk``
+     - 452
+     - 647.6
+     - 519.1
+     - 450.3
+     - 24.1 (41.7)
+   * - partner trees, as constrained
+     -
+     - 650
+     - 490
+     - 380
+     -
+   * - ``dec_clk``
+     - 140
+     - 478.0
+     - 380.9
+     - 330.4
+     - 32.3 (55.6)
+   * - ``tap_tck``
+     - 10
+     - 333.2
+     - 269.6
+     - 235.0
+     - 3.9 (1,000)
+
+The tone stream carries one configuration beat (``tone_cfg`` high) at the
+start of each slot, followed by that slot's data beats. The configuration
+sets the PRB count, subband size, state restart, slot number, the forgetting
+factor and its reciprocal, the initial P, the noise power and the eight
+selection weights. The detector software computes the reciprocal, and the
+RTL does not check it. Beats before the first configuration after a core
+reset are dropped and counted, and ``tone_ready`` stays low while the
+selection's three-entry configuration queue is full. The RE buffer must send
+the tones of a symbol in the lane rotation of the interface specification,
+section Tone order, because the tracker assigns beats by counting. The
+soft-symbol stream pairs with the tone stream by slot number
+(``soft_slot[7:0]`` with ``soft_first``), so the two may start in either
+order.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - ``func``, ``bist``
+     - ``shift``
+     - Relation
+   * - ``core_clk``
+     - south edge, x 702.0 um, in the channel between lane columns 1 and 2
+     - 833 ps (1.2 GHz)
+     - 10 ns
+     - shared with the RE buffer and the detector
+   * - ``dec_clk``
+     - south edge of the head, x 21.0 um
+     - 1,111 ps (900 MHz)
+     - 10 ns
+     - asynchronous to ``core_clk``
+   * - ``tap_tck``
+     - west edge, y 85.6 um
+     - 20 ns (50 MHz)
+     - 10 ns (100 MHz)
+     - asynchronous
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock, with 5%
+on-chip variation. Timing is closed at SS (0.63 V, 100 C) and FF (0.77 V,
+0 C). Every crossing between the three clocks is inside the block (the soft
+FIFO's Gray pointers, the flush handshake, the reset synchronisers and the
+BIST request and status), each bounded to 833 ps, so the chip needs no phase
+relation between them.
+
+The RE buffer and the detector clock their port registers through trees of
+650 ps at SS and exchange data with us flop to flop. The constraints
+therefore time the tone and report ports also against a virtual clock
+``core_clk_partner`` with a source latency of 650 ps at SS, 490 ps at TT and
+380 ps at FF (the plan, section Clock tree and insertion budget). The chip's
+trees to those partners must match these latencies, since the port budgets
+above hold only if the partner launches and captures at them. At FF the
+partner's registers (380 ps) stand 70 ps before our port registers' mean
+(450.3 ps), where the plan and the comment in the constraints estimate about
+50 ps. Layout repairs input hold for 70 ps, and the report port's hold at FF
+has +2.9 ps in sign-off (``top_full7``). No partner
+clock is modelled on the soft port. Its 445 ps budget counts from our
+decoder port registers at 478.0 ps (SS), so a decoder tree that differs from
+that arrival takes the difference from the budget or from hold.
+
+The specification caps insertion at 650 ps from the block pin to any flop,
+with 120 ps of skew, of which a lane's own tree may take 40 ps. The plan
+budgets 350 ps to a lane's ``clk`` pin and 200 ps for the lane's tree. The
+routed trees miss this. The figures below are flat at SS in the functional
+mode, with 5% late derate and the eight routed lanes inside the top (run
+sta-handoff-10, on top-route-11 and lane-route-7). They are open items in
+``signoff/pending`` (rows ``clock_report:ipt_top`` and
+``clock_report:ipt_lane``).
+
+.. list-table:: Core clock insertion, flat at SS (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Min
+     - Mean
+     - Max
+     - Skew
+     - Specification
+   * - top registers
+     - 6,527
+     - 532.4
+     - 669.5
+     - 708.7
+     - 176.3
+     - 650, 120
+   * - lane ``clk`` pins (end of trunk and column tap)
+     - 8
+     - 332.9
+     -
+     - 379.7
+     -
+     - 350 (plan)
+   * - lane flops
+     - 8 x 23,049
+     - 549.6
+     -
+     - 658.9
+     - 62.5 in each lane
+     - 650, 40 a lane
+   * - lane tree alone, from its ``clk`` pin
+     - 23,049
+     - 250.2
+     - 271.0
+     - 312.7
+     - 62.5
+     - 200 (plan), 40
+   * - SRAMs
+     - 80
+     - 557.1
+     - 588.5
+     - 620.9
+     - 63.8
+     - 650
+   * - all sinks
+     - 190,919
+     - 532.4
+     - 596.9
+     - 708.7
+     - 176.3
+     - 650, 120
+
+Lanes 0 and 1 are reached latest (658.9 ps), lanes 2 and 3 earliest
+(612.1 ps at most). The two registers that form the root gate's enable stand
+80 ps ahead of the others on purpose. About 450 ps of the top's insertion is
+the M6 trunk to the head, whose wires the router keeps at M6's least width
+(run record "Third layout pass: the top's grid and the lane's M5 straps",
+section Why the insertion stays). The plan's section Clock tree and
+insertion budget still quotes the second pass (run sta-handoff-7); the
+figures above supersede it.
+
+Resets
+------
+
+Each reset pin is asynchronous and enters a two-flop synchroniser in its own
+domain. Every register behind it has a synchronous reset, so the domain's
+clock must run while its reset is low. Every clock gate opens during its
+domain's reset. The core reset is held 16 core cycles after its synchroniser
+releases, and the head accepts tone beats 8 cycles later, so ``tone_ready``
+rises about 26 core cycles after ``core_rst_n`` rises (counted from
+``clock_reset.sv`` and ``tone_distributor.sv``). No port accepts a transfer
+while the logic behind it is in reset.
+
+What a reset of one domain alone does is specified in the interface
+specification, section Resets. In short:
+
+* ``core_rst_n`` resets the whole core domain, the lanes and the BIST
+  control included, and the soft FIFO's pointers. The decoder side holds
+  ``soft_ready`` low until the FIFO is empty again. Both streams then drop
+  beats up to their next slot marker (``tone_cfg``, ``soft_first``), and the
+  dropped tone beats are counted in the next report.
+* ``dec_rst_n`` leaves the FIFO pointers as they are. The decoder side holds
+  ``soft_ready`` low and asks the core side to flush, which voids the
+  unfilled symbols of the slot in progress, so that slot's report sets
+  ``void_seen``. The soft stream restarts at its next ``soft_first``.
+* ``tap_trst_n`` returns the TAP to Test-Logic-Reset and, through a
+  synchroniser of its own in the core clock, drops the BIST request even
+  while ``tap_tck`` is stopped. Function is not affected.
+
+At power-up the chip must hold ``tap_trst_n`` low while ``tap_tck`` is
+stopped. The TAP controller itself reaches Test-Logic-Reset once
+``tap_tck`` has run three cycles with ``tap_trst_n`` low, or after five
+cycles with ``tap_tms`` high. The specification sets no order between the
+three releases. The top bench raises ``tap_trst_n``, ``core_rst_n`` and
+``dec_rst_n`` in that order after 24 core cycles with all three low. Resets
+of 24 core cycles and 16 decoder cycles, in mid-traffic and alone, are the
+only ones simulated, and shorter pulses are untested.
+
+Scan
+----
+
+The top has 34 chains, ``scan_in[33:0]`` to ``scan_out[33:0]``: 32 on
+``core_clk``, chain 32 on ``dec_clk`` and chain 33 on ``tap_tck``. Each lane
+has 8 chains (``SCAN_CHAINS = 8`` in ``flow/ipt_lane/config.mk``). The RTL
+ties the scan outputs low. The flops are swapped to scan flops after the
+floorplan and stitched by location after global placement, so the chains
+exist only in the routed netlist. The counts below are from the gate-level
+shift simulation of the hand-off netlists (run gatesim-11).
+
+.. list-table:: Scan chains of ``ipt_top``
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path from ``scan_in[j]``
+     - Flops a chain
+     - Inverting ``scan_in`` to ``scan_out``
+   * - 0 to 7
+     - ``core_clk``
+     - lane 0 chain j, lane 1 chain j, then head and column 0 flops
+     - 6,370 to 6,385
+     - 0 to 6
+   * - 8 to 15
+     - ``core_clk``
+     - lanes 2 and 3, chain j - 8, then column 1 flops
+     - 5,817 to 5,833
+     - all
+   * - 16 to 23
+     - ``core_clk``
+     - lanes 4 and 5, chain j - 16, then column 2 flops
+     - 5,814 to 5,829
+     - 16 to 22
+   * - 24 to 31
+     - ``core_clk``
+     - lanes 6 and 7, chain j - 24, then column 3 flops
+     - 5,807 to 5,826
+     - 31
+   * - 32
+     - ``dec_clk``
+     - decoder-clock flops of the head
+     - 1,268
+     - no
+   * - 33
+     - ``tap_tck``
+     - TAP flops, ending on the falling-edge ``tap_tdo`` flop
+     - 96 (95 shift cycles)
+     - no
+
+A lane has 23,049 flops, 2,882 on each chain (2,875 on chain 7, which
+inverts). Each lane chain starts and ends on a flop next to the lane's scan
+pins (south edge, x 300.7 to 302.3 um). The lane's other flops are cut from
+west to east into eight stripes of equal count, and each stripe is ordered
+in 10 um bands. At the top, core chain j takes a share of the top's flops in
+column j / 8 (the head's flops go to column 0), starting on the flop nearest
+the south lane's ``scan_out`` pin and ordered in 10 um bands, and ends
+through a buffer (``scan_out_buffer_j``) on its ``scan_out`` pin. No chain
+ends on the first stage of a synchroniser. The script is
+``flow/ipt_top/scan_stitch.tcl``.
+
+Shift mode holds ``scan_en`` and ``scan_mode`` high, with all three clocks at
+10 ns (100 MHz) and the resets inactive. Clock gates take ``scan_en`` on
+their test enable, so they are open while shifting. The longest chain needs
+6,385 shift cycles, 63.9 us a load. The simulation ran the three clocks in
+phase and shifted 6,553 cycles through every chain. In function and BIST both
+pins must be low.
+
+``scan_mode`` is read by no logic in either level. The design has no
+asynchronous reset, clock multiplexer or test point for it to switch, so it
+stands in the port list and in the constraints only.
+
+Memory BIST
+-----------
+
+Each lane runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+up r0) on its ten SRAMs one at a time, at the core clock, with all-zero and
+all-one data. The lanes run in parallel, so eight SRAMs are under test at
+once. BIST is reached only through the TAP, a 4-bit instruction register
+with the IEEE 1149.1 state machine. It has no boundary register and no
+EXTEST or SAMPLE/PRELOAD, and ``tap_tdo`` is driven low outside the shift
+states with no enable, so the chip's own TAP must provide those and select
+this one. Instructions and data shift least significant bit first.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE`` (after reset)
+     - ``0001``
+     - 32 bits, ``32'h1C1A7001`` (manufacturer field zero)
+   * - ``MBIST_CTRL``
+     - ``1000``
+     - 9 bits, read and write
+   * - ``MBIST_STATUS``
+     - ``1001``
+     - 17 bits, read only
+   * - ``BYPASS``
+     - ``1111`` and every other code
+     - 1 bit
+
+.. list-table:: BIST registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``MBIST_CTRL``
+     - ``[0]``
+     - run, taken at Update-DR
+   * -
+     - ``[8:1]``
+     - lane enable, bit k + 1 for lane k
+   * - ``MBIST_STATUS``
+     - ``[7:0]``
+     - done, one bit a lane
+   * -
+     - ``[15:8]``
+     - fail, one bit a lane, set on the first mismatch
+   * -
+     - ``[16]``
+     - every enabled lane done (also high when no lane is enabled)
+
+The BIST testbench (``top_bist_tb``) runs this sequence on the routed
+netlists with both streams idle:
+
+#. Stop the tone and soft streams. While a BIST runs the distributor gives no
+   tone credits, so a stream that goes on stalls.
+#. Reset the TAP and move it to Run-Test/Idle. Read ``IDCODE`` if wanted.
+#. Select ``MBIST_CTRL`` and shift in ``9'h1FF`` (all eight lanes, run).
+#. Select ``MBIST_STATUS`` and repeat 17-bit scans until bit 16 is set. Read
+   the fail bits now, because done and fail clear when run is cleared.
+#. Select ``MBIST_CTRL`` and shift in zero. The SRAMs return to function,
+   and the next report sets ``state_lost``, since the March patterns have
+   overwritten the state and soft symbols.
+
+A run starts on the rising edge of a lane's request, so run must be cleared
+before the next run. A TAP reset or clearing run stops a BIST early, with the
+outcome of a BIST end (the interface specification, section Memory BIST).
+
+The run time follows from ``lane_bist.sv``. March C- makes 10 operations a
+word, one a cycle, with no idle cycle between elements or SRAMs, so ten SRAMs
+of 256 words take 10 x 10 x 256 = 25,600 cycles. One cycle in the lane's
+input register, one start cycle and three cycles of the compare pipeline
+make 25,605 core cycles from ``bist_run`` at the lane pin to ``bist_done``,
+21.3 us at 833 ps. Run gatesim-11 measured 25,605 cycles in every lane of
+the routed netlists. Through the TAP, with ``tap_tck`` at 20 ns and the
+status polled about every 530 core cycles, the testbench read all eight lanes
+done 26,618 core cycles (22.2 us) after the control write. An injected SRAM
+fault set the fail bit of its lane alone (run gatesim-11, ``top_bist_fault``).
+
+Power
+-----
+
+There is one supply pair, ``VDD`` and ``VSS`` at 0.7 V nominal (0.63 V at
+SS, 0.77 V at FF), with no power domains or switches. Supply enters from
+bumps at 50 um pitch on M9, VDD and VSS alternating as on a checkerboard:
+an array of 27 by 7 centred on the die, the first bump at x 27.5 um,
+y 25.0 um, VDD where the sum of column and row index is even, so 95 VDD and
+94 VSS bumps. The bumps are not drawn in the GDS or DEF. Their sites are in
+``signoff/ipt_top.bumps.toml`` (written by ``scripts/bump_sources.py`` from
+the routed DEF), where each bump feeds the strap crossings of its net under
+a 16 um pad. The chip's bump layer must land the pads on these sites.
+
+M8 (east to west) and M9 (north to south) carry supply only, in 2 um straps
+with one strap a net every 6.25 um. The bump pitch is eight strap pitches,
+and each bump centre lies 1.56 um from the nearest strap of either net, so a
+pad covers three straps of its own net on each layer. M7 has 0.544 um straps
+a net every 10.944 um, with a VSS and a VDD strap 0.4 um either side of
+each lane's middle. Each
+lane takes supply at its 29 VDD and 29 VSS M6 pin straps (0.288 um wide,
+5.4 um apart).
+
+The specification allows 3% static drop a rail at 1.25 times full-load power,
+which is 2.4% at full load. Because the drops of the two levels add, the
+lane has 0.8% and the top 1.6%, the specification's shares.
+
+.. list-table:: Static IR drop at full-load power, % of 0.7 V (VDD / VSS)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Sign-off, final layouts
+     - Project's analysis, first-pass views
+   * - lane
+     - 0.8
+     - 0.291 / 0.347 (``lane_full6``)
+     - 0.635 / 0.667, the same with BIST (power-1)
+   * - top
+     - 1.6
+     - 1.241 / 1.252 (``top_full7``)
+     - 2.269 / 3.019, with BIST 2.335 / 3.113 (power-4), open
+   * - sum
+     - 2.4
+     - 1.60 at most
+     -
+
+Sign-off's top analysis counts each lane at 45.6 mW, its full-load cell
+power from power-1 plus its SRAMs at the specification's 1.5 mW while
+enabled.
+The project's analysis feeds the lanes along their pin straps where sign-off
+feeds each strap at its middle, and it was last run on the first pass's grid
+(one 1.6 um M8 and M9 strap a net every 50 um), so its top figure stands as
+open item ``power_ir:ipt_top``. BIST enables one SRAM a lane in every cycle,
+12 mW in all against 1.1 mW for all 80 at full load. That case has not been
+analysed on the final grid. If the chip's supply needs it, BIST can run the
+lane columns in turn through the enable bits of ``MBIST_CTRL``.
+
+The power figures below are from run power-1 on the first pass's views
+(lane-route-4 and top-route-6), at TT (0.7 V, 25 C) over workloads of 40,000
+core cycles. They have not been made again on the final layouts. The SRAM
+column is the kit's abstract SRAM Liberty, so every figure containing it is
+an estimate. The method is in "Power and IR drop".
+
+.. list-table:: Power at TT, run power-1 on first-pass views (mW)
+   :header-rows: 1
+
+   * - Workload
+     - Total
+     - SRAM (Liberty)
+     - Standard cells
+     - Standard cells, share of full load
+     - Specification
+   * - full load (all lanes, 273 PRBs, 256QAM)
+     - 637.21
+     - 268.82
+     - 368.39
+     - 100%
+     -
+   * - idle (clocks running, no tones)
+     - 25.90
+     - 11.15
+     - 14.75
+     - 4.0%
+     - at most 15%
+   * - two lanes (51 PRBs)
+     - 181.48
+     - 75.77
+     - 105.71
+     - 28.7%
+     - at most 40%
+
+Sign-off's power check on the final top reads 384.1 mW at TT for full load
+(``top_full7``), but it counts the lanes at power-1's 45.6 mW each, with the
+SRAMs at their IR power rather than their Liberty power.
+
+Estimated or unchecked
+----------------------
+
+* SRAM. ``fakeram_256x128`` has a typical Liberty only. The constraints derate
+  it by 10% either way at every corner, and its power is the kit's abstract
+  figure. SRAM timing and power are estimates.
+* Lane views. The top's sign-off times each lane by its Liberty views and
+  places it by its LEF. Those views carry no power. Flat timing with the
+  lanes' netlists and SPEF reads worse than sign-off: setup -13.29 ps at SS
+  and hold -10.03 ps at FF on ``report_ready``, where sign-off reads -6.1 ps
+  and +2.9 ps (runs sta-handoff-10, ``top_full7``). The cause of the hold
+  difference was not traced.
+* Top views. There is no LEF or Liberty of ``ipt_top``, so the chip must time
+  it from its netlist and SPEF, with the lanes' Liberty views or flat.
+* Power. All power and the project's IR figures are from first-pass views.
+  The activity comes from simulation without delays, so glitches are not
+  counted. Only TT was analysed.
+* Timing. The typical corner and crosstalk were not timed flat, and one set
+  of RC rules serves SS and FF.
+* Scan. Only shift was simulated. Capture was neither timed nor simulated, no
+  ATPG was run, and there is no fault coverage figure. Equivalence was proved
+  with ``scan_en`` and ``scan_mode`` low, without the scan outputs.
+* Physical checks. ASAP7 has no LVS deck, so sign-off traced the GDS's metal
+  to the cells' pins and extracted no device, and at the top it did not look
+  inside the lanes. The DRC deck ran on 952 of the top's 4,760 windows, and
+  685,120 markers in 14 rules that stock blocks also break were not judged.
+  The kit has no antenna rules (``top_full7``).
+* Crossings. Sign-off checked their structure. Gray coding, pulse widths and
+  data stability rest on the testbench.
+* ``make signoff`` has not been run as one command; its steps were run one
+  by one in the runs named here.
+
+Open items
+----------
+
+These stand in ``signoff/pending`` with their figures:
+
+* Setup -6.1 ps at SS in func and bist on one endpoint, from the soft
+  scatter in the head to column 0's ``fwd_soft_wr_valid[6]``
+  (``ipt_top:slack``, run ``top_full7``).
+* Flat timing with the eight lanes: setup -13.29 ps at SS (2 endpoints) and
+  hold -10.03 ps at FF on ``report_ready`` (``flat_timing`` rows, run
+  sta-handoff-10).
+* Clock insertion up to 708.7 ps against 650 and skew 176.3 ps against 120,
+  62.5 ps inside a lane against 40 (``clock_report`` rows, run
+  sta-handoff-10).
+* The top's IR drop in the project's own analysis, 3.019% against 1.6%
+  (``power_ir:ipt_top``, run power-4, first-pass grid).
+* Lane utilisation 65.8% after routing against 62%, which does not change
+  the outline (``layout_figures:ipt_lane``).
+* The selection picks the true interferer type in 5 of 8 identification
+  cases (``identify_types``).
