@@ -163,7 +163,7 @@ skew check in ``top_full7`` (all 33 items passed):
      - SS
      - TT
      - FF
-     - Spread about the mean at SS (limit)
+     - Largest offset from the mean at SS (limit)
    * - ``core_clk``
      - 452
      - 647.6
@@ -231,8 +231,8 @@ Clocks
      - asynchronous
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock, with 5%
-on-chip variation. Timing is closed at SS (0.63 V, 100 C) and FF (0.77 V,
-0 C). Every crossing between the three clocks is inside the block (the soft
+on-chip variation. Setup and hold are checked at SS (0.63 V, 100 C) and FF
+(0.77 V, 0 C). Every crossing between the three clocks is inside the block (the soft
 FIFO's Gray pointers, the flush handshake, the reset synchronisers and the
 BIST request and status), each bounded to 833 ps, so the chip needs no phase
 relation between them.
@@ -246,11 +246,12 @@ trees to those partners must match these latencies, since the port budgets
 above hold only if the partner launches and captures at them. At FF the
 partner's registers (380 ps) stand 70 ps before our port registers' mean
 (450.3 ps), where the plan and the comment in the constraints estimate about
-50 ps. Layout repairs input hold for 70 ps, and the report port's hold at FF
-has +2.9 ps in sign-off (``top_full7``). No partner
-clock is modelled on the soft port. Its 445 ps budget counts from our
-decoder port registers at 478.0 ps (SS), so a decoder tree that differs from
-that arrival takes the difference from the budget or from hold.
+50 ps. Layout repairs input hold for 70 ps, and the report port keeps
++2.9 ps of hold at FF in sign-off (``top_full7``).
+
+No partner clock is modelled on the soft port. Its 445 ps budget counts from
+our decoder port registers at 478.0 ps (SS), so a decoder tree that differs
+from that arrival takes the difference from the budget or from hold.
 
 The specification caps insertion at 650 ps from the block pin to any flop,
 with 120 ps of skew, of which a lane's own tree may take 40 ps. The plan
@@ -320,15 +321,15 @@ Lanes 0 and 1 are reached latest (658.9 ps), lanes 2 and 3 earliest
 the M6 trunk to the head, whose wires the router keeps at M6's least width
 (run record "Third layout pass: the top's grid and the lane's M5 straps",
 section Why the insertion stays). The plan's section Clock tree and
-insertion budget still quotes the second pass (run sta-handoff-7); the
-figures above supersede it.
+insertion budget still quotes the second pass (run sta-handoff-7). The
+figures above, of the final layouts, supersede it.
 
 Resets
 ------
 
 Each reset pin is asynchronous and enters a two-flop synchroniser in its own
-domain. Every register behind it has a synchronous reset, so the domain's
-clock must run while its reset is low. Every clock gate opens during its
+domain. The registers behind it reset synchronously, so the domain's clock
+must run while its reset is low. Every clock gate opens during its
 domain's reset. The core reset is held 16 core cycles after its synchroniser
 releases, and the head accepts tone beats 8 cycles later, so ``tone_ready``
 rises about 26 core cycles after ``core_rst_n`` rises (counted from
@@ -356,9 +357,9 @@ stopped. The TAP controller itself reaches Test-Logic-Reset once
 ``tap_tck`` has run three cycles with ``tap_trst_n`` low, or after five
 cycles with ``tap_tms`` high. The specification sets no order between the
 three releases. The top bench raises ``tap_trst_n``, ``core_rst_n`` and
-``dec_rst_n`` in that order after 24 core cycles with all three low. Resets
-of 24 core cycles and 16 decoder cycles, in mid-traffic and alone, are the
-only ones simulated, and shorter pulses are untested.
+``dec_rst_n`` in that order after 24 core cycles with all three low. In
+mid-traffic it holds a core reset for 24 core cycles and a decoder reset for
+at least 16 decoder cycles, and shorter pulses were not simulated.
 
 Scan
 ----
@@ -438,8 +439,8 @@ Memory BIST
 Each lane runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
 up r0) on its ten SRAMs one at a time, at the core clock, with all-zero and
 all-one data. The lanes run in parallel, so eight SRAMs are under test at
-once. BIST is reached only through the TAP, a 4-bit instruction register
-with the IEEE 1149.1 state machine. It has no boundary register and no
+once. BIST is reached only through the TAP, which has the IEEE 1149.1 state
+machine and a 4-bit instruction register. It has no boundary register and no
 EXTEST or SAMPLE/PRELOAD, and ``tap_tdo`` is driven low outside the shift
 states with no enable, so the chip's own TAP must provide those and select
 this one. Instructions and data shift least significant bit first.
@@ -518,10 +519,10 @@ Power
 
 There is one supply pair, ``VDD`` and ``VSS`` at 0.7 V nominal (0.63 V at
 SS, 0.77 V at FF), with no power domains or switches. Supply enters from
-bumps at 50 um pitch on M9, VDD and VSS alternating as on a checkerboard:
-an array of 27 by 7 centred on the die, the first bump at x 27.5 um,
-y 25.0 um, VDD where the sum of column and row index is even, so 95 VDD and
-94 VSS bumps. The bumps are not drawn in the GDS or DEF. Their sites are in
+bumps at 50 um pitch on M9, VDD and VSS alternating as on a checkerboard.
+The array is 27 by 7, centred on the die, with the first bump at x 27.5 um,
+y 25.0 um and VDD where the sum of column and row index is even, so 95 VDD
+and 94 VSS bumps. The DEF holds no bump or pad shapes. The sites are in
 ``signoff/ipt_top.bumps.toml`` (written by ``scripts/bump_sources.py`` from
 the routed DEF), where each bump feeds the strap crossings of its net under
 a 16 um pad. The chip's bump layer must land the pads on these sites.
@@ -531,9 +532,8 @@ with one strap a net every 6.25 um. The bump pitch is eight strap pitches,
 and each bump centre lies 1.56 um from the nearest strap of either net, so a
 pad covers three straps of its own net on each layer. M7 has 0.544 um straps
 a net every 10.944 um, with a VSS and a VDD strap 0.4 um either side of
-each lane's middle. Each
-lane takes supply at its 29 VDD and 29 VSS M6 pin straps (0.288 um wide,
-5.4 um apart).
+each lane's middle. Each lane takes supply at its 29 VDD and 29 VSS M6 pin
+straps (0.288 um wide, 5.4 um apart).
 
 The specification allows 3% static drop a rail at 1.25 times full-load power,
 which is 2.4% at full load. Because the drops of the two levels add, the
@@ -561,8 +561,7 @@ lane has 0.8% and the top 1.6%, the specification's shares.
 
 Sign-off's top analysis counts each lane at 45.6 mW, its full-load cell
 power from power-1 plus its SRAMs at the specification's 1.5 mW while
-enabled.
-The project's analysis feeds the lanes along their pin straps where sign-off
+enabled. The project's analysis feeds the lanes along their pin straps where sign-off
 feeds each strap at its middle, and it was last run on the first pass's grid
 (one 1.6 um M8 and M9 strap a net every 50 um), so its top figure stands as
 open item ``power_ir:ipt_top``. BIST enables one SRAM a lane in every cycle,
@@ -616,13 +615,14 @@ Estimated or unchecked
   figure. SRAM timing and power are estimates.
 * Lane views. The top's sign-off times each lane by its Liberty views and
   places it by its LEF. Those views carry no power. Flat timing with the
-  lanes' netlists and SPEF reads worse than sign-off: setup -13.29 ps at SS
-  and hold -10.03 ps at FF on ``report_ready``, where sign-off reads -6.1 ps
-  and +2.9 ps (runs sta-handoff-10, ``top_full7``). The cause of the hold
+  lanes' netlists and SPEF reads worse than sign-off, with setup -13.29 ps at
+  SS and hold -10.03 ps at FF on ``report_ready`` where sign-off reads
+  -6.1 ps and +2.9 ps (runs sta-handoff-10, ``top_full7``). The cause of the hold
   difference was not traced.
 * Top views. There is no LEF or Liberty of ``ipt_top``, so the chip must time
   it from its netlist and SPEF, with the lanes' Liberty views or flat.
-* Power. All power and the project's IR figures are from first-pass views.
+* Power. The workload figures and the project's IR figures are from
+  first-pass views.
   The activity comes from simulation without delays, so glitches are not
   counted. Only TT was analysed.
 * Timing. The typical corner and crosstalk were not timed flat, and one set
@@ -637,7 +637,7 @@ Estimated or unchecked
   The kit has no antenna rules (``top_full7``).
 * Crossings. Sign-off checked their structure. Gray coding, pulse widths and
   data stability rest on the testbench.
-* ``make signoff`` has not been run as one command; its steps were run one
+* ``make signoff`` has not been run as one command. Its steps were run one
   by one in the runs named here.
 
 Open items
@@ -648,8 +648,8 @@ These stand in ``signoff/pending`` with their figures:
 * Setup -6.1 ps at SS in func and bist on one endpoint, from the soft
   scatter in the head to column 0's ``fwd_soft_wr_valid[6]``
   (``ipt_top:slack``, run ``top_full7``).
-* Flat timing with the eight lanes: setup -13.29 ps at SS (2 endpoints) and
-  hold -10.03 ps at FF on ``report_ready`` (``flat_timing`` rows, run
+* Flat timing with the eight lanes reads setup -13.29 ps at SS (2 endpoints)
+  and hold -10.03 ps at FF on ``report_ready`` (``flat_timing`` rows, run
   sta-handoff-10).
 * Clock insertion up to 708.7 ps against 650 and skew 176.3 ps against 120,
   62.5 ps inside a lane against 40 (``clock_report`` rows, run
