@@ -232,8 +232,8 @@ Clocks
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock, with 5%
 on-chip variation. Setup and hold are checked at SS (0.63 V, 100 C) and FF
-(0.77 V, 0 C). Every crossing between the three clocks is inside the block (the soft
-FIFO's Gray pointers, the flush handshake, the reset synchronisers and the
+(0.77 V, 0 C). Every crossing between the three clocks is inside the block (the
+soft FIFO's Gray pointers, the flush handshake, the reset synchronisers and the
 BIST request and status), each bounded to 833 ps, so the chip needs no phase
 relation between them.
 
@@ -559,15 +559,15 @@ lane has 0.8% and the top 1.6%, the specification's shares.
      - 1.60 at most
      -
 
-Sign-off's top analysis counts each lane at 45.6 mW, its full-load cell
-power from power-1 plus its SRAMs at the specification's 1.5 mW while
-enabled. The project's analysis feeds the lanes along their pin straps where sign-off
-feeds each strap at its middle, and it was last run on the first pass's grid
-(one 1.6 um M8 and M9 strap a net every 50 um), so its top figure stands as
-open item ``power_ir:ipt_top``. BIST enables one SRAM a lane in every cycle,
-12 mW in all against 1.1 mW for all 80 at full load. That case has not been
-analysed on the final grid. If the chip's supply needs it, BIST can run the
-lane columns in turn through the enable bits of ``MBIST_CTRL``.
+Sign-off's top analysis counts each lane at 45.6 mW, its full-load cell power
+from power-1 plus its SRAMs at the specification's 1.5 mW while enabled. The
+project's analysis feeds the lanes along their pin straps where sign-off feeds
+each strap at its middle, and it was last run on the first pass's grid (one 1.6
+um M8 and M9 strap a net every 50 um), so its top figure stands as open item
+``power_ir:ipt_top``. BIST enables one SRAM a lane in every cycle, 12 mW in all
+against 1.1 mW for all 80 at full load. That case has not been analysed on the
+final grid. If the chip's supply needs it, BIST can run the lane columns in
+turn through the enable bits of ``MBIST_CTRL``.
 
 The power figures below are from run power-1 on the first pass's views
 (lane-route-4 and top-route-6), at TT (0.7 V, 25 C) over workloads of 40,000
@@ -614,10 +614,10 @@ Estimated or unchecked
   it by 10% either way at every corner, and its power is the kit's abstract
   figure. SRAM timing and power are estimates.
 * Lane views. The top's sign-off times each lane by its Liberty views and
-  places it by its LEF. Those views carry no power. Flat timing with the
-  lanes' netlists and SPEF reads worse than sign-off, with setup -13.29 ps at
-  SS and hold -10.03 ps at FF on ``report_ready`` where sign-off reads
-  -6.1 ps and +2.9 ps (runs sta-handoff-10, ``top_full7``). The cause of the hold
+  places it by its LEF. Those views carry no power. Flat timing with the lanes'
+  netlists and SPEF reads worse than sign-off, with setup -13.29 ps at SS and
+  hold -10.03 ps at FF on ``report_ready`` where sign-off reads -6.1 ps and
+  +2.9 ps (runs sta-handoff-10, ``top_full7``). The cause of the hold
   difference was not traced.
 * Top views. There is no LEF or Liberty of ``ipt_top``, so the chip must time
   it from its netlist and SPEF, with the lanes' Liberty views or flat.
