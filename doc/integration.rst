@@ -132,7 +132,7 @@ count on more than one beat every two cycles.
    * - resets
      - ``core_rst_n``, ``dec_rst_n``, ``tap_trst_n``
      - asynchronous
-     - 833, 1,111 and 833 to the first synchroniser stage
+     - none, at most 833, 1,111 and 833 from pin to synchroniser
      -
      - west M4 y 202.4 um, south M5 x 39.9 um, west M4 y 86.0 um
    * - supply
@@ -142,13 +142,13 @@ count on more than one beat every two cycles.
      -
      - M9 bump sites over the whole outline (no supply pins in the DEF)
 
-The TAP delays are 40% of the ``tap_tck`` period (8 ns at 20 ns, 4 ns at the
-10 ns shift period, because ``tap_tdo`` leaves on the falling edge). In shift
-mode the functional ports keep their delays against the 10 ns clocks. Every
-input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded
-with 10 fF. Pins are 0.024 x 0.084 um, 0.096 um apart on the west edge, and
-the groups on the west edge run from north to south in the order tone and
-``core_rst_n``, report, scan, TAP.
+The TAP delays are 40% of the ``tap_tck`` period, 8 ns at 20 ns and 4 ns at the
+10 ns shift period, where a fixed 8 ns would not fit beside ``tap_tdo``'s
+launch on the falling edge. In shift mode the functional ports keep their
+delays against the 10 ns clocks. Every input is taken as driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Pins are 0.024 x
+0.084 um, 0.096 um apart on the west edge, and the groups on the west edge run
+from north to south in the order tone and ``core_rst_n``, report, scan, TAP.
 
 Port delays count from the mean clock arrival at our own port registers, as
 sign-off measures them, not from the clock pin. The integrator needs these
@@ -315,14 +315,14 @@ sta-handoff-10, on top-route-11 and lane-route-7). They are open items in
      - 176.3
      - 650, 120
 
-Lanes 0 and 1 are reached latest (658.9 ps), lanes 2 and 3 earliest
-(612.1 ps at most). The two registers that form the root gate's enable stand
-80 ps ahead of the others on purpose. About 450 ps of the top's insertion is
-the M6 trunk to the head, whose wires the router keeps at M6's least width
-(run record "Third layout pass: the top's grid and the lane's M5 straps",
-section Why the insertion stays). The plan's section Clock tree and
-insertion budget still quotes the second pass (run sta-handoff-7). The
-figures above, of the final layouts, supersede it.
+Column 0 (lanes 0 and 1) has the latest lane flops, at 658.9 ps, and column 1
+the earliest, at 612.1 ps at most. The two registers that form the root gate's
+enable stand 80 ps ahead of the others on purpose. About 450 ps of the top's
+insertion is the M6 trunk to the head, whose wires the router keeps at M6's
+least width (run record "Third layout pass: the top's grid and the lane's M5
+straps", section Why the insertion stays). The plan's section Clock tree and
+insertion budget still quotes the second pass (run sta-handoff-7). The figures
+above, of the final layouts, supersede it.
 
 Resets
 ------
