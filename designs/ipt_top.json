@@ -61,14 +61,14 @@
       "+test=idle",
       "+test=window +case=two_lanes",
       "+cases=config_sequence_two_symbols +tone_gap=10 +report_gap=40 +seed=3 +dec_ratio=1",
-      "+cases=reports_51,rank2_saturation +report_hold=12 +dec_ratio=1",
+      "+cases=reports_51,rank2_saturation,reports_273_one_symbol +report_hold=12 +dec_ratio=1",
       "+cases=stream_errors,pairing_ahead_one_prb,pairing_behind_one_prb,early_config_one_prb,late_soft_queue +soft_delay=500 +soft_gap=30 +report_gap=30 +seed=7 +dec_ratio=1",
       "+cases=identify_h6 +root_gate +dec_ratio=1",
       "+test=reset_core +cases=pairing_ahead_one_prb,full_band_ties +report_hold=12 +dec_ratio=1",
-      "+test=reset_dec +cases=pairing_behind_one_prb,pairing_ahead_one_prb",
+      "+test=reset_dec +case=decoder_reset",
       "+test=trst +case=pairing_behind_one_prb +dec_ratio=1",
       "+test=bist +sram_fault=g_lane[0].u_lane.u_state.g_sram[3] +sram_fault_bit=77 +expect_fail=01 +dec_ratio=1",
-      "+test=bist_soft +case=soft_during_bist +bist_lanes=80 +dec_ratio=1"
+      "+test=bist_soft +cases=soft_during_bist,bist_readout +bist_lanes=80 +dec_ratio=1"
     ],
     "timescale": "1ns/1ps"
   },

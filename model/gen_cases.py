@@ -435,6 +435,9 @@ class Scenario:
         self.soft_length = {}
         self.passes = []
         self.tied = 0
+        self.bist = {}
+        self.late_voids = {}
+        self.cuts = {}
 
     def config(self, prb_count, subband_code, slot, inr_db=15.0, restart=False, forgetting=FORGETTING, p_init=P_INIT,
                weights=WEIGHTS):
@@ -603,7 +606,10 @@ class Scenario:
             tone_pass()
         folder = CASES / self.name
         soft_slots = self.soft_slots()
-        result = model.run(self.tone_beats, soft_slots)
+        seen = [(number, symbols[:self.cuts.get(number, model.SYMBOLS)]) for number, symbols in soft_slots]
+        result = model.run(self.tone_beats, seen, self.bist)
+        for slot, later in self.late_voids.items():
+            move_void_flag(result["reports"], slot, later)
         write_hex(folder / "tone.hex", 65, [(cfg << 256) | value for cfg, value in self.tone_beats])
         soft_beats = []
         for number, symbols in soft_slots:
@@ -640,6 +646,18 @@ def describe(result):
                      f"dropped {(header >> 30) & 0xFFFF} before {(header >> 46) & 0xFFFF} "
                      f"softslots {(header >> 78) & 0xFF} picks {''.join(map(str, picks))}")
     return lines
+
+
+def move_void_flag(reports, slot, later):
+    """Moves void_seen from the header of slot to that of a later slot, for voids that the bench holds back."""
+    headers = {}
+    index = 0
+    while index < len(reports):
+        headers[reports[index] & 0xFF] = index
+        index += 1 + -(-((reports[index] >> 19) & 0x7F) // 64)
+    if reports[headers[slot]] >> 27 & 1:
+        reports[headers[slot]] &= ~(1 << 27)
+        reports[headers[later]] |= 1 << 27
 
 
 def by_subband(size, offset=0):
@@ -690,6 +708,17 @@ def slot_cases():
             case.add_slot(case.config(273, code, 60 + code), 400, by_subband(4 << code, code + 1))
         case.add_slot(case.config(273, 0, 70), 0, by_subband(4), soft=False)
         cases[case.name] = case
+
+    # 273 PRBs at 8, 16 and 32 PRBs a subband, with two PRBs of data in
+    # every lane and one soft symbol a slot, which the top bench can afford.
+    # Each next soft slot voids the rest of the one before, well before its
+    # header is built. The last slot is left open.
+    case = Scenario("reports_273_one_symbol")
+    for code in (1, 2, 3):
+        case.add_slot(case.config(273, code, 63 + code, inr_db=25.0), 192, by_subband(4 << code, code + 1),
+                      soft_length=1)
+    case.add_slot(case.config(1, 0, 71), 0, lambda prb: 1, soft_length=1)
+    cases[case.name] = case
 
     # early configuration after symbol 9, then two whole slots
     case = Scenario("early_config")
@@ -823,6 +852,44 @@ def slot_cases():
     case.add_slot(case.config(1, 0, 140), 12, lambda prb: 1, soft_length=1)
     case.add_slot(case.config(273, 0, 141, inr_db=20.0), 96, lambda prb: 7, inr_db=20.0, soft_length=1)
     case.add_slot(case.config(1, 0, 142), 0, lambda prb: 1, soft_length=1)
+    cases[case.name] = case
+
+    # A decoder reset in the middle of soft slot 30, whose tone slot ends
+    # after two symbols of tones. The top bench resets once slot 30's header
+    # has left, in symbols 2 to 13 of that soft slot, and then goes on with
+    # soft slot 65. The reset voids the rest of tone slot 30, and the newer
+    # soft slot voids tone slots 31 to 33 and 64. The model sees soft slot
+    # 30 end after two symbols, which gives the same picks wherever in the
+    # later symbols the reset falls, and its voids are reported with slot 31.
+    case = Scenario("decoder_reset")
+    case.add_soft_slot(29, 1)
+    case.add_slot(case.config(1, 0, 30), 24, lambda prb: 2)
+    case.add_slot(case.config(1, 0, 31), 24, lambda prb: 6, soft=False)
+    case.add_slot(case.config(1, 0, 32), 24, lambda prb: 1, soft=False)
+    case.add_slot(case.config(1, 0, 33), 0, lambda prb: 2, soft=False)
+    case.add_slot(case.config(1, 0, 64, restart=True), 24, lambda prb: 5, soft=False)
+    case.add_slot(case.config(1, 0, 65), 24, lambda prb: 6)
+    case.add_slot(case.config(1, 0, 66), 24, lambda prb: 3)
+    case.add_slot(case.config(1, 0, 67), 0, lambda prb: 2, soft=False)
+    case.cuts[30] = 2
+    case.late_voids[30] = 31
+    cases[case.name] = case
+
+    # A BIST of lane 7 during the readout of slot 160, which has data in the
+    # first two PRBs of every lane, then an empty slot 161. Slot 162 has data
+    # in the same PRBs, so its picks depend on the state that lanes 0 to 6
+    # carry and on lane 7's fresh state, and on each lane sending slot 162's
+    # own copy. The configured noise is 10 dB below that of the data, so the
+    # metrics rather than the penalties set the picks. The top bench holds
+    # slot 162 back until the BIST has stopped, after the headers of 160 and
+    # 161, so the voids of slot 160's later symbols are reported with 162.
+    case = Scenario("bist_readout")
+    case.add_slot(case.config(273, 0, 160, inr_db=25.0), 192, by_subband(4, 2), soft_length=1)
+    case.add_slot(case.config(0, 0, 161), 0, lambda prb: 0, soft=False)
+    case.add_slot(case.config(273, 0, 162, inr_db=25.0), 192, by_subband(4, 5), soft_length=1)
+    case.add_slot(case.config(1, 0, 163), 0, lambda prb: 1, soft=False)
+    case.bist[162] = 0x80
+    case.late_voids[160] = 162
     cases[case.name] = case
 
     # sustained workloads, which end inside their slot

@@ -551,8 +551,15 @@ def cleared_flags():
     return flags
 
 
-def run(tone_beats, soft_slots):
-    """Runs a case from reset. Returns report beats, lane streams and lane metric beats."""
+def run(tone_beats, soft_slots, bist=None):
+    """Runs a case from reset. Returns report beats, lane streams and lane metric beats.
+
+    bist maps a slot number to a lane mask: a memory BIST of those lanes
+    ends before the slot's configuration beat reaches them, so they start
+    the slot from initial state. The headers that report the BIST follow
+    the bench's timing and are left to it.
+    """
+    bist = bist or {}
     slots, lane_tone_streams = split_tone_stream(tone_beats)
     pair_soft_stream(slots, soft_slots)
     lanes = [Lane(lane) for lane in range(LANES)]
@@ -577,6 +584,12 @@ def run(tone_beats, soft_slots):
                 for word in range(3 * owned):
                     lane_soft_streams[lane].append((0, 0, 108 * symbol + word, words[108 * lane + word]))
                 lane_soft_streams[lane].append((0, 1, 0, 0))
+
+        # A BIST sets the fresh bits of its lanes
+        mask = bist.get(config.slot, 0)
+        for lane in lanes:
+            if mask >> lane.index & 1:
+                lane.restart()
 
         # Restart takes effect after the sweep of the slot before
         if config.restart:
