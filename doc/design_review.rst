@@ -72,19 +72,24 @@ First review
        hypothesis state
      - high
      - ``tap_trst_n`` also synchronised into the core clock; after a BIST
-       every fresh bit is set, soft symbols voided, metric buffers emptied,
-       ``state_lost`` reported
+       every fresh bit is set, soft symbols voided, ``state_lost`` reported;
+       the metric copies and requests keep their count and order, so a
+       readout that meets a BIST goes on and every later slot reads its own
+       copies
      - top bench ``+test=trst`` (TAP reset with ``tap_tck`` stopped in
        mid-BIST, then a slot) and ``+test=bist_soft
-       +case=soft_during_bist`` (a BIST of lane 7 stopped while soft words
-       wait in its write buffer, and the words must still reach the SRAM),
-       lane bench ``+test=bist``
+       +cases=soft_during_bist,bist_readout`` (a BIST of lane 7 stopped
+       while soft words wait in its write buffer, and the words must still
+       reach the SRAM; then a BIST of lane 7 during a metric readout,
+       followed by a slot checked against the model), lane bench
+       ``+test=bist``
    * - L3
      - a decoder reset alone resets one side of the Gray-coded FIFO
      - high
      - the decoder reset keeps both pointers; flush handshake through
        synchronisers; the core side voids the rest of the slot
-     - top bench ``+test=reset_dec``
+     - top bench ``+test=reset_dec +case=decoder_reset``, whose later
+       reports are checked against the model
    * - L4
      - after a reset the streams pair slot n + 1 with soft slot n + 2
      - high

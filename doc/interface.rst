@@ -658,7 +658,8 @@ Shared resources
        within a cycle is free, since they never share a word
    * - memory BIST and function
      - BIST owns every SRAM port while ``bist_run`` is high. The top withholds
-       tone credits while a BIST runs, so function is idle
+       tone credits while a BIST runs, and a lane's state engine waits for the
+       SRAMs. A metric readout goes on, and its beats carry lost content
    * - configuration beat and data still in lane FIFOs
      - the configuration beat takes effect at each lane after the data ahead
        of it, in stream order
@@ -762,6 +763,12 @@ Memory BIST
 Each lane runs March C- on its ten SRAMs one at a time, in SRAM order (soft 0
 to 5, then state 0 to 3), at the core clock, with data patterns all zeros and
 all ones. ``bist_fail`` is set on the first mismatch and held. At the end of a
-BIST, and when ``bist_run`` falls before the end, every fresh bit is set, the
-soft symbols held are voided, both metric buffers become empty, and the next
-report sets ``state_lost``.
+BIST, and when ``bist_run`` falls before the end, every fresh bit is set and the
+soft symbols held are voided. The lane's metric copies and held requests keep
+their count and order through a BIST, so every copy is still sent once, to the
+request that it answers. The content of a copy made before the end of a BIST,
+or sent during one, is lost. The first header built after a BIST starts, and
+the first built after it ends, set ``state_lost``.
+
+A metric readout goes on through a BIST. A report whose copies were lost this
+way has the header of its slot, and its picks are not defined.

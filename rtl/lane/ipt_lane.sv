@@ -367,7 +367,6 @@ module ipt_lane #(
     .store_word    (store_word),
     .store_data    (store_data),
     .metric_request(metric_req_q),
-    .buffers_clear (bist_end),
     .metric_valid  (metric_valid),
     .metric_data   (metric_data),
     .busy          (store_busy),

@@ -34,7 +34,6 @@ module state_store (
 
   // METRIC READOUT
   input  logic         metric_request,
-  input  logic         buffers_clear,
   output logic         metric_valid,
   output logic [63:0]  metric_data,
   output logic         busy,
@@ -478,7 +477,7 @@ module state_store (
   logic readout_finished;
 
   always_ff @(posedge clk) begin
-    if (rst || buffers_clear) begin
+    if (rst) begin
       buffer_pointer <= 1'b0;
       read_pointer <= 1'b0;
       buffer_full <= '0;
@@ -616,7 +615,7 @@ module state_store (
   assign readout_begin = !readout_active && request_count != 2'd0 && buffer_full[read_pointer];
 
   always_ff @(posedge clk) begin
-    if (rst || buffers_clear) begin
+    if (rst) begin
       request_count <= '0;
     end else begin
       request_count <= request_count + {1'b0, metric_request} - {1'b0, readout_begin};
@@ -641,7 +640,7 @@ module state_store (
   assign readout_finished = readout_active && readout_cycle >= 8'd2 && readout_beat == readout_beats - 8'd1;
 
   always_ff @(posedge clk) begin
-    if (rst || buffers_clear) begin
+    if (rst) begin
       readout_read <= 1'b0;
     end else begin
       readout_read <= readout_begin ||
@@ -651,7 +650,7 @@ module state_store (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || buffers_clear) begin
+    if (rst) begin
       readout_active <= 1'b0;
       readout_cycle <= '0;
     end else if (readout_active) begin

@@ -264,7 +264,6 @@ module ipt_top (
     .soft_beat_dropped_event(soft_beat_dropped_event),
     .soft_slot_dropped_event(soft_slot_dropped_event),
     .state_lost_event       (state_lost_event),
-    .bist_active            (bist_active),
     .metric_req             (fwd_metric_req[0]),
     .metric_valid           (ret_metric_valid[0]),
     .metric_data            (ret_metric_data[0]),

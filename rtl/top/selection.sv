@@ -18,7 +18,6 @@ module selection (
   input  logic         soft_beat_dropped_event,
   input  logic         soft_slot_dropped_event,
   input  logic         state_lost_event,
-  input  logic         bist_active,
 
   // LANE METRICS, THROUGH SPINE STAGE 0
   output logic [7:0]   metric_req,
@@ -260,7 +259,7 @@ module selection (
 
   always_comb begin
     metric_req = '0;
-    if (state == REQUEST && !bist_active) begin
+    if (state == REQUEST) begin
       metric_req[lane] = 1'b1;
     end
   end
@@ -290,8 +289,8 @@ module selection (
     end
   end
 
-  // A BIST erases the metric buffers, so a readout that meets one ends early
-  // and the slot is reported with the picks found so far.
+  // A readout goes on through a memory BIST. The lanes keep their copies and
+  // requests in order, and the header reports the lost content.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       state <= IDLE;
@@ -325,17 +324,11 @@ module selection (
         end
 
         REQUEST: begin
-          if (bist_active) begin
-            state <= DRAIN;
-          end else begin
-            state <= RECEIVE;
-          end
+          state <= RECEIVE;
         end
 
         RECEIVE: begin
-          if (bist_active) begin
-            state <= DRAIN;
-          end else if (beat_taken) begin
+          if (beat_taken) begin
             beat_in_prb <= beat_in_prb + 2'd1;
             if (prb_done) begin
               prb <= prb + 9'd1;
