@@ -9,6 +9,7 @@ from types import SimpleNamespace
 from scan_chains import BUFFER, INVERTER, SCAN_FLOP, TOKEN, Netlist, NetlistError, cell_outputs, parse_module
 
 SCAN_PORT = "scan_en"
+CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7_75t_(R|L|SL)$")
 LANE_CELL = "ipt_lane"
 MODES = ("func", "bist")
 NAMED = 5
@@ -118,19 +119,25 @@ class EnableTracer:
 
 
 def enable_pins(module, with_lane):
-    flops, lanes = [], []
+    flops, gates, lanes = [], [], []
     for instance, (cell, _) in module.instances.items():
         if SCAN_FLOP.match(cell):
             flops.append((instance, "SE"))
         elif cell.startswith("SDF"):
             raise NetlistError(f"scan flop {instance} is of an unknown cell {cell}")
+        elif CLOCK_GATE.match(cell):
+            gates.append((instance, "SE"))
+        elif cell.startswith("ICG"):
+            raise NetlistError(f"clock gate {instance} is of an unknown cell {cell}")
         elif cell == LANE_CELL:
             lanes.append((instance, SCAN_PORT))
     if not flops:
         raise NetlistError(f"{module.name} has no scan flop")
+    if not gates:
+        raise NetlistError(f"{module.name} has no clock gate")
     if with_lane and not lanes:
         raise NetlistError(f"{module.name} has no {LANE_CELL} instance, though a lane netlist was given")
-    return flops, lanes
+    return flops, gates, lanes
 
 
 def check_netlist(path, models, lane_path):
@@ -152,17 +159,18 @@ def check_netlist(path, models, lane_path):
         if lane.module.directions.get(SCAN_PORT) != "input":
             raise NetlistError(f"{lane_path}: {LANE_CELL} has no input port {SCAN_PORT}")
     netlist = Netlist(module, models, lane)
-    flops, lanes = enable_pins(module, lane is not None)
+    flops, gates, lanes = enable_pins(module, lane is not None)
 
     tracer = EnableTracer(netlist)
     faults = []
     longest = 0
-    for instance, pin in flops + lanes:
-        depth, fault = tracer.check_pin(instance, pin)
-        longest = max(longest, depth)
-        if fault:
-            faults.append(f"{instance}.{pin}: {fault}")
-    figures = {"level": module.name, "flops": len(flops), "lanes": len(lanes),
+    for kind, pins in (("scan flop", flops), ("clock gate", gates), ("lane", lanes)):
+        for instance, pin in pins:
+            depth, fault = tracer.check_pin(instance, pin)
+            longest = max(longest, depth)
+            if fault:
+                faults.append(f"{instance}.{pin} ({kind}): {fault}")
+    figures = {"level": module.name, "flops": len(flops), "gates": len(gates), "lanes": len(lanes),
                "buffers": len(tracer.buffers), "inverters": len(tracer.inverters), "longest": longest}
     return figures, faults
 
@@ -361,7 +369,7 @@ def check_modes(root, level):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Trace the scan enable of every scan flop and lane to the scan_en port.")
+        description="Trace the scan enable of every scan flop, clock gate and lane to the scan_en port.")
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True, help="the kit's RVT cell models")
     parser.add_argument("--lane", help="lane netlist, for the pin directions of ipt_lane in the top")
@@ -376,8 +384,8 @@ def main():
     level = figures["level"]
     mode_faults = check_modes(args.root, level)
 
-    pins = figures["flops"] + figures["lanes"]
-    print(f"{level}: {figures['flops']} scan flops, {figures['lanes']} lane pins, "
+    pins = figures["flops"] + figures["gates"] + figures["lanes"]
+    print(f"{level}: {figures['flops']} scan flops, {figures['gates']} clock gates, {figures['lanes']} lane pins, "
           f"{figures['buffers'] + figures['inverters']} buffers met ({figures['inverters']} inverting), "
           f"longest path {figures['longest']} cells")
     for fault in faults[:NAMED]:

@@ -4,6 +4,7 @@ import re
 import sys
 
 from scan_chains import SCAN_FLOP, NetlistError, parse_module
+from scan_enable_check import CLOCK_GATE
 
 FAULT_NET = "scan_enable_fault_net"
 
@@ -33,8 +34,9 @@ def rewire(lines, instance, pin, net):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy a netlist with the SE pin of its first scan flop rewired.")
-    parser.add_argument("fault", choices=("function", "inverter"))
+    parser = argparse.ArgumentParser(
+        description="Copy a netlist with the SE pin of its first scan flop or clock gate rewired.")
+    parser.add_argument("fault", choices=("function", "inverter", "gate"))
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -51,7 +53,12 @@ def main():
         with open(args.source) as handle:
             lines = handle.read().split("\n")
 
-        if args.fault == "function":
+        if args.fault == "gate":
+            gate = next(name for name, (cell, _) in module.instances.items() if CLOCK_GATE.match(cell))
+            enable = module.instances[gate][1]["ENA"][0]
+            rewire(lines, gate, "SE", net_text(module, enable))
+            print(f"fault: SE of clock gate {gate} driven by its own enable {enable}")
+        elif args.fault == "function":
             output = module.instances[neighbour][1]["QN"][0]
             rewire(lines, victim, "SE", net_text(module, output))
             print(f"fault: SE of {victim} driven by {output}, the output of {neighbour}")
