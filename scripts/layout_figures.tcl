@@ -27,9 +27,12 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # UTILISATION
-# Standard cells, taps and macros over the core. Fill and decap cells are left out.
+# Standard cells, taps and macros over the core, fill and decap cells left out. The
+# specification's figure is the placed one, which the floorplan check holds; the routed figure
+# is given beside it with the shares of the tree, the hold buffers and the other repair buffers.
 set used 0.0
 set macros {}
+set added [dict create tree 0.0 hold 0.0 repair 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
@@ -38,10 +41,22 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "BLOCK"} {
     lappend macros $inst
   }
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set used [expr {$used + $area}]
+  set name [$inst getName]
+  if {[regexp {^(clkbuf|clkinv|clone_|clock_)} $name] || [string match "CKINV*" [$master getName]]} {
+    dict set added tree [expr {[dict get $added tree] + $area}]
+  } elseif {[string match "hold*" $name]} {
+    dict set added hold [expr {[dict get $added hold] + $area}]
+  } elseif {[regexp {^(rebuffer|load_slew|split|wire|max_cap|max_length)} $name]} {
+    dict set added repair [expr {[dict get $added repair] + $area}]
+  }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-figure utilisation_pct [expr {100.0 * $used / $core_area}]
+figure routed_utilisation_pct [expr {100.0 * $used / $core_area}]
+dict for {kind area} $added {
+  figure ${kind}_pct [expr {100.0 * $area / $core_area}]
+}
 
 # CHANNELS
 # West of each lane column: the gap to the column before it, or to the east end of the head's
