@@ -413,6 +413,39 @@ charges each hypothesis for the noise that its denser constellation or second
 layer absorbs, so that a hypothesis is not picked only because it fits noise.
 The weights are the detector's. The test weights are derived in the plan.
 
+Identification
+~~~~~~~~~~~~~~
+
+The pick must be the interferer's type in every subband where the
+interferer's INR (its power per antenna over the noise power per antenna) is
+at least the ratio of its type:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - QPSK
+     - 16QAM
+     - 64QAM
+     - 256QAM
+   * - rank 1 (h = 0 to 3), INR at least (dB)
+     - 0.0
+     - 7.0
+     - 13.2
+     - 19.3
+   * - rank 2 (h = 4 to 7), INR at least (dB)
+     - 4.3
+     - 7.0
+     - 13.2
+     - 19.3
+
+At its ratio the next sparser hypothesis errs by as much again as the true
+one, and the plan derives the ratios from that. The requirement holds on the
+second slot after a restart, for a subband of 2 PRBs or more, with a channel
+that is fixed over the two slots, ``lambda`` 0.95, ``p_init`` 4.0, ``noise``
+set to the noise power, and the weights that the plan gives for the highest
+ratio that the INR reaches.
+
 Per-tone arithmetic
 -------------------
 

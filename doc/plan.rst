@@ -687,6 +687,63 @@ the true type in 6, 5, 0, 0, 6, 6, 0 and 0 subbands at 10 dB, in 6, 3, 2, 4,
 at 15 dB did not lift any type above 0.56 for the worst, so the limit is in
 the metric and not in the weights.
 
+Identification ratios
+~~~~~~~~~~~~~~~~~~~~~
+
+A type can be told from the next sparser one only once the sparser grid errs
+clearly on its data. We set the ratio of each type where the best scaled fit
+of the next sparser grid leaves an error as large as the noise floor of the
+true hypothesis, so that the sparser hypothesis errs twice as much per tone.
+
+At unit symbol power the best fit leaves an error power ``q`` per symbol.
+Over four antennas at interferer power P and noise power N per antenna that
+is ``4 P q`` against a floor of ``4 N``, so the ratio is ``1 / q``.
+
+* QPSK against no interferer model leaves the whole symbol, q = 1 (0 dB).
+* QPSK fitted to 16QAM at 2 of its level steps leaves q = 0.2 (7.0 dB).
+* 16QAM fitted to 64QAM leaves q = 2/42 (13.2 dB), and 64QAM fitted to
+  256QAM q = 2/170 (19.3 dB).
+* A rank-1 hypothesis on rank-2 data leaves the second layer's part outside
+  the first column, 3/4 of half the power, so q = 3/8 (4.3 dB). This binds
+  only for QPSK rank 2.
+
+The interface specification lists the ratios. At a given ratio every type
+whose ratio is no higher must be picked, so the weights for a ratio must
+separate those types on the mean (``model/derive_weights.py
+--identification``, run identify-ratios-1, 128 chains a type at each ratio):
+
+.. list-table::
+   :header-rows: 1
+
+   * - INR (dB)
+     - Types separated
+     - Margin (f = 4)
+     - ``weight[0]`` to ``weight[7]``
+   * - 0.0
+     - 0
+     - 224.7
+     - 0, 255, 255, 255, 255, 255, 255, 255
+   * - 4.3
+     - 0, 4
+     - 23.9
+     - 0, 92, 92, 92, 34, 92, 92, 92
+   * - 7.0
+     - 0, 1, 4, 5
+     - 28.1
+     - 0, 37, 136, 136, 38, 80, 136, 136
+   * - 13.2
+     - 0, 1, 2, 4, 5, 6
+     - 14.4
+     - 0, 15, 68, 155, 40, 55, 117, 155
+   * - 19.3
+     - 0, 1, 2, 3, 4, 7
+     - 11.1
+     - 0, 11, 138, 203, 101, 240, 240, 240
+
+At 19.3 dB all eight types separate on the mean only with weights up to 348,
+beyond the 8-bit field. The weights for that ratio therefore leave out 16QAM
+and 64QAM rank 2, whose own ratios are lower.
+
 Where it fails
 ~~~~~~~~~~~~~~
 
@@ -703,9 +760,9 @@ Where it fails
   picks lean to the hypothesis with the least weight.
 
 We have not tuned the per-tone arithmetic. The identification cases
-(``identify_h0`` to ``identify_h7``, 2 PRBs, two slots at 15 dB) pick the true
-type on the second slot for types 0, 1, 4, 5 and 7, and pick 1, 2 and 7 for
-types 2, 3 and 6.
+(``identify_h0`` to ``identify_h7``, 2 PRBs, two slots, each type at its ratio
+with the weights for that ratio) pick the true type on the second slot for
+types 0, 3, 4, 6 and 7, and pick 0, 1 and 7 for types 1, 2 and 5.
 
 Test
 ----

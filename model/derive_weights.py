@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derives the selection penalty weights in floating point (usage: python3 model/derive_weights.py)."""
+"""Derives the selection penalty weights in floating point (usage: python3 model/derive_weights.py [--identification])."""
 
 import math
 import sys
@@ -202,7 +202,82 @@ def best_subset(tables, limit=255):
     return best
 
 
+# IDENTIFICATION RATIOS
+
+def grid_levels(modulation):
+    levels = model.LEVELS[modulation]
+    return (2 * np.arange(levels) - levels + 1) * math.sqrt(3 / (2 * (levels * levels - 1)))
+
+
+def sparser_fit_error(modulation):
+    """Error power per symbol of the best scaled fit of the next sparser grid, at unit symbol power.
+
+    QPSK is compared with no interferer at all, which leaves the whole symbol.
+    """
+    if modulation == 0:
+        return 1.0
+    points = grid_levels(modulation)
+    sparser = grid_levels(modulation - 1)
+    best = math.inf
+    for scale in np.linspace(0.5, 1.5, 10001):
+        distance = np.abs(points[:, None] - scale * sparser[None, :]).min(axis=1)
+        best = min(best, 2 * np.mean(distance ** 2))
+    return best
+
+
+def identification_ratio(hyp):
+    """INR in dB at which the next sparser hypothesis errs by the noise floor of the true one.
+
+    A rank-1 hypothesis on rank-2 data leaves the second layer outside the
+    first column, 3/4 of its half of the power, so 3/8 of the interferer.
+    """
+    excess = sparser_fit_error(model.modulation_of(hyp))
+    if model.rank_of(hyp) == 2:
+        excess = min(excess, 3 / 8)
+    return round(10 * math.log10(1 / excess), 1)
+
+
+def ratio_weights(rng, ratios):
+    """Weights for each ratio that separate, on the mean, every type identified at that ratio.
+
+    Where the 8-bit weights cannot separate them all, the largest subset that
+    still holds the types of that ratio is taken, and the range that all of
+    them would need is given.
+    """
+    sets = {}
+    for ratio in sorted(set(ratios)):
+        table = metric_table(rng, ratio, chains=128)[0].mean(axis=2)
+        required = [hyp for hyp in range(8) if ratios[hyp] <= ratio]
+        margin, weights = solve_weights([table], required)
+        needed = None
+        if margin < 1:
+            needed = int(round(solve_weights([table], required, limit=4095)[1].max()))
+            best = None
+            for subset in range(1, 256):
+                types = [hyp for hyp in range(8) if subset >> hyp & 1]
+                if any(ratios[hyp] == ratio and hyp not in types for hyp in range(8)):
+                    continue
+                margin, weights = solve_weights([table], types)
+                if margin >= 1 and (best is None or (len(types), margin) > best[0]):
+                    best = ((len(types), margin), types, weights)
+            (_, margin), required, weights = best
+        sets[ratio] = (required, margin, [int(round(w)) for w in weights], needed)
+    return sets
+
+
+def identification():
+    ratios = [identification_ratio(hyp) for hyp in range(8)]
+    print("identification ratio per type (dB):", ratios)
+    for ratio, (types, margin, weights, needed) in ratio_weights(np.random.default_rng(5), ratios).items():
+        print(f"  {ratio:4.1f} dB: types {types}, margin {margin:.1f}, weights {weights}")
+        if needed:
+            print(f"        every type from this ratio down needs weights up to {needed}")
+    return 0
+
+
 def main():
+    if sys.argv[1:] == ["--identification"]:
+        return identification()
     rng = np.random.default_rng(4)
     levels = (0, 5, 10, 12, 15, 18, 20, 25, 30)
     tables = {inr_db: metric_table(rng, inr_db, chains=128) for inr_db in levels}

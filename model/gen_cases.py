@@ -215,6 +215,16 @@ def generate_rls(rng):
 # SLOT CASES
 
 WEIGHTS = (0, 4, 97, 123, 23, 47, 125, 167)    # model/derive_weights.py at 15 dB
+
+# Identification ratio of each type and the weights for each ratio (model/derive_weights.py --identification)
+IDENTIFICATION_RATIOS = (0.0, 7.0, 13.2, 19.3, 4.3, 7.0, 13.2, 19.3)
+IDENTIFICATION_WEIGHTS = {
+    0.0: (0, 255, 255, 255, 255, 255, 255, 255),
+    4.3: (0, 92, 92, 92, 34, 92, 92, 92),
+    7.0: (0, 37, 136, 136, 38, 80, 136, 136),
+    13.2: (0, 15, 68, 155, 40, 55, 117, 155),
+    19.3: (0, 11, 138, 203, 101, 240, 240, 240),
+}
 FORGETTING = 0.95
 P_INIT = 4.0
 INTERFERER_POWER = 0.25
@@ -833,11 +843,14 @@ def slot_cases():
     case.add_slot(case.config(51, 1, 0, inr_db=20.0), 3 * 612, lambda prb: 3, inr_db=20.0)
     cases[case.name] = case
 
-    # interferer identification, checked on the second slot
+    # interferer identification at each type's ratio, checked on the second slot
     for hyp in range(8):
+        ratio = IDENTIFICATION_RATIOS[hyp]
+        weights = IDENTIFICATION_WEIGHTS[ratio]
         case = Scenario(f"identify_h{hyp}")
-        case.add_slot(case.config(2, 0, 40), 14 * 24, lambda prb, hyp=hyp: hyp)
-        case.add_slot(case.config(2, 0, 41), 14 * 24, lambda prb, hyp=hyp: hyp)
+        for slot in (40, 41):
+            case.add_slot(case.config(2, 0, slot, inr_db=ratio, weights=weights), 14 * 24, lambda prb, hyp=hyp: hyp,
+                          inr_db=ratio)
         cases[case.name] = case
     return cases
 
