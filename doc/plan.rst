@@ -764,6 +764,72 @@ We have not tuned the per-tone arithmetic. The identification cases
 with the weights for that ratio) pick the true type on the second slot for
 types 0, 3, 4, 6 and 7, and pick 0, 1 and 7 for types 1, 2 and 5.
 
+We tried three other rules in the bit-accurate model. Each picks the
+sparsest hypothesis that passes a test, or 256QAM rank 2 when none does.
+Sparsest means fewest bits a tone (h = 0, 1, 4, 2, 3, 5, 6, 7), and at equal
+bits the rank-1 type comes first, because the rank-2 grid holds it (QPSK rank
+2 with one column half the other is 16QAM, and 16QAM rank 2 holds 256QAM).
+The tests are these:
+
+* the subband's mean error per tone is within a threshold of the configured
+  noise;
+* the mean error per tone of the subband's best PRB is within a threshold of
+  the configured noise, because a wrong lock belongs to one PRB's tracker
+  while a sparser grid errs in every PRB;
+* the error of the subband's best PRB is within a ratio of 256QAM rank 2's
+  error on that PRB, which holds every sparser grid and so measures noise
+  and tracking error together.
+
+The thresholds were fitted on 24 seeds and the rules judged on 24 others,
+each seed a new channel and noise for all eight cases (``model/identify_trials.py
+48``, run identify-trials-1). Share of the held-out seeds picked right, types
+0 to 7 in order, and the seeds with all eight right:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - At each ratio
+     - All eight
+     - 6 dB above
+     - All eight
+   * - least penalised error
+     - 1.00 0.88 0.58 0.25 0.92 0.88 0.25 1.00
+     - 0 of 24
+     - 1.00 0.54 0.67 0.50 1.00 0.29 0.00 1.00
+     - 0 of 24
+   * - sparsest consistent, subband mean
+     - 0.96 1.00 0.88 0.88 0.96 0.92 0.96 1.00
+     - 15 of 24
+     - 0.67 0.29 0.33 0.29 1.00 0.29 0.08 1.00
+     - 0 of 24
+   * - sparsest consistent, best PRB
+     - 1.00 1.00 0.88 0.83 0.96 0.92 0.96 0.96
+     - 13 of 24
+     - 0.79 0.79 0.54 0.38 1.00 0.50 0.08 1.00
+     - 0 of 24
+   * - sparsest within a ratio of 256QAM rank 2, best PRB
+     - 0.96 1.00 0.79 0.83 0.92 0.92 0.71 0.96
+     - 8 of 24
+     - 1.00 0.79 0.58 0.75 1.00 0.58 0.17 1.00
+     - 1 of 24
+
+The first two rules pick all eight identification cases themselves, but no
+rule picks all eight types over the seeds, and every rule loses types above
+the ratios. The selection therefore keeps the least penalised error. The
+limit is in the metrics of a 2-PRB subband:
+
+* Each threshold must accept its own type at its ratio and reject every type
+  after it at theirs, and at the ratios the tails meet. 256QAM rank 1, for
+  example, errs by up to 5.42 noise powers a tone on its own data at the
+  90th percentile, where 64QAM rank 1 errs by 5.92 at the 10th.
+* The 64QAM and 256QAM rank-2 trackers err by more than twice the floor in
+  0.23 and 0.28 of the PRBs at their ratios, against at most 0.04 for the
+  other types (identify-trials-1).
+* Above the ratios a tracker's error grows with the signal as well as the
+  noise, because the channel varies across the PRB, so every test against
+  the configured noise rejects the true type there.
+
 Test
 ----
 
