@@ -814,9 +814,10 @@ each seed a new channel and noise for all eight cases (``model/identify_trials.p
      - 1.00 0.79 0.58 0.75 1.00 0.58 0.17 1.00
      - 1 of 24
 
-The first two rules pick all eight identification cases themselves, but no
-rule picks all eight types over the seeds, and every rule loses types above
-the ratios. The selection therefore keeps the least penalised error. The
+The first two rules pick all eight identification cases themselves, which
+are among the seeds that the thresholds were fitted on. No rule picks all
+eight types over the held-out seeds, and every rule loses types above the
+ratios. The selection therefore keeps the least penalised error. The
 limit is in the metrics of a 2-PRB subband:
 
 * Each threshold must accept its own type at its ratio and reject every type

@@ -66,7 +66,8 @@ Before and after
    * - each type at its ratio
      - sparsest consistent, subband mean or best PRB
      - 0 1 2 3 4 5 6 7
-     - 8 of 8, but all eight in only 15 and 13 of 24 other seeds
+     - 8 of 8 on seeds that the thresholds were fitted on, and all eight
+       in only 15 and 13 of 24 held-out seeds
 
 Cause
 -----
