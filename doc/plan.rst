@@ -700,7 +700,8 @@ Over four antennas at interferer power P and noise power N per antenna that
 is ``4 P q`` against a floor of ``4 N``, so the ratio is ``1 / q``.
 
 * QPSK against no interferer model leaves the whole symbol, q = 1 (0 dB).
-* QPSK fitted to 16QAM at 2 of its level steps leaves q = 0.2 (7.0 dB).
+* QPSK fitted to 16QAM at the mean of its two amplitudes leaves q = 0.2
+  (7.0 dB).
 * 16QAM fitted to 64QAM leaves q = 2/42 (13.2 dB), and 64QAM fitted to
   256QAM q = 2/170 (19.3 dB).
 * A rank-1 hypothesis on rank-2 data leaves the second layer's part outside
