@@ -30,6 +30,11 @@ Runs
      - ``signoff run signoff/ipt_lane.toml --only lock,design,bench`` and
        the same for ``ipt_top``, with the regenerated cases
      - lane bench 15 of 15 items, top bench 17 of 17 items
+   * - mutants-identify-1
+     - ``signoff run signoff/ipt_top.toml --only mutants`` and the same for
+       ``ipt_lane``, with the regenerated cases
+     - top 26 of 30 and 15 of 20 caught, lane 28 of 30 and 16 of 20, the
+       same counts as in top_full7 and lane_full6
 
 From identify-ratios-1::
 
@@ -91,6 +96,4 @@ Not checked
   other seeds. No rule was written in RTL.
 * Subbands of more than 2 PRBs, and the first slot after a restart, were
   not tried with the new rules.
-* Mutants and synthesis were not run again, because no RTL changed. The
-  mutant bars were last met with the cases at 15 dB (top_full7 and
-  lane_full6).
+* Synthesis was not run again, because no RTL changed.
