@@ -737,6 +737,64 @@ the true type in 6, 5, 0, 0, 6, 6, 0 and 0 subbands at 10 dB, in 6, 3, 2, 4,
 at 15 dB did not lift any type above 0.56 for the worst, so the limit is in
 the metric and not in the weights.
 
+Identification ratios
+~~~~~~~~~~~~~~~~~~~~~
+
+A type can be told from the next sparser one only once the sparser grid errs
+clearly on its data. We set the ratio of each type where the best scaled fit
+of the next sparser grid leaves an error as large as the noise floor of the
+true hypothesis, so that the sparser hypothesis errs twice as much per tone.
+
+At unit symbol power the best fit leaves an error power ``q`` per symbol.
+Over four antennas at interferer power P and noise power N per antenna that
+is ``4 P q`` against a floor of ``4 N``, so the ratio is ``1 / q``.
+
+* QPSK against no interferer model leaves the whole symbol, q = 1 (0 dB).
+* QPSK fitted to 16QAM at the mean of its two amplitudes leaves q = 0.2
+  (7.0 dB).
+* 16QAM fitted to 64QAM leaves q = 2/42 (13.2 dB), and 64QAM fitted to
+  256QAM q = 2/170 (19.3 dB).
+* A rank-1 hypothesis on rank-2 data leaves the second layer's part outside
+  the first column, 3/4 of half the power, so q = 3/8 (4.3 dB). This binds
+  only for QPSK rank 2.
+
+The interface specification lists the ratios. At a given ratio every type
+whose ratio is no higher must be picked, so the weights for a ratio must
+separate those types on the mean (``model/derive_weights.py
+--identification``, run identify-ratios-1, 128 chains a type at each ratio):
+
+.. list-table::
+   :header-rows: 1
+
+   * - INR (dB)
+     - Types separated
+     - Margin (f = 4)
+     - ``weight[0]`` to ``weight[7]``
+   * - 0.0
+     - 0
+     - 224.7
+     - 0, 255, 255, 255, 255, 255, 255, 255
+   * - 4.3
+     - 0, 4
+     - 23.9
+     - 0, 92, 92, 92, 34, 92, 92, 92
+   * - 7.0
+     - 0, 1, 4, 5
+     - 28.1
+     - 0, 37, 136, 136, 38, 80, 136, 136
+   * - 13.2
+     - 0, 1, 2, 4, 5, 6
+     - 14.4
+     - 0, 15, 68, 155, 40, 55, 117, 155
+   * - 19.3
+     - 0, 1, 2, 3, 4, 7
+     - 11.1
+     - 0, 11, 138, 203, 101, 240, 240, 240
+
+At 19.3 dB all eight types separate on the mean only with weights up to 348,
+beyond the 8-bit field. The weights for that ratio therefore leave out 16QAM
+and 64QAM rank 2, whose own ratios are lower.
+
 Where it fails
 ~~~~~~~~~~~~~~
 
@@ -753,9 +811,76 @@ Where it fails
   picks lean to the hypothesis with the least weight.
 
 We have not tuned the per-tone arithmetic. The identification cases
-(``identify_h0`` to ``identify_h7``, 2 PRBs, two slots at 15 dB) pick the true
-type on the second slot for types 0, 1, 4, 5 and 7, and pick 1, 2 and 7 for
-types 2, 3 and 6.
+(``identify_h0`` to ``identify_h7``, 2 PRBs, two slots, each type at its ratio
+with the weights for that ratio) pick the true type on the second slot for
+types 0, 3, 4, 6 and 7, and pick 0, 1 and 7 for types 1, 2 and 5.
+
+We tried three other rules in the bit-accurate model. Each picks the
+sparsest hypothesis that passes a test, or 256QAM rank 2 when none does.
+Sparsest means fewest bits a tone (h = 0, 1, 4, 2, 3, 5, 6, 7), and at equal
+bits the rank-1 type comes first, because the rank-2 grid holds it (QPSK rank
+2 with one column half the other is 16QAM, and 16QAM rank 2 holds 256QAM).
+The tests are these:
+
+* the subband's mean error per tone is within a threshold of the configured
+  noise;
+* the mean error per tone of the subband's best PRB is within a threshold of
+  the configured noise, because a wrong lock belongs to one PRB's tracker
+  while a sparser grid errs in every PRB;
+* the error of the subband's best PRB is within a ratio of 256QAM rank 2's
+  error on that PRB, which holds every sparser grid and so measures noise
+  and tracking error together.
+
+The thresholds were fitted on 24 seeds and the rules judged on 24 others,
+each seed a new channel and noise for all eight cases (``model/identify_trials.py
+48``, run identify-trials-1). Share of the held-out seeds picked right, types
+0 to 7 in order, and the seeds with all eight right:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - At each ratio
+     - All eight
+     - 6 dB above
+     - All eight
+   * - least penalised error
+     - 1.00 0.88 0.58 0.25 0.92 0.88 0.25 1.00
+     - 0 of 24
+     - 1.00 0.54 0.67 0.50 1.00 0.29 0.00 1.00
+     - 0 of 24
+   * - sparsest consistent, subband mean
+     - 0.96 1.00 0.88 0.88 0.96 0.92 0.96 1.00
+     - 15 of 24
+     - 0.67 0.29 0.33 0.29 1.00 0.29 0.08 1.00
+     - 0 of 24
+   * - sparsest consistent, best PRB
+     - 1.00 1.00 0.88 0.83 0.96 0.92 0.96 0.96
+     - 13 of 24
+     - 0.79 0.79 0.54 0.38 1.00 0.50 0.08 1.00
+     - 0 of 24
+   * - sparsest within a ratio of 256QAM rank 2, best PRB
+     - 0.96 1.00 0.79 0.83 0.92 0.92 0.71 0.96
+     - 8 of 24
+     - 1.00 0.79 0.58 0.75 1.00 0.58 0.17 1.00
+     - 1 of 24
+
+The first two rules pick all eight identification cases themselves, which
+are among the seeds that the thresholds were fitted on. No rule picks all
+eight types over the held-out seeds, and every rule loses types above the
+ratios. The selection therefore keeps the least penalised error. The
+limit is in the metrics of a 2-PRB subband:
+
+* Each threshold must accept its own type at its ratio and reject every type
+  after it at theirs, and at the ratios the tails meet. 256QAM rank 1, for
+  example, errs by up to 5.42 noise powers a tone on its own data at the
+  90th percentile, where 64QAM rank 1 errs by 5.92 at the 10th.
+* The 64QAM and 256QAM rank-2 trackers err by more than twice the floor in
+  0.23 and 0.28 of the PRBs at their ratios, against at most 0.04 for the
+  other types (identify-trials-1).
+* Above the ratios a tracker's error grows with the signal as well as the
+  noise, because the channel varies across the PRB, so every test against
+  the configured noise rejects the true type there.
 
 Test
 ----
