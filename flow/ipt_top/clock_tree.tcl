@@ -151,10 +151,15 @@ lassign [clock_buffer clock_root $trunk_cell $root_x $spine_y $port_net] inst ro
 # CLOCK UNIT
 # The root gate's enable leaves the clock and reset unit late in the cycle and must reach every
 # gate copy, so the unit moves from the head to the root, half a trunk from the farthest copy.
-# The gate that forms the enable goes too; synthesis gave it a name of its own.
+# The gate that forms the enable goes too; synthesis gave it a name of its own. The TAP reset's
+# synchroniser stays in the head with the BIST control that reads it: at the root, its output
+# crossed half the die to the head and back to column 0's gate enable, 25.7 ps short.
 set enable_driver [[$enable_net getFirstOutput] getInst]
+proc unit_member {name} {
+  expr {[string match "u_clock_reset.*" $name] && ![string match "u_clock_reset.u_trst_to_core.*" $name]}
+}
 foreach inst [$block getInsts] {
-  if {([string match "u_clock_reset.*" [$inst getName]] && $inst ne $root_gate) || $inst eq $enable_driver} {
+  if {([unit_member [$inst getName]] && $inst ne $root_gate) || $inst eq $enable_driver} {
     $inst setLocation [um $root_x] [um [expr {$spine_y + 8}]]
   }
 }
@@ -253,7 +258,7 @@ branch clock_head $head_x $spine_y [node_at $head_x] $root_gate $head_sinks
 set unit_sinks {}
 set head_ungated {}
 foreach iterm $ungated_sinks {
-  if {[string match "u_clock_reset.*" [[$iterm getInst] getName]]} {
+  if {[unit_member [[$iterm getInst] getName]]} {
     lappend unit_sinks $iterm
   } else {
     lappend head_ungated $iterm

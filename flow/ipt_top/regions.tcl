@@ -24,7 +24,8 @@ set region_fill 0.4
 # Registers and clock gates carry their module path in their names. Lane k serves column k/2,
 # and the decoder-clock registers and the soft port go to the head's south end. The clock and
 # reset unit's registers stand at the clock root, where the tree puts them, and its logic must
-# go with them: left in the head, it sent each of their paths across half the die and back.
+# go with them: left in the head, it sent each of their paths across half the die and back. The
+# TAP reset's synchroniser is read by the BIST control and stays in the head.
 proc anchor_unit {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -41,7 +42,8 @@ proc anchor_unit {inst} {
   if {[string match "u_soft_port.*" $name]} {
     return "decoder"
   }
-  if {[string match "u_clock_reset.*" $name] && ![string match "ICG*" $master]} {
+  if {[string match "u_clock_reset.*" $name] && ![string match "ICG*" $master]
+      && ![string match "u_clock_reset.u_trst_to_core.*" $name]} {
     return "clock"
   }
   if {![string match "ICG*" $master] && [scan_clock_port [$inst findITerm CLK]] eq "dec_clk"} {
