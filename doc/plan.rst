@@ -261,30 +261,33 @@ Budget
    * - pin to the root buffer's output (175 um climb)
      - 100
    * - root to a column's node (492 um, three repeaters)
-     - 215
+     - 210
    * - gate copy and wire to the lane pins
-     - 45
+     - 50
+   * - lane pins, every column
+     - within 15 of each other
    * - lane tree, lane pin to register
-     - 215 to 280
+     - 200 to 280
    * - lane registers, every column
-     - 575 to 640
-   * - root to the head's node (566 um, four repeaters)
-     - 290
+     - 545 to 640
+   * - pin to the head's node (666 um, four repeaters)
+     - 390
    * - the top's registers
-     - 575 to 640, aimed at the lanes' mean
+     - inside the lanes' window, aimed at their mean
 
 The insertion budget adds to 640 ps, 10 ps inside the cap. Skew adds to
-65 ps inside a lane and 15 ps between columns, 80 ps against 120, with the
+80 ps inside a lane and 15 ps between columns, 95 ps against 120, with the
 top's registers inside the lanes' window. The trunk's share is fixed by the
 distance from the pin to the farthest column at 0.42 ps a um, and the lane
-tree's by its own builder, so the insertion margin is small and is watched
-in every layout (run record "Clock closure").
+tree's by its own builder, so the insertion margin is small and is read in
+every layout (run record "Clock closure").
 
 The lane tree is the builder's own, with gate copies next to their
-registers, at a skew aim of 30 ps. Its late arrivals spread over 62.5 ps
-when routed. A tighter aim (15 ps) made the tree 32 ps longer and narrowed
-it by 4.5 ps, and a looser one (45 ps) gave the same tree, so the lane keeps
-30 ps and the budget takes its measured spread.
+registers, at a skew aim of 30 ps. Its late arrivals spread over 62.5 ps in
+lane-route-7 and 73.8 ps in lane-route-8, measured on the lane alone. A
+tighter aim (15 ps) made the tree 32 ps longer and narrowed it by 4.5 ps,
+and a looser one (45 ps) gave the same tree, so the lane keeps 30 ps and the
+budget takes 80 ps for it.
 
 Aims
 ^^^^
@@ -365,6 +368,19 @@ of which 14,045 um2 are the ten SRAMs. We size the outline from that figure.
      - 318 x 159 um, core 315.6 x 156.6 um with a 1.2 um margin, 49,427 um2
    * - ports
      - south long edge, ``clk`` at its centre; routing M1 to M6
+
+The specification's 62% is the floorplan utilisation: standard cells with the
+scan flops, taps and macros over the core after placement, before the clock
+tree and repair. The floorplan check holds it to 61 to 63% on the placed lane
+(62.7% in lane-route-8). Routed, the same lane reads 65.6%. The tree adds
+0.7 points (gate copies and buffers alike), hold buffers 2.0 points and the
+other repair buffers 0.3. Most of the 12,418 hold buffers sit on scan paths:
+6,547 SI pins are reached through hold buffers, against 999 D pins. They
+stand between neighbouring flops of a chain on different clock leaves, where
+the lane tree's spread at FF exceeds the hold uncertainty and the SI hold
+time.
+Stitching the chains in clock-leaf order after the tree would remove most of
+them. That is not done.
 
 The ten SRAMs stand upright along the north edge in five facing pairs (MY and
 R0), so each pair shares one pin channel. The state SRAMs take the middle

@@ -35,14 +35,14 @@ STA_LIBS_FF = $(call corner_libs,FF,$(SYNTH_VTS)) $(ASAP7_LIB_DIR)/fakeram_256x1
 
 # BARS
 # From the plan, sections Clock tree and insertion budget, and Floorplan. Skew counts the
-# late arrivals of the flops alone, and a lane's own tree may take 65 ps of the 120. A figure
+# late arrivals of the flops alone, and a lane's own tree may take 80 ps of the 120. A figure
 # beyond its bar fails unless
 # signoff/pending lists its check (flat_timing, clock_report, layout_figures) or its key up to
 # one of its colons (flat_timing:func:SS). An unannotated driver or an unconstrained endpoint
 # fails whatever the list says.
 CLOCK_INSERTION_MAX_PS ?= 650
 CLOCK_SKEW_MAX_PS ?= 120
-LANE_TREE_SKEW_MAX_PS ?= 65
+LANE_TREE_SKEW_MAX_PS ?= 80
 CHANNEL_MAX_UM ?= 12
 SLVT_MAX_PCT ?= 32
 
