@@ -349,6 +349,36 @@ utilisation counts cells, taps and macros over the core.
      - 0
      - 411,559 (design area with the lanes)
      - top-route-10 with delay chains beside clock gates at 40 ps a buffer rounded down and CKINV pairs followed (dec_clk now balanced), and the ECO's hold margin at 16 ps: 369 cells to SLVT; setup at column 0's fwd_soft_wr_valid[6], hold at report_valid against the flow's stand-in for the partner clock; 8 threads
+   * - top-tree-1 to top-tree-9
+     - top
+     - GDS
+     - -108.3 to +5.1
+     -
+     -
+     -
+     - 0
+     -
+     - trials of the rebuilt tree in a build folder of their own, top-tree-9 on lane-route-8; setup is the top's own after the setup ECO (run record "Clock closure"); 8 threads
+   * - lane-route-8
+     - lane
+     - GDS
+     - +13.7
+     - 0
+     - +9.4
+     - 593
+     - 0
+     - 32,429 (design area with the SRAMs)
+     - the RTL of the BIST readout fix (640939e), synthesis and layout again; 92,052 synthesized cells; lane tree 230.9 to 304.8 ps; 8 threads
+   * - top-route-12
+     - top
+     - GDS
+     - +140.3
+     - -23.6
+     - -6.0
+     - 61
+     - 0
+     - 411,340 (design area with the lanes)
+     - on lane-route-8's views: trunk halves branch at a middle node to each column, the enable on its own repeaters, registers aimed at the lanes' mean, register-level gates SLVT ICGx4, the TAP reset's synchroniser in the head; setup ECO swapped 760 cells; TNS is the flow's fast-corner setup against the partner clock at its slow latency, and hold its stand-in for the partner; 8 threads
 
 The ci-final rows come from ``make ci`` in a fresh clone of the repository
 at 12 threads, whose placed netlists were also proved equal to the RTL.
@@ -368,6 +398,10 @@ Records of the runs that decided something:
 * "Sign-off runs of the routed levels"
 * "Second layout pass: scan ports, clock tree and the top's grid"
 * "Third layout pass: the top's grid and the lane's M5 straps"
+* "Hand-off views for each mode and corner"
+* "Bench gaps: decoder reset, BIST during a metric readout, 273 PRBs and the clock gates' scan enable"
+* "Interferer identification at each type's ratio"
+* "Clock closure: the tree rebuilt to the insertion cap"
 
 Check runs
 ----------
@@ -482,3 +516,16 @@ Check runs
    * - sta-handoff-10, gatesim-11
      - ``make layout-checks``, then ``make gatesim gatesim-bad``
      - hand-off views of lane-route-7 and top-route-11
+   * - handoff-1, handoff-check-1, sta-handoff-11
+     - ``make lane-handoff top-handoff``, ``make handoff-check
+       handoff-check-bad``, flat ``func`` at SS and FF on the renamed SPEF
+     - copies of lane-route-7 and top-route-11
+   * - slack-12
+     - ``signoff run ... --only slack,electrical -j 4`` at each level
+     - lane-route-8, top-route-12
+   * - sta-handoff-12
+     - ``make clock-report flat-timing layout-figures``
+     - hand-off views of lane-route-8 and top-route-12
+   * - handoff-check-2
+     - ``make handoff-check handoff-check-bad``
+     - hand-off views of lane-route-8 and top-route-12
