@@ -104,7 +104,9 @@ Mutants
 The top's mutants (run mutants6, ``--only mutants -j 3`` on 640939e) catch
 26 of 30 over all modules and 15 of 20 in control logic, against bars of 26
 and 14. The draw and its nine survivors are those of top_full7, so the new
-cases neither lost nor gained a mutant there.
+cases neither lost nor gained a mutant there. The lane's mutants (mutants6,
+lane bench unchanged, lane RTL of 640939e) catch 28 of 30 and 16 of 20, with
+the same six survivors as lane_full6.
 
 Clock gates in the scan-enable proof
 ------------------------------------
