@@ -40,7 +40,7 @@
       "+cases=stream_errors,large_p_init +lane=0",
       "+cases=reports_51 +lane=1",
       "+cases=identify_h0,identify_h1,identify_h2,identify_h3,identify_h4,identify_h5,identify_h6,identify_h7 +lane=0",
-      "+test=bist +cases=identify_h5 +lane=0",
+      "+test=bist +cases=identify_h5,bist_copy +bist_case=bist_copy +lane=0",
       "+test=bist +sram_fault=u_state.g_sram[1] +sram_fault_bit=100"
     ],
     "timescale": "1ns/1ps"

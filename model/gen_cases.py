@@ -892,6 +892,15 @@ def slot_cases():
     case.late_voids[160] = 162
     cases[case.name] = case
 
+    # Two whole slots in lane 0, with a BIST of the lane between them, which
+    # the lane bench runs once slot 170's copy is made and before it is read.
+    # Slot 171 starts from initial state.
+    case = Scenario("bist_copy")
+    case.add_slot(case.config(2, 0, 170), 14 * 24, lambda prb: 5 + prb)
+    case.add_slot(case.config(2, 0, 171), 14 * 24, lambda prb: 6 - prb)
+    case.bist[171] = 0x01
+    cases[case.name] = case
+
     # sustained workloads, which end inside their slot
     case = Scenario("full_load")
     case.add_slot(case.config(273, 0, 0, inr_db=20.0), 3 * 3276, lambda prb: 3, inr_db=20.0)

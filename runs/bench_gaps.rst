@@ -46,6 +46,16 @@ it, lose their content, which ``state_lost`` reports. The interface
 specification says so in its memory BIST section. Both levels need a new
 layout for this change, and none was made here.
 
+The lane bench gets the case ``bist_copy`` in its BIST run (``+test=bist
++cases=identify_h5,bist_copy +bist_case=bist_copy``): the second slot is held
+back and the first slot's copy is left unread until a BIST of the lane has
+run. The lane must send that copy, whose content is not checked, to the first
+request and the second slot's own copy, from initial state, to the next. On
+the lane RTL of 17b5856 it fails with ``lane_busy is low while the copy of
+slot 1 waits to be read``, and it passes on 640939e. The lane's twelve runs
+took 4.87 s before this case (so_lane1) and 6.14 s with it (bench7, which
+also ran the lane's mutants: 28 of 30 and 16 of 20, the same six survivors).
+
 Decoder reset
 -------------
 
@@ -133,5 +143,3 @@ Not checked
   passed; the other nine were run only through the sign-off command.
 * No new layout, gate-level simulation, coverage or equivalence run was made
   for the RTL change.
-* The lane bench has no case of its own for copies kept through a BIST; the
-  top bench covers it.
