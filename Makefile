@@ -310,7 +310,8 @@ must_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -4; \
   if [ $$status -eq 0 ]; then echo "expected a failure"; exit 1; fi; \
   echo "$$out" | grep -q -- "$(2)" || { echo "failed without: $(2)"; exit 1; }
 
-function_check = signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(THREADS) \
+# Coverage stands in the function checks from RTL freeze on.
+function_check = signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
   --out $(CI_BUILD)/signoff/$(1).function
 
 early_check = signoff run signoff/$(1).toml --early $(2) -j $(THREADS) --out $(CI_BUILD)/signoff/$(1).early \
