@@ -6,6 +6,8 @@ usage: netlist_fault.py --cells CELLS.v [--lane LANE_NETLIST] FAULT_FILE NETLIST
 FAULT_FILE holds one line:
   cut_chain CHAIN POSITION    the SI pin of the flop at POSITION (0 at scan_in) of CHAIN is tied low
   undriven_register PORT      the D pin of the register behind output PORT is left open
+  change_gate PORT            the first gate ahead of the register behind output PORT that has a
+                              twin of other function and the same pins is replaced by that twin
 """
 
 import argparse
@@ -55,6 +57,46 @@ def register_behind(netlist, port):
     raise NetlistError(f"no register found behind {port}")
 
 
+# Cells of one function and their twins of another function with the same pins.
+GATE_TWINS = {
+    "INVx1": "BUFx2", "INVx2": "BUFx2", "INVx3": "BUFx3", "BUFx2": "INVx2", "BUFx3": "INVx3", "BUFx4": "INVx4",
+    "AND2x2": "OR2x2", "OR2x2": "AND2x2", "NAND2x1": "NOR2x1", "NOR2x1": "NAND2x1",
+    "XOR2x1": "XNOR2x1", "XNOR2x1": "XOR2x1", "XOR2x2": "XNOR2x2", "XNOR2x2": "XOR2x2",
+    "AO21x1": "OA21x2", "OA21x2": "AO21x1", "AOI21x1": "OAI21x1", "OAI21x1": "AOI21x1",
+}
+GATE_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
+
+
+def gate_to_change(netlist, register):
+    net = netlist.pin_net(register, "D")
+    for _ in range(64):
+        kind, name, _ = netlist.driver.get(net, (None, None, None))
+        if kind == "assign":
+            net = name
+            continue
+        if kind != "cell":
+            break
+        cell, pins = netlist.module.instances[name]
+        match = GATE_CELL.match(cell)
+        if match and match.group(1) in GATE_TWINS:
+            twin = f"{GATE_TWINS[match.group(1)]}_ASAP7_75t_{match.group(2)}"
+            if twin in netlist.outputs:
+                return name, cell, twin
+        inputs = sorted(pin for pin in pins if not netlist.is_output(cell, pin))
+        if not inputs:
+            break
+        net = netlist.pin_net(name, inputs[0])
+    raise NetlistError(f"no gate with a twin found ahead of {register}")
+
+
+def retype(lines, instance, cell, twin):
+    first, _ = instance_span(lines, instance)
+    edited, count = re.subn(r"^(\s*)" + re.escape(cell) + r"\b", r"\g<1>" + twin, lines[first])
+    if count != 1:
+        raise NetlistError(f"{instance} does not start its line with {cell}")
+    lines[first] = edited
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", required=True)
@@ -88,6 +130,11 @@ def main():
             victim = register_behind(netlist, words[1])
             reconnect(lines, victim, "D", "")
             print(f"fault: D of {victim}, the register behind {words[1]}, left open")
+        elif words[0] == "change_gate" and len(words) == 2:
+            register = register_behind(netlist, words[1])
+            victim, cell, twin = gate_to_change(netlist, register)
+            retype(lines, victim, cell, twin)
+            print(f"fault: {victim} ahead of {register}, the register behind {words[1]}, changed from {cell} to {twin}")
         else:
             raise NetlistError(f"{fault_file}: unknown fault '{' '.join(words)}'")
     except (NetlistError, OSError, IndexError, ValueError) as error:
