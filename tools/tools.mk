@@ -71,32 +71,50 @@ endef
 # EQUIVALENCE
 EQ_EXE ?= eqcheck
 EQ_WALL_S ?= 600
+EQ_THREADS ?= $(THREADS)
+# A difference ends either as not equivalent or, where it leaves registers unpaired, as
+# undecided with the point that differs named.
+eq_differs = Verdict: NOT-EQUIVALENT\|$(1)[^ ]*:data differs
 comma := ,
 space := $(subst ,, )
 quoted_list = $(subst $(space),$(comma) ,$(foreach item,$(1),'$(item)'))
 
-# The checker refuses a path through a symbolic link and inputs in its own folder, so it runs
-# in the real folder with every input in inputs/. Scan outputs leave both sides because the
-# chains exist only in the netlist, and scan_en and scan_mode are held at 0.
-# equivalence LEVEL, folder, placed database, sources, libraries, black boxes, clocks, synthesis stages
+# The routed netlist is proved in two steps that share the placed netlist. The placed netlist
+# against the RTL (equivalence.yaml) uses the synthesis stages as hints. The routed netlist
+# against the placed one (equivalence_layout.yaml) pairs every register by name and reads the
+# library clock gates as enables, because the checker pairs no copy of a clock gate that the
+# tree made (the lane's clone_*, the top's clock_*_gate) with its original, neither against
+# the RTL nor against another netlist. Such proofs ended without an answer in the lane and with a
+# false difference on the lanes' clock pins at the top. Glitches on
+# the gated clocks then go unchecked here; the gates are library cells and their timing is
+# sign-off's. The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real folder with every input in inputs/. Scan outputs leave both
+# sides because the chains exist only in the netlists, and scan_en and scan_mode are held at 0.
+# equivalence LEVEL, folder, placed database, routed netlist, sources, libraries, black boxes, clocks, synthesis stages
 define equivalence
 	rm -rf $(2)
 	mkdir -p $(2)/inputs
-	LAYOUT_DB=$(3) NETLIST=$(2)/inputs/placed.v $(call pnr_script,scripts/write_netlist.tcl,$(2)/write_netlist.log) \
+	LAYOUT_DB=$(3) NETLIST=$(2)/inputs/placed_full.v $(call pnr_script,scripts/write_netlist.tcl,$(2)/write_netlist.log) \
 	  || (tail -20 $(2)/write_netlist.log; exit 1)
-	$(PYTHON) scripts/drop_ports.py $(2)/inputs/placed.v $(1) $(2)/inputs/netlist.v scan_out
-	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
-	  --remove-port scan_out --findings $(2)/inputs/findings.txt -o $(2)/inputs/reference.v $(4) \
+	$(PYTHON) scripts/drop_ports.py $(2)/inputs/placed_full.v $(1) $(2)/inputs/placed.v scan_out
+	$(PYTHON) scripts/drop_ports.py $(4) $(1) $(2)/inputs/netlist.v scan_out
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
+	  --remove-port scan_out --findings $(2)/inputs/findings.txt -o $(2)/inputs/reference.v $(5) \
 	  > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; exit 1)
-	cp -r $(8) $(2)/inputs/stages
+	cp -r $(9) $(2)/inputs/stages
 	# The synthesis stages hold no module for a black box, so the checker could read none of
 	# them as hints; each gets the boxes' port declarations. Hints are never believed.
-	$(if $(6),for stage in $(2)/inputs/stages/*.v; do cat $(2)/inputs/reference.v.boxes >> $$stage; done)
-	sed -e "s|@REFERENCE@|[$(call quoted_list,inputs/reference.v $(if $(6),inputs/reference.v.boxes))]|" \
-	  -e "s|@NETLIST@|[$(call quoted_list,inputs/netlist.v $(if $(6),inputs/reference.v.boxes))]|" \
-	  -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call quoted_list,$(5))|" -e "s|@CLOCKS@|$(call quoted_list,$(7))|" \
-	  -e "s|@CONTROL_RULE@|$(if $(word 2,$(7)),off,on)|" -e "s|@CONSTANTS@|scan_en: 0, scan_mode: 0|" \
-	  -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" tools/equivalence.yaml > $(2)/job.yaml
-	cd $$(realpath $(2)) && $(EQ_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep -h "Verdict" run.log || tail -5 run.log; exit $$status
+	$(if $(7),for stage in $(2)/inputs/stages/*.v; do cat $(2)/inputs/reference.v.boxes >> $$stage; done)
+	for job in equivalence equivalence_layout; do \
+	  sed -e "s|@REFERENCE@|[$(call quoted_list,inputs/reference.v $(if $(7),inputs/reference.v.boxes))]|" \
+	    -e "s|@PLACED@|[$(call quoted_list,inputs/placed.v $(if $(7),inputs/reference.v.boxes))]|" \
+	    -e "s|@NETLIST@|[$(call quoted_list,inputs/netlist.v $(if $(7),inputs/reference.v.boxes))]|" \
+	    -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call quoted_list,$(6))|" -e "s|@CLOCKS@|$(call quoted_list,$(8))|" \
+	    -e "s|@CONTROL_RULE@|$(if $(word 2,$(8)),off,on)|" -e "s|@CONSTANTS@|scan_en: 0, scan_mode: 0|" \
+	    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" tools/$$job.yaml > $(2)/$$job.yaml; done
+	cd $$(realpath $(2)) && for job in equivalence_layout equivalence; do start=$$(date +%s); \
+	  $(EQ_EXE) --config $$job.yaml > $$job.log 2>&1; status=$$?; \
+	  { grep -h "Verdict" $$job.log || tail -5 $$job.log; } | cut -c1-200; \
+	  echo "$(1) $$job: exit $$status after $$(($$(date +%s) - start)) s at $(EQ_THREADS) threads"; \
+	  [ $$status -eq 0 ] || exit $$status; done
 endef
