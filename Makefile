@@ -4,7 +4,7 @@
 #   floorplan-check   holds both placed levels to the floorplan and scan targets
 #   floorplan-check-bad   the same check on a deliberately bad lane, where it must fail
 #   pictures          PNG pictures of both placed levels, into runs/
-#   equivalence       the placed netlist of each level against its RTL
+#   equivalence       the routed netlist of each level against its RTL
 #   ci                the checks of every landing, in order, stopping at the first failure
 # Layouts go under build/flow, or FLOW_BUILD, and the reports of ci and equivalence under build/ci.
 
@@ -266,20 +266,34 @@ pictures: $(LANE)/final.def $(TOP)/final.def
 	convert runs/ipt_top_routed.png -resize 900x runs/ipt_top_routed_small.png
 
 # EQUIVALENCE
-# The placed netlist of each level, after scan swap, stitch and repair, against its RTL. The
-# top's lanes are black boxes, compared at their pins. The routed netlist, with its cloned
-# clock gates and hold buffers, left the checker without an answer after 600 s, so the routed
-# netlists are proved by the sign-off command's equiv and rtl checks instead.
+# The routed netlist of each level, as handed off after the ECOs, against its RTL, by way of
+# the placed netlist of the same run. The top's lanes are black boxes compared at their pins,
+# because every lane instance is the one routed lane netlist, which lane-equivalence proves on
+# its own. equivalence-bad turns one gate ahead of the register behind the lane's metric_valid
+# into a gate of another function, and the proof must find the difference. CI runs the three
+# side by side, each at a third of the threads.
 EQ_BUILD ?= build/ci/equivalence
+EQ_CASES := tests/cases/equivalence
+LANE_EQ_LIBS = $(call ss_libs,$(SYNTH_VTS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+lane_equivalence = $(call equivalence,ipt_lane,$(1),$(LANE_RESULTS)/3_place.odb,$(2),$(LANE_RTL),$(LANE_EQ_LIBS),,$(call design_clocks,ipt_lane),$(LANE)/synth/stages)
 
-.PHONY: equivalence lane-equivalence top-equivalence
+.PHONY: equivalence lane-equivalence top-equivalence equivalence-bad
 equivalence: lane-equivalence top-equivalence
 
-lane-equivalence: $(LANE_RESULTS)/3_place.odb
-	$(call equivalence,ipt_lane,$(EQ_BUILD)/ipt_lane,$(LANE_RESULTS)/3_place.odb,$(LANE_RTL),$(call ss_libs,$(SYNTH_VTS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib,,$(call design_clocks,ipt_lane),$(LANE)/synth/stages)
+lane-equivalence: $(LANE_HANDOFF)/ipt_lane.v $(LANE_RESULTS)/3_place.odb
+	$(call lane_equivalence,$(EQ_BUILD)/ipt_lane,$<)
 
-top-equivalence: $(TOP_RESULTS)/3_place.odb
-	$(call equivalence,ipt_top,$(EQ_BUILD)/ipt_top,$(TOP_RESULTS)/3_place.odb,$(TOP_RTL),$(call ss_libs,$(SYNTH_VTS)),ipt_lane,$(call design_clocks,ipt_top),$(TOP)/synth/stages)
+top-equivalence: $(TOP_HANDOFF)/ipt_top.v $(TOP_RESULTS)/3_place.odb
+	$(call equivalence,ipt_top,$(EQ_BUILD)/ipt_top,$(TOP_RESULTS)/3_place.odb,$<,$(TOP_RTL),$(call ss_libs,$(SYNTH_VTS)),ipt_lane,$(call design_clocks,ipt_top),$(TOP)/synth/stages)
+
+equivalence-bad: $(LANE_HANDOFF)/ipt_lane.v $(LANE_RESULTS)/3_place.odb $(GATESIM_CELLS)
+	mkdir -p $(EQ_BUILD)
+	$(PYTHON) -B scripts/netlist_fault.py --cells $(GATESIM_CELLS) $(EQ_CASES)/changed_gate.txt $< $(EQ_BUILD)/ipt_lane_bad.v
+	$(call must_fail,$(MAKE) --no-print-directory lane-equivalence-bad,$(call eq_differs,metric_valid))
+
+.PHONY: lane-equivalence-bad
+lane-equivalence-bad:
+	$(call lane_equivalence,$(EQ_BUILD)/ipt_lane_bad,$(EQ_BUILD)/ipt_lane_bad.v)
 
 # FLOW GATE
 # Placed slack at the slow corner, placement legality and supply connections, read from the
@@ -346,7 +360,7 @@ ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) \
   && echo "CI $(1) passed in $$(($$(date +%s) - start)) s" \
   || { echo "CI $(1) failed after $$(($$(date +%s) - start)) s"; exit 1; }
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-gate
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-gate ci-equivalence
 ci:
 	mkdir -p $(CI_BUILD)
 	@$(call ci_step,ci-function)
@@ -354,7 +368,7 @@ ci:
 	@$(call ci_step,ci-early)
 	@$(call ci_step,ci-floorplan)
 	@$(call ci_step,ci-gate)
-	@$(call ci_step,equivalence)
+	@$(call ci_step,ci-equivalence)
 
 ci-function:
 	$(call function_check,ipt_lane)
@@ -382,3 +396,6 @@ ci-floorplan: floorplan-check vt-share
 	$(call must_fail,$(MAKE) --no-print-directory floorplan-check-bad,ipt_lane: .* passed$(comma) [1-9][0-9]* failed)
 
 ci-gate: flow-gate flow-gate-bad scan-enable scan-enable-bad
+
+ci-equivalence:
+	$(MAKE) --no-print-directory -j 3 lane-equivalence top-equivalence equivalence-bad EQ_THREADS=$$(( ($(THREADS) + 2) / 3 ))
