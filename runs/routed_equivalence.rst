@@ -16,24 +16,21 @@ gates, 13,812 hold buffers in the lane and 1,183 gates that repair added under t
 are what the checker cannot take. The lane's tree builder copies gates next to their
 registers (606 ``clone_*`` gates beside the RTL's 184), and the top's tree script gives every
 branch a copy of the root gate (``clock_lanes_0_gate`` to ``clock_stage_3_gate``). The
-checker pairs none of them with the gate it was copied from, with ``cloned_gates: allow`` or
-without it:
+checker pairs none of them with the gate it was copied from, even when told that gates may be
+copied:
 
-* With the control rule on, the hints from synthesis stop at the first copy::
-
-    ladder: control-hazard: clone_1_u_clock_u_gate_u_icg has no partner of its own in the golden
-
-* With it off, the ladder and the search ran out of their budget, with and without the reset
-  named, in mode ``replace`` and in mode ``settled``::
-
-    ladder: budget-exhausted: 94733 compare points are not decided
-    Verdict: INCONCLUSIVE (exit 2): ... no relation between the registers was found
-
+* With its guard against clock pulses on, the hints from synthesis stop at the first copy,
+  the lane's gate copy ``clone_1_u_clock_u_gate_u_icg``.
+* With the guard off, the hints and the search ran out of their budget, with and without the
+  reset named and with registers allowed to settle, and found no relation between the
+  registers.
 * At the top the lanes' ``clk`` pins then differ, because nothing ties a copy's latch to the
   root gate's at power-up, and a black box's clock pin cannot be read as an enable
-  (``Verdict: NOT-EQUIVALENT``, on ``g_lane[5].u_lane.clk``).
+  (``g_lane[5].u_lane.clk``).
 * Even the routed netlist against the placed one, where every register has its name, left
   606 registers without a partner, all of them gate copies.
+
+The checker's own words are kept in ``tools/README.rst``.
 
 Hold buffers, tie cells and the ``remap`` gates caused no failure of their own: the proof
 below passes with all of them. Scan is
@@ -47,18 +44,17 @@ The proof now goes through the placed netlist of the same run, in two jobs:
 * The placed netlist against the RTL, as before, with the synthesis stages as hints.
 * The routed netlist against the placed one, with every register paired by name and the
   library clock gates read as the enables of their registers. Gate copies then need no
-  partner of their own. The control rule is off in this job, so glitches on the gated clocks
-  are not looked for there; the gates are library cells whose gating checks sign-off's timing
-  makes.
+  partner of their own. The guard against clock pulses is off in this job, so glitches on
+  the gated clocks are not looked for there. The gates are library cells, and sign-off's
+  timing makes their gating checks.
 
 The top keeps its lanes as black boxes compared at their pins. Every lane instance is the one
 routed lane netlist, and that netlist is proved on its own, so a proof of the lanes inside the
 top would repeat the lane's proof eight times.
 
 A copy of the routed lane with the AND2 ahead of ``u_state.metric_valid`` turned into an OR2
-(``tests/cases/equivalence/changed_gate.txt``) must fail. It ends in the layout job as::
-
-    Verdict: INCONCLUSIVE (exit 2): unmatched-registers u_state.metric_valid$_DFF_P_:data differs
+(``tests/cases/equivalence/changed_gate.txt``) must fail. The second job ends undecided and
+names the data pin of ``u_state.metric_valid`` as the point that differs.
 
 Results
 -------
@@ -72,29 +68,29 @@ Results
      - Time
    * - eq-lane-0
      - lane, RTL against routed, as in CI before
-     - undecided (exit 2)
+     - undecided
      - 798 s
    * - eq-lane-A, B, C, D, J, N
-     - lane, RTL against routed, with gate copies allowed and the reset named, the control
-       rule off, gates as enables or mode settled, in several combinations
-     - undecided (exit 2)
+     - lane, RTL against routed, with gate copies allowed, the reset named, the pulse guard
+       off, gates as enables or registers allowed to settle, in several combinations
+     - undecided
      - 793 to 895 s (budget 900 s)
    * - eq-lane-I, M
-     - the same with gates as enables and the reset named, or with unset registers chosen
-       after the reset
+     - the same with gates as enables and the reset named, or with unreset registers
+       chosen after the reset
      - stopped without an answer
      - about 600 s
    * - eq-top-0, G, O
      - top, RTL against routed
-     - false difference on the lanes' ``clk`` (exit 1)
+     - false difference on the lanes' ``clk``
      - 75 to 92 s
    * - eq-top-H
      - top, the same with the three resets named
-     - undecided (exit 2)
+     - undecided
      - 743 s
    * - eq-layout-lane-E4, E5
-     - lane, routed against placed, registers free, control rule on or off
-     - refused (control hazard) or undecided, 606 gate copies without a partner
+     - lane, routed against placed, registers free, pulse guard on or off
+     - refused at the first gate copy, or undecided with 606 gate copies without a partner
      - 189 s, 654 s
    * - eq-placed-lane
      - lane, RTL against placed
@@ -125,5 +121,6 @@ Not checked
   eight lane netlists.
 * The proof holds with scan off only. The chains are checked by the scan shift simulation.
 * The changed gate ends as undecided with the register named, not as a difference with a
-  trace. The rule fails on every exit but 0, and the bad case also checks the register's name.
+  trace. The rule fails on every answer but equivalent, and the bad case also checks the
+  register's name.
 * ``make ci`` itself was not run. The runs used copies of the reference layouts.
