@@ -64,7 +64,7 @@ power-snapshot:
 	  $(call pnr_script,power/snapshot.tcl,$(POWER_BUILD)/$(level).snapshot.log) || (tail -5 $(POWER_BUILD)/$(level).snapshot.log; exit 1);)
 	cp $(LANE_MODEL)/ipt_lane.lef $(LANE_MODEL)/ipt_lane_typical.lib $(POWER_BUILD)/
 
-# SIMULATION MODEL
+# CELL MODELS
 $(POWER_BUILD)/cells.v: power/cell_models.tcl
 	mkdir -p $(dir $@)
 	MODEL_LIBS="$(call corner_libs,TT,$(SYNTH_VTS))" MODEL_LEFS="$(call ss_lefs,$(SYNTH_VTS))" MODEL_OUT=$@ \
@@ -74,17 +74,16 @@ POWER_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 POWER_SOURCES = rtl/ipt_pkg.sv $(POWER_BENCH) tb/models/fakeram_256x128.sv $(POWER_BUILD)/cells.v \
   $(POWER_LANE_NETLIST) $(POWER_TOP_NETLIST) power/activity_tb.sv
 
-# The model is rebuilt when the content of a source changes, not its date or its folder.
+# The activity is remade when the content of a source changes, not its date or its folder.
 $(POWER_BUILD)/sources.sum: FORCE $(POWER_BUILD)/cells.v
 	@sha256sum $(POWER_SOURCES) | cut -d " " -f 1 > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-$(POWER_BUILD)/model/activity: $(POWER_BUILD)/sources.sum
-	$(call activity_model,$(POWER_BUILD)/model,$(POWER_SOURCES),power_activity_tb)
-
 # ACTIVITY
-$(POWER_BUILD)/activity/%.saif: $(POWER_BUILD)/model/activity
+# The activity files are kept, so that the pin mapping can be rerun without a new simulation.
+.SECONDARY: $(foreach workload,$(POWER_WORKLOADS),$(POWER_BUILD)/activity/$(workload).saif)
+$(POWER_BUILD)/activity/%.saif: $(POWER_BUILD)/sources.sum
 	@grep -qF -- '"$(POWER_ARGS_$*)"' designs/ipt_top.json || { echo "POWER FAIL $*: '$(POWER_ARGS_$*)' is not a run of the top bench"; exit 1; }
-	$(call activity_run,$<,$(POWER_ARGS_$*),$@,$(POWER_BUILD)/activity/$*.log)
+	$(call activity_run,$(POWER_SOURCES),power_activity_tb,$(POWER_ARGS_$*),$@,$(subst /,.,$(POWER_SCOPE)),$(POWER_BUILD)/activity/$*.log)
 
 $(POWER_BUILD)/activity/%/pins.done: $(POWER_BUILD)/activity/%.saif power/saif_pins.py
 	mkdir -p $(dir $@)

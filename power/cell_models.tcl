@@ -7,13 +7,13 @@ foreach library $::env(MODEL_LIBS) {
 }
 write_verilog -noattr $::env(MODEL_OUT)
 
-# Signals inside the cells are not traced. The nets between cells carry all the activity, and
-# tracing every cell's inner nodes made the simulation several times slower.
+# The cells are cell-defined, so the activity file holds the nets between cells and not each
+# cell's ports and inner nodes. With those the activity of one lane alone took over 4 GB.
 set handle [open $::env(MODEL_OUT)]
 set models [read $handle]
 close $handle
 set out [open $::env(MODEL_OUT) w]
-puts $out "// verilator tracing_off"
+puts $out "`celldefine"
 puts -nonewline $out $models
 
 # CELLS WITHOUT A FUNCTION
@@ -37,4 +37,5 @@ foreach lef $::env(MODEL_LEFS) {
   }
   close $handle
 }
+puts $out "`endcelldefine"
 close $out
