@@ -8,6 +8,8 @@ WORKLOADS = ("full_load", "idle", "two_lanes")
 LANES = 8
 SRAMS_PER_LANE = 10
 SRAM_MW = 1.5
+LOAD_FACTOR = 1.25
+SUM_LIMIT_PCT = 3.0
 TARGETS_PCT = {"idle": 15.0, "two_lanes": 40.0}
 FIGURES = ("internal", "switching", "leakage", "total", "sequential", "combinational", "clock",
            "macro_internal", "macro_switching", "macro_leakage")
@@ -158,6 +160,21 @@ def ir(arguments):
                     fail(f"no {kind} drop of {net} for {level}")
     text = [f"Static IR drop at full-load power ({arguments.view} views)", ""]
     text.append(table(["level", "case", "net", "worst drop mV", "% of 0.7 V", "limit %", "worst run"], rows))
+
+    # SUM OF THE LEVELS
+    # A static drop grows in proportion to the load, so the drop at 1.25 times full-load power is
+    # 1.25 times the drop at full load. The lane's drop adds to the top's at the lane's pins.
+    rows = []
+    for kind in ("function", "BIST"):
+        for net in ("VDD", "VSS"):
+            shares = [LOAD_FACTOR * worst[(level, kind, net)][1] for level in ("ipt_lane", "ipt_top")]
+            total = sum(shares)
+            rows.append([kind, net, f"{shares[0]:.3f}", f"{shares[1]:.3f}", f"{total:.3f}", f"{SUM_LIMIT_PCT}"])
+            if total > SUM_LIMIT_PCT:
+                misses.append(f"{kind} {net} lane and top add to {total:.3f}% at {LOAD_FACTOR} times full load, above {SUM_LIMIT_PCT}%")
+    text.append(f"Static IR drop at {LOAD_FACTOR} times full-load power, % of 0.7 V")
+    text.append("")
+    text.append(table(["case", "net", "lane", "top", "sum", "limit %"], rows))
     pathlib.Path(arguments.out).write_text("\n".join(text) + "\n")
     print("\n".join(text))
     for miss in misses:
