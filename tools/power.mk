@@ -15,3 +15,8 @@ define activity_run
 	  status=$$?; echo "ACTIVITY $(notdir $(4)): $$(($$(date +%s) - start)) s wall" >> $(6); tail -4 $(6); \
 	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(6) && ! grep -q "BENCH FAIL" $(6)
 endef
+
+# sram_access_run LOG, bench top, files and plusargs, [1 to drop the design's own assertions]
+# The bad case drops the RTL's own assertion on unused reads, so that only the check speaks.
+sram_access_run = $(SIM_EXE) sim --top $(2) --threads $(POWER_SIM_THREADS) --build-threads $(POWER_SIM_THREADS) \
+  --seed 1 --timescale 1ns/1ps $(if $(4),--no-assert) $(3) > $(1) 2>&1
