@@ -51,7 +51,7 @@ POWER_ARGS_full_load := +test=workload +case=full_load
 POWER_ARGS_idle := +test=idle
 POWER_ARGS_two_lanes := +test=window +case=two_lanes
 
-.PHONY: power-activity power power-ir power-bad power-snapshot
+.PHONY: power-activity power power-ir power-bad power-snapshot sram-access sram-access-bad
 power-activity: $(foreach workload,$(POWER_WORKLOADS),$(POWER_BUILD)/activity/$(workload)/pins.done)
 
 # PLACED SNAPSHOT
@@ -114,7 +114,7 @@ $(POWER_BUILD)/results/%/ipt_top.txt: $(POWER_BUILD)/activity/%/pins.done power/
 
 POWER_RESULTS = $(foreach workload,$(POWER_WORKLOADS),$(foreach level,ipt_lane ipt_top,$(POWER_BUILD)/results/$(workload)/$(level).txt))
 
-power: $(POWER_RESULTS)
+power: $(POWER_RESULTS) sram-access
 	$(PYTHON) power/summary.py power --results $(POWER_BUILD)/results --view $(POWER_VIEW) --out $(POWER_BUILD)/power.rst
 
 # IR DROP
@@ -141,5 +141,35 @@ power-ir: $(POWER_BUILD)/ir/ipt_lane.txt $(POWER_BUILD)/ir/ipt_top.txt
 # BAD INPUT
 # An activity file that names only the lane's clock and reset pins, on which the power check
 # must stop for want of coverage.
-power-bad:
+power-bad: sram-access-bad
 	$(call must_fail,$(call power_level,ipt_lane,$(POWER_LANE_LAYOUT),$(POWER_LANE_SDC),$(POWER_LANE_SPEF),$(call lane_scope,0),tests/cases/power/too_few_pins.saif,$(POWER_BUILD)/bad/ipt_lane.txt),POWER FAIL .* covers)
+
+# SRAM ENABLES
+# The RTL runs each workload and the BIST with a checker bound into every SRAM wrapper. It fails
+# on a cycle in which a macro is enabled without a write or a read whose data is taken in the
+# next cycle. The bad case reads an SRAM and never takes the word.
+SRAM_ACCESS_BUILD = build/power/sram_access
+SRAM_ACCESS_FILES = $(TOP_RTL) tb/models/fakeram_256x128.sv tb/models/icg_cell.sv $(POWER_BENCH) power/sram_access_check.sv
+SRAM_ACCESS_RUNS := full_load idle two_lanes bist
+SRAM_ACCESS_ARGS_full_load := $(POWER_ARGS_full_load)
+SRAM_ACCESS_ARGS_idle := $(POWER_ARGS_idle)
+SRAM_ACCESS_ARGS_two_lanes := $(POWER_ARGS_two_lanes)
+SRAM_ACCESS_ARGS_bist := +test=bist +case=full_load
+
+sram-access:
+	@mkdir -p $(SRAM_ACCESS_BUILD)
+	@for run in $(SRAM_ACCESS_RUNS); do \
+	  case $$run in full_load) args="$(SRAM_ACCESS_ARGS_full_load)";; idle) args="$(SRAM_ACCESS_ARGS_idle)";; \
+	    two_lanes) args="$(SRAM_ACCESS_ARGS_two_lanes)";; bist) args="$(SRAM_ACCESS_ARGS_bist)";; esac; \
+	  log=$(SRAM_ACCESS_BUILD)/$$run.log; \
+	  $(call sram_access_run,$$log,ipt_top_tb,$(SRAM_ACCESS_FILES) $$args); status=$$?; \
+	  macros=$$(grep -c "^SRAM ACCESS .*enabled cycles" $$log); \
+	  summary=$$(grep "^SRAM ACCESS .*enabled cycles" $$log | awk '{enabled += $$4; wasted += $$7} END {print enabled, wasted}'); \
+	  echo "SRAM ACCESS $$run: $$macros macros, enabled and wasted cycles $$summary"; \
+	  if [ $$status -ne 0 ] || [ "$$macros" -ne 80 ] || grep -q "SRAM ACCESS FAIL\|BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then \
+	    grep -h "FAIL\|ERROR" $$log | head -5; exit 1; fi; \
+	done
+
+sram-access-bad:
+	@mkdir -p $(SRAM_ACCESS_BUILD)
+	$(call must_fail,$(call sram_access_run,$(SRAM_ACCESS_BUILD)/bad.log,sram_unused_read_tb,rtl/common/ipt_sram_256x128.sv tb/models/fakeram_256x128.sv power/sram_access_check.sv tests/cases/power/sram_unused_read_tb.sv,1) || (cat $(SRAM_ACCESS_BUILD)/bad.log; exit 1),SRAM ACCESS FAIL .* read at .* not taken)
