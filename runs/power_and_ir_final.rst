@@ -161,6 +161,45 @@ in turn as the one under test, and none changes the worst drop by 0.001 mV.
 The top's worst drop moved from the pins of lanes 1 and 6 (power-4, first
 pass grid, 2.269 and 3.019%) to the clock taps in the spine.
 
+SRAM enables
+------------
+
+``make sram-access`` (run sram-access-1) runs the RTL top bench with a
+checker bound into every SRAM wrapper (``power/sram_access_check.sv``). A
+cycle with the macro enabled counts as an access only if it writes, or reads
+a word that is taken in the next cycle (every BIST read is compared). The
+enable must be known once it has left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Macros
+     - Enabled cycles
+     - Without an access
+   * - full load
+     - 80
+     - 30,261
+     - 0
+   * - idle
+     - 80
+     - 0
+     - 0
+   * - two lanes
+     - 80
+     - 5,967
+     - 0
+   * - BIST, then the full-load case
+     - 80
+     - 204,923
+     - 0
+
+Each run takes about 3 s. ``make sram-access-bad`` reads an SRAM twice and
+takes only the first word, and the check fails as it must
+(``SRAM ACCESS FAIL ... read at 6000 not taken``). The 30,261 enabled cycles
+at full load agree with the gate-level shares (about 30,230 from the rounded
+shares of the table in power-5).
+
 How it was run
 --------------
 
@@ -172,6 +211,9 @@ How it was run
   the rule's command line. ``make -j2 power power-ir`` (THREADS=4,
   FLOW_THREADS=2) then ran the six power sessions and both IR sessions in
   2.5 minutes, with make told not to remake the activity.
+* Once the rule was committed, make reran the idle activity and its pin
+  mapping through it (58 s of simulation at four threads, 8.4 GB), and the
+  activity file came out the same as act-idle-5.
 * A whole ``make power power-ir`` therefore needs about 52 minutes of
   activity runs (less for full load at four threads, not measured) and
   9 GB, plus about 3 minutes of analysis in under 2 GB a session.
@@ -179,12 +221,12 @@ How it was run
 What failed or went unchecked
 -----------------------------
 
-* ``make power power-ir`` was not run end to end in one command, and
-  ``power-bad`` was not rerun.
+* ``make power power-ir`` was not run end to end in one command.
+  ``make power-bad`` on the final lane stopped as it must (the activity
+  covers 0.0% of 468,287 pins) and its SRAM case failed as it must.
 * The full-load run at four threads was not measured.
-* The check that no SRAM is enabled in a cycle without an access was not
-  written as a simulation of its own with a bad input. The RTL wrapper
-  asserts that every function read is taken in the next cycle, which runs
-  in the RTL bench only.
+* The SRAM enable check runs on the RTL, where the wrapper shows whether a
+  read is taken. The gate-level activity runs were not checked this way.
+* ``power-ir`` has no bad case of its own.
 * The BIST case keeps the standard cells at full-load activity, so it errs
   high. Only the typical corner was analysed.
