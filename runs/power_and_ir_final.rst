@@ -3,7 +3,7 @@ Power and IR drop on the final layouts
 
 We measured the power of the three workloads and the static IR drop of both
 levels on the routed hand-off views of the third layout pass (lane-route-7,
-top-route-10), as the flow's build folder holds them. The activity runs are
+top-route-11), as the flow's build folder holds them. The activity runs are
 named act-full-5, act-idle-5 and act-two-5, and the analysis that read them
 is power-5.
 
