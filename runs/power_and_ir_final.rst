@@ -214,9 +214,11 @@ How it was run
 * Once the rule was committed, make reran the idle activity and its pin
   mapping through it (58 s of simulation at four threads, 8.4 GB), and the
   activity file came out the same as act-idle-5.
-* A whole ``make power power-ir`` therefore needs about 52 minutes of
-  activity runs (less for full load at four threads, not measured) and
-  9 GB, plus about 3 minutes of analysis in under 2 GB a session.
+* Make also remade the full-load activity through the rule, at four
+  threads: 21 min 44 s and 9.5 GB.
+* A whole ``make power power-ir`` therefore needs about 42 minutes of
+  activity runs at four threads and 9.5 GB, plus about 3 minutes of
+  analysis and 15 s of SRAM enable runs.
 
 What failed or went unchecked
 -----------------------------
@@ -224,7 +226,6 @@ What failed or went unchecked
 * ``make power power-ir`` was not run end to end in one command.
   ``make power-bad`` on the final lane stopped as it must (the activity
   covers 0.0% of 468,287 pins) and its SRAM case failed as it must.
-* The full-load run at four threads was not measured.
 * The SRAM enable check runs on the RTL, where the wrapper shows whether a
   read is taken. The gate-level activity runs were not checked this way.
 * ``power-ir`` has no bad case of its own.
