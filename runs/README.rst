@@ -529,3 +529,18 @@ Check runs
    * - handoff-check-2
      - ``make handoff-check handoff-check-bad``
      - hand-off views of lane-route-8 and top-route-12
+   * - power-6
+     - ``make power power-ir THREADS=4``: the three workloads' activity,
+       power at TT and static IR drop
+     - hand-off views of lane-route-8 and top-route-12
+   * - gatesim-12
+     - ``make gatesim gatesim-bad``
+     - hand-off netlists of lane-route-8 and top-route-12
+   * - lane_full7
+     - ``signoff run signoff/ipt_lane.toml -j 3 --record``, every check
+     - lane-route-8
+   * - top_full8
+     - ``signoff run signoff/ipt_top.toml -j 3 --record``, every check; a
+       first start with the lane's run beside it was stopped by the
+       machine running out of memory after its crossings check
+     - top-route-12 on lane-route-8

@@ -231,3 +231,38 @@ What failed or went unchecked
 * ``power-ir`` has no bad case of its own.
 * The BIST case keeps the standard cells at full-load activity, so it errs
   high. Only the typical corner was analysed.
+
+The final layouts
+-----------------
+
+The same rule ran again on lane-route-8 and top-route-12 (run power-6,
+``make power power-ir THREADS=4``), at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW)
+     - SRAMs (mW, estimate)
+     - Standard cells (mW)
+     - Share of full load
+   * - full load
+     - 610.19
+     - 268.56
+     - 341.63
+     - 100%
+   * - idle
+     - 25.31
+     - 11.11
+     - 14.20
+     - 4.2% (at most 15%)
+   * - two lanes
+     - 175.81
+     - 75.69
+     - 100.12
+     - 29.3% (at most 40%)
+
+Static drop at full load is 0.321% VDD and 0.389% VSS in the lane and
+0.810% and 1.067% at the top. At 1.25 times full-load power the two sum to
+1.413% and 1.820%, and to 1.417% and 1.821% with BIST's SRAM power, against
+3%.
