@@ -392,9 +392,9 @@ has 8 chains (``SCAN_CHAINS = 8`` in ``flow/ipt_lane/config.mk``). The RTL
 ties the scan outputs low. The flops are swapped to scan flops after the
 floorplan and stitched by location after global placement, so the chains
 exist only in the routed netlist. The counts below are from the gate-level
-shift simulation of the hand-off netlists of lane-route-7 and top-route-11
-(run gatesim-11). The shift simulation has not been run on the final
-netlists, so their chain lengths and inversions are not confirmed.
+shift simulation of the hand-off netlists of lane-route-8 and top-route-12
+(run gatesim-12), which shifted all 8 chains of the lane in 3,050 cycles and
+all 34 of the top in 6,554.
 
 .. list-table:: Scan chains of ``ipt_top``
    :header-rows: 1
@@ -543,11 +543,11 @@ word, one a cycle, with no idle cycle between elements or SRAMs, so ten SRAMs
 of 256 words take 10 x 10 x 256 = 25,600 cycles. One cycle in the lane's
 input register, one start cycle and three cycles of the compare pipeline
 make 25,605 core cycles from ``bist_run`` at the lane pin to ``bist_done``,
-21.3 us at 833 ps. Run gatesim-11 measured 25,605 cycles in every lane of
-the routed netlists of lane-route-7 and top-route-11. Through the TAP, with ``tap_tck`` at 20 ns and the
+21.3 us at 833 ps. Run gatesim-12 measured 25,605 cycles in every lane of
+the routed netlists of lane-route-8 and top-route-12. Through the TAP, with ``tap_tck`` at 20 ns and the
 status polled about every 530 core cycles, the testbench read all eight lanes
 done 26,618 core cycles (22.2 us) after the control write. An injected SRAM
-fault set the fail bit of its lane alone (run gatesim-11, ``top_bist_fault``).
+fault set the fail bit of its lane alone (run gatesim-12, ``top_bist_fault``).
 
 Power
 -----
@@ -580,38 +580,38 @@ lane has 0.8% and the top 1.6%, the specification's shares.
    * - Level
      - Share
      - Sign-off
-     - Project's analysis, third-pass views
+     - Project's analysis, final layouts
    * - lane
      - 0.8
      - 0.273 / 0.353 (``lane_full7``)
-     - 0.353 / 0.383, the same with BIST (power-5)
+     - 0.321 / 0.389, the same with BIST (power-6)
    * - top
      - 1.6
      - 1.241 / 1.252 (``top_full7``, top-route-11)
-     - 0.907 / 1.023, with BIST 0.910 / 1.024 (power-5)
+     - 0.810 / 1.067, with BIST 0.813 / 1.068 (power-6)
    * - sum
      - 2.4
      - 1.61 at most
-     - 1.41 at most
+     - 1.46 at most
 
 Sign-off's top analysis counts each lane at 45.6 mW, its full-load cell power
 from power-1 plus its SRAMs at the specification's 1.5 mW while enabled. The
 project's analysis feeds the lanes along their pin straps where sign-off feeds
-each strap at its middle. It ran on the views of lane-route-7 and
-top-route-11, whose supply grid the final top keeps, and meets both shares
-(run power-5, run record "Power and IR drop on the final layouts"). BIST
+each strap at its middle. It ran on the views of lane-route-8 and
+top-route-12 and meets both shares (run power-6, run record "Power and IR
+drop on the final layouts"). BIST
 enables one SRAM a lane in every cycle, 12 mW in all against 1.1 mW for all
 80 at full load, and adds at most 0.003% to the top's drop. If the chip's
 supply needs it, BIST can run the lane columns in turn through the enable
 bits of ``MBIST_CTRL``.
 
-The power figures below are from run power-5 on the third pass's views
-(lane-route-7 and top-route-11), at TT (0.7 V, 25 C) over workloads of 40,000
-core cycles. They have not been made again on lane-route-8 and top-route-12.
+The power figures below are from run power-6 on the final layouts
+(lane-route-8 and top-route-12), at TT (0.7 V, 25 C) over workloads of 40,000
+core cycles.
 The SRAM column is the kit's abstract SRAM Liberty, so every figure
 containing it is an estimate. The method is in "Power and IR drop".
 
-.. list-table:: Power at TT, run power-5 on third-pass views (mW)
+.. list-table:: Power at TT, run power-6 on the final layouts (mW)
    :header-rows: 1
 
    * - Workload
@@ -621,22 +621,22 @@ containing it is an estimate. The method is in "Power and IR drop".
      - Standard cells, share of full load
      - Specification
    * - full load (all lanes, 273 PRBs, 256QAM)
-     - 608.15
-     - 268.55
-     - 339.61
+     - 610.19
+     - 268.56
+     - 341.63
      - 100%
      -
    * - idle (clocks running, no tones)
-     - 23.87
+     - 25.31
      - 11.11
-     - 12.76
-     - 3.8%
+     - 14.20
+     - 4.2%
      - at most 15%
    * - two lanes (51 PRBs)
-     - 173.91
+     - 175.81
      - 75.69
-     - 98.22
-     - 28.9%
+     - 100.12
+     - 29.3%
      - at most 40%
 
 Sign-off's power check on the top reads 384.1 mW at TT for full load
@@ -683,7 +683,7 @@ Open items
 * The lane's clock slew at TT reaches 63.6 ps against 60 ps on 3 of its
   23,049 clock pins, the worst at
   ``u_bank.g_bank[0].g_hyp[0].g_word[1].word[92]``, in every mode (run
-  ``lane_full7``, clocks check). It has no row in ``signoff/pending``.
+  ``lane_full7``, clocks check, row ``ipt_lane:clocks``).
 * The top's whole sign-off run on top-route-12 (``top_full8``) had not
   ended, so its verdict and its port arrival, IR, power and DRC figures are
   not in these notes. Those figures are still ``top_full7``'s, on
@@ -693,5 +693,5 @@ These stand in ``signoff/pending`` with their figures:
 
 * The selection picks the true interferer type in 5 of 8 identification
   cases (``identify_types``).
-* The top's IR drop in the project's own analysis (``power_ir:ipt_top``),
-  which now reads 1.023% against 1.6% on the third pass's grid (power-5).
+* The flow's own report on the top reads -6.0 ps of hold on ``report_ready``
+  at FF, where sign-off passes (``flow_slack:ipt_top``).
