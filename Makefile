@@ -48,10 +48,10 @@ TOP_RESULTS := $(TOP)/results/asap7/ipt_top/base
 LANE_VIEWS := $(LANE_HANDOFF)
 LANE_PLACE_FILES := $(addprefix flow/ipt_lane/,config.mk macros.tcl pdn.tcl pins.tcl port_cells.tcl scan_stitch.tcl) \
   $(addprefix flow/common/,scan_swap.tcl scan_lib.tcl)
-LANE_TREE_FILES := flow/ipt_lane/layout.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/hold_eco.tcl
+LANE_TREE_FILES := flow/ipt_lane/layout.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_leaves.tcl flow/common/hold_eco.tcl flow/common/final_timing.tcl
 TOP_PLACE_FILES := $(addprefix flow/ipt_top/,config.mk macros.tcl pdn.tcl pins.tcl regions.tcl release_regions.tcl place_repair.tcl scan_stitch.tcl) \
   $(addprefix flow/common/,scan_swap.tcl scan_lib.tcl)
-TOP_TREE_FILES := flow/ipt_top/layout.mk flow/ipt_top/clock_tree.tcl flow/ipt_top/port_eco.tcl flow/ipt_top/final_layers.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_TREE_FILES := flow/ipt_top/layout.mk flow/ipt_top/clock_tree.tcl flow/ipt_top/port_eco.tcl flow/ipt_top/final_layers.tcl flow/common/final_timing.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
 
 # Stages are remade when the content of their inputs changes, not their dates: a stamp holds
 # the inputs' checksums and is rewritten only when they change, so a new checkout of the same
@@ -102,10 +102,14 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane-tree.sum
 	rm -f $(LANE_RESULTS)/4_* $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
 	$(call locked,ipt_lane) $(call orfs,ipt_lane) cts
 
-# The routed lane then gets a hold ECO with extracted parasitics (flow/common/hold_eco.tcl).
+# The routed lane then gets its wire-bound clock leaves split (flow/common/clock_leaves.tcl) and
+# a hold ECO (flow/common/hold_eco.tcl), each with extracted parasitics.
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
 	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
 	$(call locked,ipt_lane) $(call orfs,ipt_lane) route
+	ECO_LEAF_WIRE_SLEW=15 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_leaves.tcl > $(LANE)/clock_leaves.log 2>&1 || (tail -20 $(LANE)/clock_leaves.log; exit 1)
+	grep "clock leaves:" $(LANE)/clock_leaves.log
 	ECO_HOLD_MARGIN=4 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl > $(LANE)/hold_eco.log 2>&1 || (tail -20 $(LANE)/hold_eco.log; exit 1)
 	grep "hold eco:" $(LANE)/hold_eco.log
@@ -256,7 +260,7 @@ lane-equivalence-bad:
 # FLOW GATE
 # Placed slack at the slow corner, placement legality and supply connections, read from the
 # flow's reports. flow-gate-bad runs the gate on edited copies of the top's reports: one it
-# cannot read, one with unlisted negative slack, one with an illegal placement and a cut-off
+# cannot read, a routed one whose fast-corner hold report is cut off, one with unlisted negative slack, one with an illegal placement and a cut-off
 # supply. The last two runs, with the slack listed as sign-off's or as the flow's own row, must
 # pass.
 GATE_CASES := tests/cases/flow_gate
@@ -267,6 +271,7 @@ flow-gate:
 
 flow-gate-bad:
 	$(call must_fail,$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/unreadable --pending signoff/pending ipt_top,FAIL  ipt_top  reports  cannot be read)
+	$(call must_fail,$(PYTHON) scripts/flow_gate.py --flow $(GATE_CASES)/one_corner --pending signoff/pending ipt_top,FAIL  ipt_top  reports  cannot be read)
 	$(call must_fail,$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/negative --pending $(GATE_CASES)/pending ipt_top,FAIL  ipt_top  slack)
 	$(call must_fail,$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/illegal --pending $(GATE_CASES)/pending_listed ipt_top,FAIL  ipt_top  placement)
 	$(call must_fail,$(PYTHON) scripts/flow_gate.py --stage placed --flow $(GATE_CASES)/illegal --pending $(GATE_CASES)/pending_listed ipt_top,FAIL  ipt_top  supply)

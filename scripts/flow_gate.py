@@ -97,9 +97,13 @@ def judge(level, flow, keys, stage):
     if stage == "placed":
         checks = [("setup", worst_slack(reports / "3_detailed_place.rpt", "max", ["slow"]), "after placement")]
     else:
-        final = reports / "6_finish.rpt"
-        checks = [("setup", worst_slack(final, "max", ["slow"]), "after routing"),
-                  ("hold", worst_slack(final, "min", ["slow", "fast"]), "after routing")]
+        # The final report's own file prints one path a clock group from whichever corner is
+        # worst, so each corner is read from the report of that corner alone
+        # (flow/common/final_timing.tcl).
+        final = reports / "6_corners.rpt"
+        checks = [("setup", worst_slack(final, "max -corner slow", ["slow"]), "after routing at the slow corner"),
+                  ("hold", min(worst_slack(final, "min -corner slow", ["slow"]),
+                               worst_slack(final, "min -corner fast", ["fast"])), "after routing at both corners")]
     for name, slack, when in checks:
         ok = slack >= 0 or listed
         note = ", listed as pending" if slack < 0 and listed else ""

@@ -15,4 +15,6 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # FINISH
+# The final report's timing stands on constraints read again on the routed parasitics.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/final_timing.tcl
 export USE_FILL = 0

@@ -1,3 +1,5 @@
 # M8 and M9 take the resistance of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+source $::env(PROJECT_DIR)/flow/common/final_timing.tcl
