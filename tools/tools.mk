@@ -30,7 +30,9 @@ endef
 # PLACE AND ROUTE
 # Options of the router's own tree builder. The lane's tree copies clock gates next to their
 # registers, fills leaf clusters up to 40 sinks, and aims at 30 ps of skew and 60 ps of slew
-# at SS, which holds the typical corner's limit of 60 ps on wire-bound leaves too. Its buffers
+# at SS on its placement estimate. A leaf whose routed wire adds to its slew can still exceed the
+# typical corner's limit of 60 ps (63.6 ps on lane-route-8): the lane's routed ECO splits such
+# leaves (flow/common/clock_leaves.tcl). Its buffers
 # are SLVT, which took about 125 ps off the tree's 380 ps. The top's tree is built by
 # flow/ipt_top/clock_tree.tcl, whose branches take the same aims, and the stock step keeps it.
 CTS_ARGS_ipt_lane := -max_skew 30 -max_slew 60 -clone_clock_gates -sink_clustering_size 40 \
