@@ -94,23 +94,38 @@ set_input_delay -clock core_clk_partner -add_delay -max 415 $report_inputs
 set_output_delay -clock core_clk_partner -add_delay -max 415 $report_outputs
 
 # Layout times both corners in one session, where the partner latency can take one value only.
-# Its hold at FF is met instead by an offset from our own mean arrival, the partner's fast
-# latency less our mean at FF once the tree stands, which leaves hold at SS about 30 ps
-# pessimistic. Before the tree, the inputs leave 70 ps before our mean.
+# Its hold at FF is met instead by an offset from the reference register of our mean arrival:
+# the partner's fast latency less that register's early arrival at FF for the inputs, which
+# launch on it, and less its late arrival for the outputs, which it captures, so that hold at FF
+# reads as it does against the partner itself. Hold at SS is then pessimistic. An offset from
+# our mean instead of the register's own arrival read hold at FF 26 ps short on the inputs
+# (top-route-14, where the register arrived 26 ps before the mean at FF). Before the tree, the
+# inputs leave 70 ps before our mean.
+proc fast_clock_arrival {pin side} {
+  with_output_to_variable text {report_arrival -scene fast -digits 6 $pin}
+  if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising core_clk arrival at [get_full_name $pin] at the fast corner"
+  }
+  return [set $side]
+}
 if {$sdc_mode ne "flow"} {
   set_input_delay -clock core_clk_partner -add_delay -min 0 $tone_inputs
   set_output_delay -clock core_clk_partner -add_delay -min 0 [get_ports tone_ready]
   set_input_delay -clock core_clk_partner -add_delay -min 0 $report_inputs
   set_output_delay -clock core_clk_partner -add_delay -min 0 $report_outputs
 } else {
-  set partner_offset -70
+  set input_offset -70
+  set output_offset -70
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set partner_offset [expr {[dict get {slow 650 typical 490 fast 380} fast] - [mean_clock_arrival core_clk fast]}]
+    set partner_fast [dict get {slow 650 typical 490 fast 380} fast]
+    set reference [lindex $core_mean [expr {[lsearch -exact $core_mean -reference_pin] + 1}]]
+    set input_offset [expr {$partner_fast - [fast_clock_arrival $reference early]}]
+    set output_offset [expr {$partner_fast - [fast_clock_arrival $reference late]}]
   }
-  set_input_delay {*}$core_mean -add_delay -min $partner_offset $tone_inputs
-  set_input_delay {*}$core_mean -add_delay -min $partner_offset $report_inputs
-  set_output_delay {*}$core_mean -add_delay -min [expr {-$partner_offset}] [get_ports tone_ready]
-  set_output_delay {*}$core_mean -add_delay -min [expr {-$partner_offset}] $report_outputs
+  set_input_delay {*}$core_mean -add_delay -min $input_offset $tone_inputs
+  set_input_delay {*}$core_mean -add_delay -min $input_offset $report_inputs
+  set_output_delay {*}$core_mean -add_delay -min [expr {-$output_offset}] [get_ports tone_ready]
+  set_output_delay {*}$core_mean -add_delay -min [expr {-$output_offset}] $report_outputs
 }
 
 # SOFT-SYMBOL PORT

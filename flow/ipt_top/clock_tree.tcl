@@ -277,6 +277,9 @@ foreach column $columns {
 # The root gate's enable runs beside the trunk on repeaters of its own, placed as the trunk's
 # are, and each gate takes it from the nearest node. Left to repair, it crossed half the trunk
 # on small buffers in 380 ps, and its registers had to be clocked 80 ps ahead of the others.
+# Its nets are kept from repair too: on the placement's estimate, repair put seven small
+# buffers between the repeaters to the east columns, and the routed path to column 3's gate
+# then missed setup by 6.6 ps, 236 ps of it in those buffers.
 set enable_cell BUFx12f_ASAP7_75t_SL
 set enable_y [expr {$spine_y + 9}]
 proc enable_to {name from_x to_x net} {
@@ -288,11 +291,13 @@ proc enable_to {name from_x to_x net} {
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output
     place_at $inst $at $::enable_y
+    lappend ::enable_nets $output
     set net $output
   }
   return $net
 }
 set enable_nodes {}
+set ::enable_nets [list $enable_net]
 foreach side {west east} {
   set x $root_x
   set net $enable_net
@@ -613,3 +618,9 @@ dict for {name branch} $branches {
   even_out $name $aim [list mean_arrival $names]
 }
 detailed_placement
+
+# The enable's nets are kept from repair from here on (section ENABLE).
+foreach net $::enable_nets {
+  $net setDoNotTouch 1
+}
+puts "clock tree: [llength $::enable_nets] enable nets kept from repair"

@@ -1,11 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Setup ECO on the routed top by threshold voltage alone. The input ports' paths carry hold
+# Setup ECO on the routed top, by threshold voltage first. The input ports' paths carry hold
 # buffers, which the partner clock's early fast-corner arrival needs, and which cost setup at
 # the slow corner. A buffer of lower threshold has the same footprint and gives more delay at
 # the fast corner for each ps it costs at the slow one (BUFx4: 0.59 of its slow delay against
 # 0.49 in RVT), so cells on the failing paths swap to LVT or SLVT wherever the fast corner's
-# hold stays above its margin. No cell moves and no wire changes.
+# hold stays above its margin. No cell moves and no wire changes in the swaps; the hold trim
+# that follows them (section HOLD TRIM) takes buffers out and routes their nets again.
 
 # DESIGN AND CONSTRAINTS
 # The functional constraints, as sign-off reads them at the slow corner. The partner clock's
@@ -141,6 +142,100 @@ for {set round 0} {$round < 4} {incr round} {
 puts "port eco: [llength $swapped] cells swapped"
 foreach swap $swapped {
   puts "port eco: swap [join $swap { }]"
+}
+
+# HOLD TRIM
+# The tree step's repair sets hold on the port paths against the partner offset that the
+# placement's estimate gives, which asked for about 20 ps of fast-corner hold more than the
+# routed tree needs on top-route-12 (an offset of -38.2 ps at the tree step, -17.4 ps read on
+# the routed layout), and each hold buffer costs about
+# twice its fast-corner delay in setup at the slow corner. Where an endpoint still misses the
+# setup margin after the swaps, the path's hold buffers are weighed one at a time: a buffer
+# whose fast-corner delay leaves the fast-corner hold through it above the trim margin is taken
+# out, the one that gives most setup first. Its nets are then routed again, and the fillers
+# close the gap.
+set trim_margin $::env(ECO_TRIM_HOLD_MARGIN)
+proc point_arrivals {end} {
+  set arrivals {}
+  foreach point [get_property $end points] {
+    dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+  }
+  return $arrivals
+}
+# The delay of a buffer and the wire to its load, from its input pin to the load's pin.
+proc stage_delay {arrivals inst} {
+  set name [$inst getName]
+  set load ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  foreach pin [list "$name/A" $load] {
+    if {![dict exists $arrivals $pin]} { return "" }
+  }
+  expr {[dict get $arrivals $load] - [dict get $arrivals "$name/A"]}
+}
+set trimmed {}
+set trim_nets {}
+for {set round 0} {$round < 8} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+    -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -to $own_clocks]
+  set best ""
+  foreach end $ends {
+    set slow_arrivals [point_arrivals $end]
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match "hold*" [$inst getName]]
+          || ![string match "BUF*" [[$inst getMaster] getName]]} continue
+      set out_net [[$inst findITerm Y] getNet]
+      if {$out_net eq "NULL" || [llength [lmap i [$out_net getITerms] {expr {[$i isInputSignal] ? 1 : [continue]}}]] != 1} continue
+      set output [get_pins [list "[$inst getName]/Y"]]
+      set fast [lindex [find_timing_paths -path_delay min -corner fast -through $output -to $own_clocks] 0]
+      if {$fast eq ""} continue
+      set fast_delay [stage_delay [point_arrivals $fast] $inst]
+      set slow_delay [stage_delay $slow_arrivals $inst]
+      if {$fast_delay eq "" || $slow_delay eq ""} continue
+      set hold_left [expr {[get_property $fast slack] - $fast_delay}]
+      if {$hold_left >= $trim_margin && ($best eq "" || $slow_delay > [lindex $best 1])} {
+        set best [list $inst $slow_delay $hold_left [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} break
+  lassign $best inst slow_delay hold_left endpoint
+  set name [$inst getName]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set nets [list [$in_net getName] [$out_net getName]]
+  remove_buffers [list $name]
+  if {[$block findInst $name] ne "NULL"} {
+    error "port eco: $name was not removed"
+  }
+  foreach net $nets {
+    if {[lsearch -exact $trim_nets $net] < 0} { lappend trim_nets $net }
+  }
+  lappend trimmed $name
+  puts [format "port eco: trim %s on the path to %s, %.2f ps at the slow corner, fast hold left %.2f ps" \
+    $name $endpoint $slow_delay $hold_left]
+}
+puts "port eco: [llength $trimmed] hold buffers taken out"
+if {[llength $trimmed]} {
+  global_route -start_incremental
+  foreach name $trim_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
 }
 
 # RESULT
