@@ -165,13 +165,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-tree.sum
 	$(top_orfs) cts
 
 # The routed top then gets a setup ECO on its port paths (flow/ipt_top/port_eco.tcl): swaps by
-# threshold voltage, then hold buffers taken out where the fast corner's hold allows.
+# threshold voltage, then hold buffers taken out where the fast corner's hold allows, and cells
+# on output paths slowed where their hold at SS against the partner needs it.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(top_orfs) route
 	$(call top_port_eco)
 
-top_port_eco = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=16 ECO_TRIM_HOLD_MARGIN=10 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+top_port_eco = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=16 ECO_TRIM_HOLD_MARGIN=10 ECO_OUTPUT_HOLD_MARGIN=8 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ipt_top/port_eco.tcl > $(TOP)/port_eco.log 2>&1 || (tail -20 $(TOP)/port_eco.log; exit 1); \
 	  grep "port eco:" $(TOP)/port_eco.log | grep -v "port eco: swap "
 

@@ -238,13 +238,81 @@ if {[llength $trimmed]} {
   read_spef $spef
 }
 
+# OUTPUT HOLD AT SS
+# The flow's constraints time port hold at the fast corner alone (the top's constraints,
+# section TONE STREAM AND REPORT), but the partner's registers take the outputs 650 ps after
+# the clock edge at SS, and our tree reaches the report port's registers about 500 ps after it,
+# so the outputs need about 150 ps of path at SS, which no repair asked for: flat timing on
+# top-route-15 read -5.2 ps of hold at SS on nine report outputs. Cells on output paths that
+# miss hold at the slow corner against the partner take a slower twin of the same footprint,
+# kept only where the path gains and setup through the cell at the slow corner stays above the
+# setup margin; more delay leaves the fast corner's hold no worse. The output ports' buffers,
+# which are kept from repair's removal (flow/ipt_top/place_repair.tcl), take a twin too.
+proc port_buffer {inst} {
+  set net [[$inst findITerm Y] getNet]
+  expr {[string match "BUF*" [[$inst getMaster] getName]] && $net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
+proc slower {master} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+    return [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_R]
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return [list ${base}_ASAP7_75t_R]
+  }
+  return {}
+}
+set output_margin $::env(ECO_OUTPUT_HOLD_MARGIN)
+set partner [get_clocks core_clk_partner]
+set_clock_latency -source 650 $partner
+set slowed {}
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -corner slow -slack_max $output_margin \
+    -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -to $partner]
+  puts [format "port eco: output hold round %d, %d endpoints under %s ps at the slow corner" $round [llength $ends] $output_margin]
+  if {![llength $ends]} break
+  set changes 0
+  foreach end $ends {
+    set endpoint [get_property $end endpoint]
+    foreach point [lreverse [get_property $end points]] {
+      if {[worst min slow -to $endpoint] >= $output_margin} break
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![port_buffer $inst])} continue
+      set master [[$inst getMaster] getName]
+      if {[sequential $master]} continue
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set before [worst min slow -to $endpoint]
+      foreach twin [slower $master] {
+        if {[$db findMaster $twin] eq "NULL"} continue
+        replace_cell [get_cells [list $name]] $twin
+        set gain [expr {[worst min slow -to $endpoint] - $before}]
+        if {$gain > 0.05 && [worst max slow -through $pin] >= $setup_margin} {
+          lappend slowed [list $name $master $twin]
+          incr changes
+          break
+        }
+        replace_cell [get_cells [list $name]] $master
+      }
+      $inst setDoNotTouch $kept
+    }
+  }
+  if {!$changes} break
+}
+puts [format "port eco: %d cells slowed, output hold %.2f ps at the slow corner" [llength $slowed] [worst min slow -to $partner]]
+foreach swap $slowed {
+  puts "port eco: slow [join $swap { }]"
+}
+
 # RESULT
 # Paths into the partner clock, each corner with its own partner latency.
 set_clock_latency -source 650 [get_clocks core_clk_partner]
 set partner_setup [worst max slow -to [get_clocks core_clk_partner]]
+set partner_slow_hold [worst min slow -to [get_clocks core_clk_partner]]
 set_clock_latency -source 380 [get_clocks core_clk_partner]
 set partner_hold [worst min fast -to [get_clocks core_clk_partner]]
-puts [format "port eco: into the partner clock setup %.2f ps (slow), hold %.2f ps (fast)" $partner_setup $partner_hold]
+puts [format "port eco: into the partner clock setup %.2f ps (slow), hold %.2f ps (slow), %.2f ps (fast)" $partner_setup $partner_slow_hold $partner_hold]
 set_clock_latency -source 650 [get_clocks core_clk_partner]
 set_clock_latency -source -early 380 [get_clocks core_clk_partner]
 summary after
