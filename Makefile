@@ -298,11 +298,14 @@ early_check = signoff run signoff/$(1).toml --early $(2) -j $(THREADS) --out $(C
 
 # SIGN-OFF
 # Both levels from their sources to GDS and their hand-off views, the sign-off command on each,
-# one at a time for memory, and the project's own checks of what the command does not measure.
-# It runs outside CI and goes on past a failure, so that one run shows every miss, and fails at
-# the end if any step did. The sign-off runs stand on lines of their own, so that make -n only
-# prints them. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_JOBS ?= 2
+# and the project's own checks of what the command does not measure. The lane's sign-off runs
+# in the background beside the project's checks, and the top's alone after both, since the top's
+# run takes most of the memory. It runs outside CI and goes on past a failure, so that one run
+# shows every miss, and fails at the end if any step did. The sign-off runs stand on lines of
+# their own, so that make -n only prints them. Each check's output goes to a log of its own.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; --release applies the release bars.
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CHECKS ?= gatesim gatesim-bad layout-checks layout-checks-bad power power-ir power-bad \
@@ -310,13 +313,16 @@ SIGNOFF_CHECKS ?= gatesim gatesim-bad layout-checks layout-checks-bad power powe
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/missed
+	@mkdir -p $(SIGNOFF_OUT)/checks; rm -f $(SIGNOFF_OUT)/missed $(SIGNOFF_OUT)/ipt_lane.done
 	-$(MAKE) --no-print-directory lane-final lane-handoff top-final top-handoff || echo layout >> $(SIGNOFF_OUT)/missed
-	-signoff run signoff/ipt_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ipt_lane > $(SIGNOFF_OUT)/ipt_lane.log 2>&1; \
-	  tail -1 $(SIGNOFF_OUT)/ipt_lane.log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/ipt_lane.log || echo ipt_lane >> $(SIGNOFF_OUT)/missed
-	-signoff run signoff/ipt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ipt_top > $(SIGNOFF_OUT)/ipt_top.log 2>&1; \
+	( signoff run signoff/ipt_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ipt_lane > $(SIGNOFF_OUT)/ipt_lane.log 2>&1; \
+	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/ipt_lane.log || echo ipt_lane >> $(SIGNOFF_OUT)/missed; touch $(SIGNOFF_OUT)/ipt_lane.done ) &
+	-for check in $(SIGNOFF_CHECKS); do start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/checks/$$check.log 2>&1; then result=passed; else result=failed; echo $$check >> $(SIGNOFF_OUT)/missed; fi; \
+	  echo "signoff: $$check $$result in $$(($$(date +%s) - start)) s"; done
+	@while [ ! -f $(SIGNOFF_OUT)/ipt_lane.done ]; do sleep 30; done; tail -1 $(SIGNOFF_OUT)/ipt_lane.log
+	-signoff run signoff/ipt_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ipt_top > $(SIGNOFF_OUT)/ipt_top.log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)/ipt_top.log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/ipt_top.log || echo ipt_top >> $(SIGNOFF_OUT)/missed
-	-for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_OUT)/missed; done
 	@if [ -s $(SIGNOFF_OUT)/missed ]; then echo "signoff: not passed:" $$(cat $(SIGNOFF_OUT)/missed); exit 1; fi; \
 	  echo "signoff: every step passed"
 
