@@ -259,14 +259,17 @@ therefore time the tone and report ports also against a virtual clock
 trees to those partners must match these latencies, since the port budgets
 above hold only if the partner launches and captures at them. In ``top_full7``, on top-route-11,
 the previous layout, the partner's registers (380 ps) stood 70 ps before
-our port registers' mean at FF (450.3 ps). On top-route-12 the routed tree
-puts them about 15 ps after that mean (row ``flow_slack:ipt_top``).
-Layout repairs port hold against the partner's fast latency less our own
-mean at FF. It takes that mean when the tree is built, from the placement
-estimate, which gave an offset of -38.2 ps on top-route-12, so the repair
-errs on the safe side and the flow's own report reads a hold miss at FF that
-sign-off does not see (row ``flow_slack:ipt_top``). In sign-off every port
-keeps at least +16.8 ps of hold at FF (slack-12).
+our port registers' mean at FF (450.3 ps). On top-route-14 the reference
+register of our port budgets arrived at FF 379.1 ps after the pin early and
+429.4 ps late, so the partner's fast launch stands within 1 ps of that
+register's early arrival. Layout times both corners
+in one session, so it holds port hold against the partner's fast latency less
+that register's own early arrival at FF (inputs) or late arrival (outputs),
+taken again on the routed parasitics in the flow's final report, which then
+reads fast-corner hold within 0.4 ps of sign-off's (+8.28 against +8.63 ps,
+top_q1). Hold at SS against the partner's 650 ps is met on the outputs by
+slower cells in the routed top's port ECO (+8.05 ps flat at SS,
+sta-handoff-16).
 
 No partner clock is modelled on the soft port. Its 445 ps budget counts from
 our decoder port registers at 478.0 ps (SS, ``top_full7``), so a decoder tree that differs
@@ -278,7 +281,7 @@ pins, which must stand within 15 ps of each other, and 200 to 280 ps with
 80 ps of skew to a lane's own tree, and it aims the top's registers at the
 lanes' mean register. The figures below are flat at SS in the functional
 mode, with 5% late derate and the eight routed lanes inside the top (run
-sta-handoff-12, on top-route-12 and lane-route-8). Insertion and skew meet
+sta-handoff-16, on top-route-16 and lane-route-9). Insertion and skew meet
 the specification.
 
 .. list-table:: Core clock insertion, flat at SS (ps)
@@ -293,58 +296,59 @@ the specification.
      - Specification (plan)
    * - top registers
      - 6,527
-     - 576.4
-     - 592.9
-     - 612.8
-     - 36.4
+     - 567.0
+     - 593.8
+     - 635.6
+     - 68.7
      - 650, 120 (at the lanes' mean)
    * - lane ``clk`` pins (after the column's gate copy)
      - 8
-     - 339.4
+     - 341.0
      -
-     - 356.4
-     - 17.0
+     - 358.1
+     - 17.1
      - (360, within 15)
    * - lane flops
      - 8 x 23,049
-     - 542.2
-     - 570.6 to 587.6
-     - 633.0
-     - 73.8 in each lane
+     - 543.8
+     - 572.3 to 589.5
+     - 629.1
+     - 68.1 in each lane
      - 650
    * - lane tree alone, from its ``clk`` pin
      - 23,049
      - 230.9
-     - 259.3
-     - 304.8
-     - 73.8
+     - 259.5
+     - 299.1
+     - 68.1
      - (200 to 280, 80)
    * - SRAMs
      - 80
-     - 546.4
-     - 572.3
-     - 597.5
-     - 51.2
+     - 548.0
+     - 574.5
+     - 599.3
+     - 51.3
      - 650
    * - all sinks
      - 190,919
-     - 542.2
-     - 577.1
-     - 633.0
-     - 90.8
+     - 543.8
+     - 579.4
+     - 635.6
+     - 91.8
      - 650, 120
 
-Column 0 (lanes 0 and 1) has the latest lane flops, at 633.0 ps, and column
-3 the earliest, at 616.2 ps at most. The western middle node of the trunk
-also drives the head's branch, which puts columns 0 and 1 about 15 ps after
-the eastern ones, so the lane pins spread over 17.0 ps against the plan's
+Column 0 (lanes 0 and 1) has the latest lane flops, at 629.1 ps, and column
+3 the earliest, at 612.1 ps at most. The western middle node of the trunk
+also drives the head's branch, which puts columns 0 and 1 about 17 ps after
+the eastern ones, so the lane pins spread over 17.1 ps against the plan's
 15. The root gate's enable runs beside the trunk on repeaters of its own,
-and its two registers are clocked with the others. The insertion is set by
-the lanes' farthest registers, 356 ps to the western columns' pins and
-277 ps of lane tree inside the top, which leaves 17 ps under the cap (run
-record "Clock closure: the tree rebuilt to the insertion cap", section What
-stays thin). Most of the trunk's delay is in its wires, because the router
-keeps the M6 trunk at its least width.
+whose nets repair may not buffer, and its two registers are clocked with the
+others. The latest sinks are now the top's own, the third skid buffer of the
+tone distributor at 635.6 ps, which leaves 14.4 ps under the cap. The lane's
+tree lost 5.7 ps at its far end when its wire-bound leaves were split after
+routing (run record "Fifth layout pass: clock leaves, the enable's nets,
+partner offsets and output hold"). Most of the trunk's delay is in its
+wires, because the router keeps the M6 trunk at its least width.
 
 Resets
 ------
@@ -651,10 +655,13 @@ Estimated or unchecked
   figure. SRAM timing and power are estimates.
 * Lane views. The top's sign-off times each lane by its Liberty views and
   places it by its LEF. Those views carry no power. Flat timing with the lanes'
-  netlists and SPEF meets every mode at SS and FF but reads tighter than
-  sign-off, with setup +5.0 ps and hold +1.7 ps at SS where sign-off reads
-  +12.3 ps and +19.0 ps (runs sta-handoff-12, slack-12). The cause of the
-  difference was not traced.
+  netlists and SPEF meets every mode at SS and FF (setup +5.07 ps at SS,
+  hold +8.05 ps at SS and +5.04 ps at FF, run sta-handoff-16) but reads
+  tighter than sign-off, which reads setup +20.07 ps and hold +8.63 ps at
+  the top (top_q2). Part of the difference is in extraction: on the top's
+  trunk, sign-off's extraction gives each BUFx24 stage 5 to 7 ps more at SS
+  than the router's extraction behind the hand-off SPEF, with the same rules
+  file. It was measured on one path and not traced further.
 * Top views. There is no LEF or Liberty of ``ipt_top``, so the chip must time
   it from its netlist and SPEF, with the lanes' Liberty views or flat.
 * Power. The workload figures and the project's IR figures are from the

@@ -284,7 +284,8 @@ every layout (run record "Clock closure").
 
 The lane tree is the builder's own, with gate copies next to their
 registers, at a skew aim of 30 ps. Its late arrivals spread over 62.5 ps in
-lane-route-7 and 73.8 ps in lane-route-8, measured on the lane alone. A
+lane-route-7, 73.8 ps in lane-route-8 and 68.1 ps in lane-route-9, whose
+wire-bound leaves are split after routing, measured on the lane alone. A
 tighter aim (15 ps) made the tree 32 ps longer and narrowed it by 4.5 ps,
 and a looser one (45 ps) gave the same tree, so the lane keeps 30 ps and the
 budget takes 80 ps for it.
@@ -372,9 +373,12 @@ of which 14,045 um2 are the ten SRAMs. We size the outline from that figure.
 The specification's 62% is the floorplan utilisation: standard cells with the
 scan flops, taps and macros over the core after placement, before the clock
 tree and repair. The floorplan check holds it to 61 to 63% on the placed lane
-(62.7% in lane-route-8). Routed, the same lane reads 65.6%. The tree adds
-0.7 points (gate copies and buffers alike), hold buffers 2.0 points and the
-other repair buffers 0.3. Most of the 12,418 hold buffers sit on scan paths:
+(62.7% in lane-route-8 and lane-route-9). Routed, lane-route-9 reads 65.64%
+(sta-handoff-16). The tree adds 0.72 points (gate copies and buffers alike),
+hold buffers 2.04 points and the buffers that repair names for setup, slew
+and length 1.26 (``scripts/layout_figures.tcl``); some of the last were put
+in at placement, before the placed figure is taken, so the shares do not add
+up to the difference. Most of the 12,418 hold buffers sit on scan paths:
 6,547 SI pins are reached through hold buffers, against 999 D pins. They
 stand between neighbouring flops of a chain on different clock leaves, where
 the lane tree's spread at FF exceeds the hold uncertainty and the SI hold

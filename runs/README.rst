@@ -379,6 +379,56 @@ utilisation counts cells, taps and macros over the core.
      - 0
      - 411,340 (design area with the lanes)
      - on lane-route-8's views: trunk halves branch at a middle node to each column, the enable on its own repeaters, registers aimed at the lanes' mean, register-level gates SLVT ICGx4, the TAP reset's synchroniser in the head; setup ECO swapped 760 cells; TNS is the flow's fast-corner setup against the partner clock at its slow latency, and hold its stand-in for the partner; 8 threads
+   * - lane-route-9
+     - lane
+     - GDS
+     - +13.67
+     -
+     - +9.40
+     -
+     - 0
+     - 32,437 (design area with the SRAMs)
+     - lane-route-8 with its wire-bound clock leaves split after routing (5 leaves, far-end slew at SS 68.7 to 42.1 ps at worst), then the hold ECO (2,170 new or resized cells); from here on WNS and hold are the flow's per-corner report (setup at SS, hold at SS and FF, run record "Fifth layout pass"); 8 threads
+   * - top-route-13
+     - top
+     - GDS
+     - -6.62
+     -
+     -
+     -
+     - 0
+     -
+     - on lane-route-9's views; the root-gate enable to column 3's gate misses setup behind seven repair buffers; 8 threads
+   * - top-route-14
+     - top
+     - GDS
+     - -5.49
+     -
+     - +6.10
+     -
+     - 0
+     -
+     - the enable's nets dont_touch; report_valid misses setup behind hold buffers set against an offset 26 ps too strict; 8 threads
+   * - top-route-15
+     - top
+     - GDS
+     - +5.07
+     -
+     - +8.28
+     -
+     - 0
+     -
+     - partner hold offsets from the reference register's own fast arrival; port ECO swapped 991 cells; flat hold at SS -5.18 ps on report outputs; 8 threads
+   * - top-route-16
+     - top
+     - GDS
+     - +5.07
+     -
+     - +8.28
+     -
+     - 0
+     - 411,323 (design area with the lanes)
+     - top-route-15 with output paths slowed by threshold voltage in the port ECO (65 cells, output hold at SS +8.05 ps); the final top; 8 threads
 
 The ci-final rows come from ``make ci`` in a fresh clone of the repository
 at 12 threads, whose placed netlists were also proved equal to the RTL.
@@ -402,6 +452,7 @@ Records of the runs that decided something:
 * "Bench gaps: decoder reset, BIST during a metric readout, 273 PRBs and the clock gates' scan enable"
 * "Interferer identification at each type's ratio"
 * "Clock closure: the tree rebuilt to the insertion cap"
+* "Fifth layout pass: clock leaves, the enable's nets, partner offsets and output hold"
 
 Check runs
 ----------
@@ -542,5 +593,29 @@ Check runs
    * - top_full8
      - ``signoff run signoff/ipt_top.toml -j 3 --record``, every check; a
        first start with the lane's run beside it was stopped by the
-       machine running out of memory after its crossings check
+       machine running out of memory after its crossings check, and the
+       second ended with its session while its DRC check ran, with no
+       verdict written
      - top-route-12 on lane-route-8
+   * - lane_q1
+     - ``signoff run signoff/ipt_lane.toml --only slack,electrical,clocks -j 4``
+     - lane-route-9
+   * - top_q1
+     - ``signoff run signoff/ipt_top.toml --only slack,electrical,clocks -j 4``
+     - top-route-15
+   * - top_q2
+     - ``signoff run signoff/ipt_top.toml --only slack,electrical -j 4``
+     - top-route-16
+   * - sta-handoff-15
+     - ``make layout-checks vt-share floorplan-check`` (stopped at flat
+       timing's failure)
+     - hand-off views of lane-route-9 and top-route-15
+   * - sta-handoff-16
+     - ``make -k layout-checks vt-share floorplan-check``
+     - hand-off views of lane-route-9 and top-route-16
+   * - signoff-close
+     - ``make signoff SIGNOFF_FLAGS="--release --record"`` in a fresh clone
+       at 0e5a3b0 with an empty build folder: both layouts from synthesis,
+       the lane's sign-off (``-j 4``) beside the project's checks, then the
+       top's (``-j 8``), each with the release bars
+     - lane-route-9 and top-route-16, rebuilt in that clone
