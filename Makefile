@@ -303,7 +303,8 @@ early_check = signoff run signoff/$(1).toml --early $(2) -j $(THREADS) --out $(C
 # run takes most of the memory. It runs outside CI and goes on past a failure, so that one run
 # shows every miss, and fails at the end if any step did. The sign-off runs stand on lines of
 # their own, so that make -n only prints them. Each check's output goes to a log of its own.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv; --release applies the release bars.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release run (--release) compares its figures
+# with that record, so it is a run of its own after the record is committed.
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_FLAGS ?=
