@@ -1,16 +1,16 @@
 name,figure,value
-ipt_lane,cell_area_um2,18207.2
+ipt_lane,cell_area_um2,18215.4
 ipt_lane,core_area_um2,49419.2
 ipt_lane,die_area_um2,50562
 ipt_lane,excepted_endpoints,46114
 ipt_lane,exceptions,6
 ipt_lane,hold_slack_ns,0.009292
 ipt_lane,period_ns,0.833
-ipt_lane,power_mw,74.6592
+ipt_lane,power_mw,74.6633
 ipt_lane,setup_slack_ns,0.021098
 ipt_lane,synth_cells,92042
 ipt_lane,timed_endpoints,98375
-ipt_lane,wire_length_um,1.09622e+06
+ipt_lane,wire_length_um,1.09606e+06
 ipt_top,bench_steady_from_ns,3456.5
 ipt_top,bench_steady_to_ns,33444.5
 ipt_top,bench_tone_cycles,47.99
