@@ -588,34 +588,37 @@ lane has 0.8% and the top 1.6%, the specification's shares.
    * - lane
      - 0.8
      - 0.273 / 0.353 (``lane_full7``)
-     - 0.321 / 0.389, the same with BIST (power-6)
+     - 0.321 / 0.389, the same with BIST (power-7)
    * - top
      - 1.6
      - 1.241 / 1.252 (``top_full7``, top-route-11)
-     - 0.810 / 1.067, with BIST 0.813 / 1.068 (power-6)
+     - 1.111 / 1.104, with BIST 1.114 / 1.108 (power-7)
    * - sum
      - 2.4
      - 1.61 at most
-     - 1.46 at most
+     - 1.50 at most
 
 Sign-off's top analysis counts each lane at 45.6 mW, its full-load cell power
 from power-1 plus its SRAMs at the specification's 1.5 mW while enabled. The
 project's analysis feeds the lanes along their pin straps where sign-off feeds
-each strap at its middle. It ran on the views of lane-route-8 and
-top-route-12 and meets both shares (run power-6, run record "Power and IR
-drop on the final layouts"). BIST
+each strap at its middle. It ran on the hand-off views of lane-route-9 and
+top-route-16 in the closing run and meets both shares (run power-7; method
+in the run record "Power and IR drop on the final layouts"). At 1.25 times
+full load the two levels' drops add up to 1.790% on VDD and 1.867% on VSS,
+1.871% with BIST. Against power-6, on top-route-12, the top's VDD drop rose
+from 0.810% to 1.111%; the cause was not traced. BIST
 enables one SRAM a lane in every cycle, 12 mW in all against 1.1 mW for all
 80 at full load, and adds at most 0.003% to the top's drop. If the chip's
 supply needs it, BIST can run the lane columns in turn through the enable
 bits of ``MBIST_CTRL``.
 
-The power figures below are from run power-6 on the final layouts
-(lane-route-8 and top-route-12), at TT (0.7 V, 25 C) over workloads of 40,000
+The power figures below are from run power-7 on the final layouts
+(lane-route-9 and top-route-16), at TT (0.7 V, 25 C) over workloads of 40,000
 core cycles.
 The SRAM column is the kit's abstract SRAM Liberty, so every figure
 containing it is an estimate. The method is in "Power and IR drop".
 
-.. list-table:: Power at TT, run power-6 on the final layouts (mW)
+.. list-table:: Power at TT, run power-7 on the final layouts (mW)
    :header-rows: 1
 
    * - Workload
@@ -625,22 +628,22 @@ containing it is an estimate. The method is in "Power and IR drop".
      - Standard cells, share of full load
      - Specification
    * - full load (all lanes, 273 PRBs, 256QAM)
-     - 610.19
+     - 611.28
      - 268.56
-     - 341.63
+     - 342.72
      - 100%
      -
    * - idle (clocks running, no tones)
-     - 25.31
+     - 25.87
      - 11.11
-     - 14.20
-     - 4.2%
+     - 14.76
+     - 4.3%
      - at most 15%
    * - two lanes (51 PRBs)
-     - 175.81
+     - 176.47
      - 75.69
-     - 100.12
-     - 29.3%
+     - 100.79
+     - 29.4%
      - at most 40%
 
 Sign-off's power check on the top reads 384.1 mW at TT for full load

@@ -613,9 +613,26 @@ Check runs
    * - sta-handoff-16
      - ``make -k layout-checks vt-share floorplan-check``
      - hand-off views of lane-route-9 and top-route-16
+   * - power-7, gatesim-13
+     - the closing run's ``make power power-ir power-bad`` and ``make
+       gatesim gatesim-bad``
+     - hand-off views of lane-route-9 and top-route-16 in the closing run's
+       clone
+   * - ci-final-2
+     - ``.ci/run`` in a fresh clone at c78332e with an empty HOME: every
+       step passed, function 883 s, flow 631 s, early 293 s, floorplan
+       79 s, gate 38 s, equivalence 67 s (33 minutes)
+     - layouts built in that clone
    * - signoff-close
-     - ``make signoff SIGNOFF_FLAGS="--release --record"`` in a fresh clone
-       at 0e5a3b0 with an empty build folder: both layouts from synthesis,
-       the lane's sign-off (``-j 4``) beside the project's checks, then the
-       top's (``-j 8``), each with the release bars
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at 28bc504
+       with an empty build folder: both layouts from synthesis, the lane's
+       sign-off (``-j 4``) beside the project's checks, then the top's
+       (``-j 8``). A first start at 0e5a3b0 with ``--release --record``
+       ended each sign-off at once (the command compares a release with the
+       record and refuses to write it in the same run); its checks were
+       stopped and the run started again
      - lane-route-9 and top-route-16, rebuilt in that clone
+   * - release-lane
+     - ``signoff run signoff/ipt_lane.toml --release -j 4`` in a second
+       fresh clone at 28bc504, beside the closing run
+     - lane-route-9, rebuilt in that clone

@@ -266,3 +266,43 @@ Static drop at full load is 0.321% VDD and 0.389% VSS in the lane and
 0.810% and 1.067% at the top. At 1.25 times full-load power the two sum to
 1.413% and 1.820%, and to 1.417% and 1.821% with BIST's SRAM power, against
 3%.
+
+The fifth pass's layouts
+------------------------
+
+The closing run (``signoff-close``, ``make signoff SIGNOFF_FLAGS=--record``
+in a fresh clone at 28bc504) ran the same steps on lane-route-9 and
+top-route-16 (run power-7; ``make power`` took 3,051 s beside the lane's
+sign-off run), at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW)
+     - SRAMs (mW, estimate)
+     - Standard cells (mW)
+     - Share of full load
+   * - full load
+     - 611.28
+     - 268.56
+     - 342.72
+     - 100%
+   * - idle
+     - 25.87
+     - 11.11
+     - 14.76
+     - 4.3% (at most 15%)
+   * - two lanes
+     - 176.47
+     - 75.69
+     - 100.79
+     - 29.4% (at most 40%)
+
+Static drop at full load is 0.321% VDD and 0.389% VSS in the lane and
+1.111% and 1.104% at the top. At 1.25 times full-load power the two sum to
+1.790% and 1.867%, and to 1.794% and 1.871% with BIST's SRAM power, against
+3%. The top's VDD drop is 0.30 points above power-6's on top-route-12
+although its grid did not change; the cause was not traced. Of the
+standard-cell power at full load, the top's own cells take 21.08 mW and the
+lanes 321.63 mW.
