@@ -10,23 +10,23 @@ merged in), the routed netlist, DEF, SPEF and SDC of the top, and for the
 lane also its LEF and Liberty at SS, TT and FF. The top itself has no LEF
 and no Liberty view.
 
-The design is not signed off. Both levels were laid out again with a
-rebuilt clock tree and an RTL fix for a memory BIST during a metric
-readout (sections Clocks and Memory BIST). The lane's whole sign-off run
-(``lane_full7``, on layout lane-route-8) ends in SIGNOFF FAIL on its clocks
-check alone, where three of its 23,049 clock pins reach 63.6 ps of slew at
-TT against the specification's 60 ps. The top's whole run (``top_full8``,
-on top-route-12) had not ended when these notes were brought up to date.
-Every check it had finished by then passed, slack, clocks and IR among them,
-and its slack figures are those of run slack-12 (setup +12.3 ps at SS, hold
-+10.8 ps). The open items that bear on integration are listed at the end.
+The lane is signed off: its whole sign-off run in the closing run
+(``signoff-close``, on lane-route-9) and its release run (``release-lane``)
+both end in SIGNOFF PASS. The top's whole run in the closing run, on
+top-route-16, had not ended when these notes were brought up to date; its
+slack, electrical and clocks checks passed beforehand (setup +20.07 ps at
+SS, hold +8.63 ps, runs top_q1 and top_q2). The open items that bear on
+integration are listed at the end.
 
 These notes give what the views do not show. Beat layouts, field meanings and
 the outcome of every error are in the interface specification, and the
 derivations of the floorplan, clocking and budgets are in the plan. Figures
 name the run that made them, as listed in the run table in ``runs/``.
 Outlines and pin positions were read from the hand-off DEF of top-route-12
-and the LEF of lane-route-8. Against the views of top-route-11, the tone
+and the LEF of lane-route-8. The final top, top-route-16, was synthesized
+and placed again, and its pin positions within each group were not compared
+with top-route-12's; the lane's placement is lane-route-8's. Against the
+views of top-route-11, the tone
 pins and ``core_rst_n`` moved 0.672 um south, the report pins 0.864 um
 south, and the soft-symbol pins were placed in another order within their
 span. The clock, TAP, scan and other reset pins did not move. In the lane's
@@ -396,8 +396,8 @@ has 8 chains (``SCAN_CHAINS = 8`` in ``flow/ipt_lane/config.mk``). The RTL
 ties the scan outputs low. The flops are swapped to scan flops after the
 floorplan and stitched by location after global placement, so the chains
 exist only in the routed netlist. The counts below are from the gate-level
-shift simulation of the hand-off netlists of lane-route-8 and top-route-12
-(run gatesim-12), which shifted all 8 chains of the lane in 3,050 cycles and
+shift simulation of the hand-off netlists of lane-route-9 and top-route-16
+(run gatesim-13), which shifted all 8 chains of the lane in 3,050 cycles and
 all 34 of the top in 6,554.
 
 .. list-table:: Scan chains of ``ipt_top``
@@ -547,8 +547,8 @@ word, one a cycle, with no idle cycle between elements or SRAMs, so ten SRAMs
 of 256 words take 10 x 10 x 256 = 25,600 cycles. One cycle in the lane's
 input register, one start cycle and three cycles of the compare pipeline
 make 25,605 core cycles from ``bist_run`` at the lane pin to ``bist_done``,
-21.3 us at 833 ps. Run gatesim-12 measured 25,605 cycles in every lane of
-the routed netlists of lane-route-8 and top-route-12. Through the TAP, with ``tap_tck`` at 20 ns and the
+21.3 us at 833 ps. Run gatesim-13 measured 25,605 cycles in every lane of
+the routed netlists of lane-route-9 and top-route-16. Through the TAP, with ``tap_tck`` at 20 ns and the
 status polled about every 530 core cycles, the testbench read all eight lanes
 done 26,618 core cycles (22.2 us) after the control write. An injected SRAM
 fault set the fail bit of its lane alone (run gatesim-12, ``top_bist_fault``).
@@ -667,13 +667,13 @@ Estimated or unchecked
   file. It was measured on one path and not traced further.
 * Top views. There is no LEF or Liberty of ``ipt_top``, so the chip must time
   it from its netlist and SPEF, with the lanes' Liberty views or flat.
-* Power. The workload figures and the project's IR figures are from the
-  third pass's views. The activity comes from simulation without delays, so
-  glitches are not counted. Only TT was analysed.
+* Power. The workload figures and the project's IR figures are from run
+  power-7 on the final layouts. The activity comes from simulation without
+  delays, so glitches are not counted. Only TT was analysed.
 * Timing. The typical corner and crosstalk were not timed flat, and one set
   of RC rules serves SS and FF.
-* Scan. Only shift was simulated, on the netlists of lane-route-7 and
-  top-route-11. Capture was neither timed nor simulated, no ATPG was run, and
+* Scan. Only shift was simulated, on the netlists of lane-route-9 and
+  top-route-16 (gatesim-13). Capture was neither timed nor simulated, no ATPG was run, and
   there is no fault coverage figure. Equivalence was proved with ``scan_en``
   and ``scan_mode`` low, without the scan outputs.
 * Physical checks. ASAP7 has no LVS deck, so sign-off traced the GDS's metal
@@ -684,24 +684,18 @@ Estimated or unchecked
   The kit has no antenna rules.
 * Crossings. Sign-off checked their structure. Gray coding, pulse widths and
   data stability rest on the testbench.
-* ``make signoff`` has not been run as one command. Its steps were run one
-  by one in the runs named here.
+* The closing ``make signoff`` ran as one command from a fresh clone
+  (``signoff-close``); every project check in it passed.
 
 Open items
 ----------
 
-* The lane's clock slew at TT reaches 63.6 ps against 60 ps on 3 of its
-  23,049 clock pins, the worst at
-  ``u_bank.g_bank[0].g_hyp[0].g_word[1].word[92]``, in every mode (run
-  ``lane_full7``, clocks check, row ``ipt_lane:clocks``).
-* The top's whole sign-off run on top-route-12 (``top_full8``) had not
-  ended, so its verdict and its port arrival, IR, power and DRC figures are
-  not in these notes. Those figures are still ``top_full7``'s, on
-  top-route-11.
+* The top's whole sign-off run on top-route-16 in ``signoff-close`` had not
+  ended, so its verdict and its port arrival and DRC figures are not in
+  these notes. Those figures are still ``top_full7``'s, on top-route-11.
 
 These stand in ``signoff/pending`` with their figures:
 
 * The selection picks the true interferer type in 5 of 8 identification
   cases (``identify_types``).
-* The flow's own report on the top reads -6.0 ps of hold on ``report_ready``
-  at FF, where sign-off passes (``flow_slack:ipt_top``).
+
