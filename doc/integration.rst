@@ -10,12 +10,10 @@ merged in), the routed netlist, DEF, SPEF and SDC of the top, and for the
 lane also its LEF and Liberty at SS, TT and FF. The top itself has no LEF
 and no Liberty view.
 
-The lane is signed off: its whole sign-off run in the closing run
-(``signoff-close``, on lane-route-9) and its release run (``release-lane``)
-both end in SIGNOFF PASS. The top's whole run in the closing run, on
-top-route-16, had not ended when these notes were brought up to date; its
-slack, electrical and clocks checks passed beforehand (setup +20.07 ps at
-SS, hold +8.63 ps, runs top_q1 and top_q2). The open items that bear on
+Both levels are signed off: the closing run (``signoff-close``, one ``make
+signoff`` from a fresh clone) gives SIGNOFF PASS at the lane, on
+lane-route-9, and at the top, on top-route-16, and the lane's release run
+(``release-lane``) passes too. The open items that bear on
 integration are listed at the end.
 
 These notes give what the views do not show. Beat layouts, field meanings and
@@ -690,9 +688,10 @@ Estimated or unchecked
 Open items
 ----------
 
-* The top's whole sign-off run on top-route-16 in ``signoff-close`` had not
-  ended, so its verdict and its port arrival and DRC figures are not in
-  these notes. Those figures are still ``top_full7``'s, on top-route-11.
+* The port arrival and DRC figures in these notes are still ``top_full7``'s,
+  on top-route-11; those of the closing run were not read into them.
+* The top's release run had not run when these notes were brought up to
+  date.
 
 These stand in ``signoff/pending`` with their figures:
 

@@ -145,3 +145,106 @@ What was not done
   15 ps under sign-off's (+20.07 ps); only hold was brought to agree.
 * The hold trim did not act on the final layout; its one trial was on a
   copy of top-route-14.
+
+The closing run
+---------------
+
+``signoff-close``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at
+28bc504 with an empty build folder, from 23:42 to 02:48 UTC. Layouts from
+synthesis, then the lane's sign-off beside the project's checks, then the
+top's. The project's checks, as the run printed them::
+
+    signoff: gatesim passed in 202 s
+    signoff: gatesim-bad passed in 127 s
+    signoff: layout-checks passed in 436 s
+    signoff: layout-checks-bad passed in 102 s
+    signoff: power passed in 3051 s
+    signoff: power-ir passed in 33 s
+    signoff: power-bad passed in 3 s
+    signoff: floorplan-check passed in 86 s
+    signoff: flow-gate passed in 0 s
+    signoff: bump-sources-bad passed in 2 s
+    signoff: scan-enable passed in 9 s
+    signoff: scan-enable-bad passed in 24 s
+    signoff: handoff-check passed in 29 s
+    signoff: handoff-check-bad passed in 2 s
+    signoff: pictures passed in 18 s
+    signoff: every step passed
+
+The lane's sign-off, excerpt of its log::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  placement    4 of 4 items passed, 67 s
+    PASS  structure    7 of 7 items passed, 77 s
+    PASS  grid         7 of 7 items passed, 99 s
+    PASS  macros       7 of 7 items passed, 294 s
+    PASS  lvs          7 of 7 items passed, 375 s
+    PASS  crossings    4 of 4 items passed, 481 s
+    PASS  bench        15 of 15 items passed, 690 s
+    PASS  coverage     7 of 7 items passed, 1089 s
+    PASS  equiv        6 of 6 items passed, 1128 s
+    PASS  parasitics   3 of 3 items passed, 1595 s
+    PASS  electrical   19 of 19 items passed, 1595 s
+    PASS  slack        54 of 54 items passed, 1605 s
+    PASS  corners      14 of 14 items passed, 1605 s
+    PASS  power        3 of 3 items passed, 1614 s
+    PASS  routing      6 of 6 items passed, 2061 s
+    PASS  ir           2 of 2 items passed, 2154 s
+    PASS  rtl          7 of 7 items passed, 2876 s
+    PASS  exceptions   3 of 3 items passed, 3700 s
+    PASS  constrained  26 of 26 items passed, 3702 s
+    PASS  clocks       15 of 15 items passed, 3703 s
+    PASS  sdc          29 of 29 items passed, 3703 s
+    PASS  gatesim      24 of 24 items passed, 3972 s
+    PASS  drc          3 of 3 items passed, 4446 s
+    PASS  mutants      2 of 2 items passed, 4646 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: synth_cells=92042 die_area_um2=50562 core_area_um2=49419 cell_area_um2=18215 wire_length_um=1.0961e+06 power_mw=74.663 period_ns=0.833 setup_slack_ns=0.021098 hold_slack_ns=0.009292 timed_endpoints=98375 exceptions=6 excepted_endpoints=46114
+    SIGNOFF PASS ipt_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's sign-off, excerpt of its log::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    6 of 6 items passed, 37 s
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  crossings    12 of 12 items passed, 67 s
+    PASS  design       14 of 14 items passed, 96 s
+    PASS  grid         7 of 7 items passed, 243 s
+    PASS  bench        17 of 17 items passed, 654 s
+    PASS  parasitics   3 of 3 items passed, 667 s
+    PASS  electrical   19 of 19 items passed, 721 s
+    PASS  slack        54 of 54 items passed, 731 s
+    PASS  corners      14 of 14 items passed, 732 s
+    PASS  macros       7 of 7 items passed, 805 s
+    PASS  power        5 of 5 items passed, 886 s
+    PASS  coverage     3 of 3 items passed, 896 s
+    PASS  rtl          6 of 6 items passed, 904 s
+    PASS  equiv        6 of 6 items passed, 914 s
+    PASS  constrained  26 of 26 items passed, 1030 s
+    PASS  clocks       33 of 33 items passed, 1030 s
+    PASS  exceptions   3 of 3 items passed, 1030 s
+    PASS  gatesim      24 of 24 items passed, 1037 s
+    PASS  sdc          31 of 31 items passed, 1039 s
+    PASS  routing      6 of 6 items passed, 1212 s
+    PASS  ir           2 of 2 items passed, 1433 s
+    PASS  lvs          7 of 7 items passed, 1538 s
+    PASS  mutants      2 of 2 items passed, 2039 s
+    PASS  drc          3 of 3 items passed, 5836 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_steady_from_ns=3456.5 bench_steady_to_ns=33444 bench_tone_cycles=47.99 synth_cells=24389 die_area_um2=4.7425e+05 core_area_um2=4.7126e+05 cell_area_um2=6648.9 wire_length_um=1.1554e+06 power_mw=385.82 period_ns=0.833 setup_slack_ns=0.020071 hold_slack_ns=0.008634 timed_endpoints=42028 exceptions=21 excepted_endpoints=16980 max_delays_ns=1.944 slot_us=241.87
+    SIGNOFF PASS ipt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Mutants: lane 28 of 30 and 16 of 20 of control, top 26 of 30 and 15 of 20
+(report.json of each run). The top's DRC deck ran 258 rules on its
+windows, and finished 5,836 s into the run.
+
+``release-lane``: ``signoff run signoff/ipt_lane.toml --release -j 4`` in a
+second fresh clone at 28bc504, beside the closing run::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS ipt_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

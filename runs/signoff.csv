@@ -14,17 +14,17 @@ ipt_lane,wire_length_um,1.09606e+06
 ipt_top,bench_steady_from_ns,3456.5
 ipt_top,bench_steady_to_ns,33444.5
 ipt_top,bench_tone_cycles,47.99
-ipt_top,cell_area_um2,6820.99
+ipt_top,cell_area_um2,6648.92
 ipt_top,core_area_um2,471258
 ipt_top,die_area_um2,474250
 ipt_top,excepted_endpoints,16980
 ipt_top,exceptions,21
-ipt_top,hold_slack_ns,0.002884
+ipt_top,hold_slack_ns,0.008634
 ipt_top,max_delays_ns,1.944
 ipt_top,period_ns,0.833
-ipt_top,power_mw,384.067
-ipt_top,setup_slack_ns,-0.006106
+ipt_top,power_mw,385.818
+ipt_top,setup_slack_ns,0.020071
 ipt_top,slot_us,241.87
-ipt_top,synth_cells,24590
+ipt_top,synth_cells,24389
 ipt_top,timed_endpoints,42028
-ipt_top,wire_length_um,1.20836e+06
+ipt_top,wire_length_um,1.15538e+06
