@@ -636,3 +636,8 @@ Check runs
      - ``signoff run signoff/ipt_lane.toml --release -j 4`` in a second
        fresh clone at 28bc504, beside the closing run
      - lane-route-9, rebuilt in that clone
+   * - release-top
+     - ``signoff run signoff/ipt_top.toml --release -j 10`` in the same clone
+       brought to 45b5918, which adds the top's record and changes no
+       source, started at 02:51 UTC; not ended at this commit
+     - top-route-16, rebuilt in that clone at 28bc504

@@ -1,5 +1,5 @@
 Fifth layout pass: clock leaves, the enable's nets, partner offsets and output hold
-==================================================================================
+===================================================================================
 
 The fourth pass (lane-route-8, top-route-12) left three items open: the lane's
 clock slew at TT on three register pins (63.6 ps against 60, ``lane_full7``),
