@@ -162,10 +162,8 @@ from north to south in the order tone and ``core_rst_n``, report, scan, TAP.
 Port delays count from the mean clock arrival at our own port registers, as
 sign-off measures them, not from the clock pin. The integrator needs these
 arrivals to place the partners' clocks. The figures below are from
-sign-off's port skew check in ``top_full7``, on top-route-11, the previous
-layout (all 33 items passed). The same check passed in ``top_full8`` on
-top-route-12, but that run's figures were not yet written, and the rebuilt
-tree moves these arrivals.
+sign-off's port skew check in the closing run (``signoff-close``, on
+top-route-16, functional mode; all 33 items of its clocks check passed).
 
 .. list-table:: Mean clock arrival at the port registers (ps from the pin)
    :header-rows: 1
@@ -178,10 +176,10 @@ tree moves these arrivals.
      - Largest offset from the mean at SS (limit)
    * - ``core_clk``
      - 452
-     - 647.6
-     - 519.1
-     - 450.3
-     - 24.1 (41.7)
+     - 581.0
+     - 477.2
+     - 422.8
+     - 26.0 (41.7)
    * - partner trees, as constrained
      -
      - 650
@@ -190,16 +188,16 @@ tree moves these arrivals.
      -
    * - ``dec_clk``
      - 140
-     - 478.0
-     - 380.9
-     - 330.4
-     - 32.3 (55.6)
+     - 458.7
+     - 379.0
+     - 340.1
+     - 17.4 (55.6)
    * - ``tap_tck``
      - 10
-     - 333.2
-     - 269.6
-     - 235.0
-     - 3.9 (1,000)
+     - 326.5
+     - 278.3
+     - 255.0
+     - 5.6 (1,000)
 
 The tone stream carries one configuration beat (``tone_cfg`` high) at the
 start of each slot, followed by that slot's data beats. The configuration
@@ -270,7 +268,7 @@ slower cells in the routed top's port ECO (+8.05 ps flat at SS,
 sta-handoff-16).
 
 No partner clock is modelled on the soft port. Its 445 ps budget counts from
-our decoder port registers at 478.0 ps (SS, ``top_full7``), so a decoder tree that differs
+our decoder port registers at 458.7 ps (SS, ``signoff-close``), so a decoder tree that differs
 from that arrival takes the difference from the budget or from hold.
 
 The specification caps insertion at 650 ps from the block pin to any
@@ -585,11 +583,11 @@ lane has 0.8% and the top 1.6%, the specification's shares.
      - Project's analysis, final layouts
    * - lane
      - 0.8
-     - 0.273 / 0.353 (``lane_full7``)
+     - 0.273 / 0.353 (``signoff-close``)
      - 0.321 / 0.389, the same with BIST (power-7)
    * - top
      - 1.6
-     - 1.241 / 1.252 (``top_full7``, top-route-11)
+     - 1.241 / 1.253 (``signoff-close``)
      - 1.111 / 1.104, with BIST 1.114 / 1.108 (power-7)
    * - sum
      - 2.4
@@ -644,8 +642,8 @@ containing it is an estimate. The method is in "Power and IR drop".
      - 29.4%
      - at most 40%
 
-Sign-off's power check on the top reads 384.1 mW at TT for full load
-(``top_full7``, on top-route-11, the previous layout), but it counts the lanes at power-1's 45.6 mW each, with the
+Sign-off's power check on the top reads 385.8 mW at TT for full load
+(``signoff-close``, on top-route-16), but it counts the lanes at power-1's 45.6 mW each, with the
 SRAMs at their IR power rather than their Liberty power.
 
 Estimated or unchecked
@@ -688,8 +686,8 @@ Estimated or unchecked
 Open items
 ----------
 
-* The port arrival and DRC figures in these notes are still ``top_full7``'s,
-  on top-route-11; those of the closing run were not read into them.
+* The DRC figures in these notes are still ``top_full7``'s, on top-route-11;
+  the closing run's were not read into them.
 * The top's release run had not run when these notes were brought up to
   date.
 
