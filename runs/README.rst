@@ -623,6 +623,11 @@ Check runs
        step passed, function 883 s, flow 631 s, early 293 s, floorplan
        79 s, gate 38 s, equivalence 67 s (33 minutes)
      - layouts built in that clone
+   * - ci-final-3
+     - the same at f4f221e, beside the top's release run at the lowest
+       priority: every step passed, function 971 s, flow 678 s, early
+       317 s, floorplan 88 s, gate 39 s, equivalence 71 s
+     - layouts built in that clone
    * - signoff-close
      - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at 28bc504
        with an empty build folder: both layouts from synthesis, the lane's
