@@ -12,8 +12,8 @@ and no Liberty view.
 
 Both levels are signed off: the closing run (``signoff-close``, one ``make
 signoff`` from a fresh clone) gives SIGNOFF PASS at the lane, on
-lane-route-9, and at the top, on top-route-16, and the lane's release run
-(``release-lane``) passes too. The open items that bear on
+lane-route-9, and at the top, on top-route-16, and both release runs
+(``release-lane``, ``release-top``) pass too; release 1.0 is commit 28bc504. The open items that bear on
 integration are listed at the end.
 
 These notes give what the views do not show. Beat layouts, field meanings and
@@ -688,8 +688,6 @@ Open items
 
 * The DRC figures in these notes are still ``top_full7``'s, on top-route-11;
   the closing run's were not read into them.
-* The top's release run had not run when these notes were brought up to
-  date.
 
 These stand in ``signoff/pending`` with their figures:
 

@@ -644,5 +644,5 @@ Check runs
    * - release-top
      - ``signoff run signoff/ipt_top.toml --release -j 10`` in the same clone
        brought to 45b5918, which adds the top's record and changes no
-       source, started at 02:51 UTC; not ended at this commit
+       source: SIGNOFF PASS (30 passed, its record check 19 of 19; ended 04:18 UTC)
      - top-route-16, rebuilt in that clone at 28bc504

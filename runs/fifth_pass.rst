@@ -248,3 +248,12 @@ second fresh clone at 28bc504, beside the closing run::
     PASS  goals        1 of 1 items passed, 0 s
     PASS  record       14 of 14 items passed, 0 s
     SIGNOFF PASS ipt_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``release-top``: ``signoff run signoff/ipt_top.toml --release -j 10`` in that
+clone brought to 45b5918 (the top's record added, no source changed)::
+
+    PASS  drc          3 of 3 items passed, 5178 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ipt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
