@@ -191,8 +191,8 @@ The result is still the arithmetic below, bit for bit, but it no longer
 tracks.
 
 A slot with ``prb_count`` 0 has no data beats and takes no soft slot. The
-scatter voids its 14 symbols at once without setting ``void_seen``, and its
-report is the header alone.
+scatter voids its 14 symbols, under the rule given in Slot pairing, without
+setting ``void_seen``, and its report is the header alone.
 
 Data beat
 ~~~~~~~~~
@@ -279,18 +279,20 @@ the oldest tone slot whose 14 soft symbols are not yet all filled or voided.
      - the soft slot waits (``soft_ready`` falls once the FIFO is full)
 
 A soft slot that ends before its 14th ``soft_last`` (a new ``soft_first``
-arrives) voids its remaining symbols. Beats after the 14th ``soft_last`` and
-before the next ``soft_first`` are dropped and counted in
-``soft_beats_dropped``. Beats of a symbol beyond ``3 P`` are dropped and
-counted. If a symbol ends with fewer than ``3 P`` beats, its missing words keep
-whatever the soft store held, and ``soft_beats_dropped`` is not changed; the
-report sets ``soft_short``.
+arrives) voids its remaining symbols. Every beat that the scatter drops while
+it waits for a ``soft_first`` (after the 14th ``soft_last``, or after a reset)
+is counted in ``soft_beats_dropped``. Beats of a symbol beyond ``3 P`` are
+dropped and counted. The beats of a soft slot dropped as older, and those of a
+symbol cut short by a new ``soft_first``, are not counted. If a symbol ends
+with fewer than ``3 P`` beats, its missing words keep whatever the soft store
+held, and ``soft_beats_dropped`` is not changed; the report sets
+``soft_short``.
 
 A voided symbol is consumed by the lanes, but no hypothesis state or running
 metric changes on its tones. The report sets ``void_seen``.
 
-The scatter writes symbol s of a slot only after every lane has freed symbol
-s of the slot before. A lane processes a tone of symbol s only once that
+The scatter writes or voids symbol s of a slot only after every lane has freed
+symbol s of the slot before. A lane processes a tone of symbol s only once that
 symbol is filled or voided.
 
 Report
@@ -395,7 +397,8 @@ Hypotheses
      - 53405
 
 ``c_q = round(4096 / sqrt(2 (M - 1) / 3))`` and
-``inv_c = round(4096 sqrt(2 (M - 1) / 3))`` for M points.
+``inv_c = round(4096 sqrt(2 (M - 1) / 3))`` for M points, except that
+``inv_c`` is 26546 for 64QAM.
 
 Selection
 ~~~~~~~~~
@@ -591,7 +594,9 @@ leaves a lane flop. Pulses are one cycle long.
    * - ``lane_busy``
      - out
      - 1
-     - the lane has work or holds tones, soft words or an unread metric copy
+     - the lane has work or holds tones, soft words or an unread metric copy.
+       A configuration beat waiting alone, and words of a symbol not yet
+       filled, need not raise it
    * - ``bist_run``
      - in
      - 1
@@ -619,11 +624,13 @@ Symbol handshake
 Fill, void and free pulses refer to symbols in order, 14 to a slot, and never
 carry a number. Every lane gets exactly 14 fill or void pulses for every tone
 slot, including slots where it owns no PRB, and answers with exactly 14 free
-pulses. A lane frees a symbol once it has processed its last tone of that
-symbol, or at once if it owns no tone in it. A fill pulse can reach the lane
-while writes sent before it still wait in the write buffer, so the lane takes
-the symbol as filled only once those writes have reached the SRAM. After a short slot the lane frees
-the remaining symbols of that slot as they are filled or voided.
+pulses. At most 16 symbols may be filled or voided and not yet freed. A lane
+frees a symbol once it has processed its last tone of that symbol, or at once
+if it owns no tone in it. A fill pulse can reach the lane while writes sent
+before it or in the same cycle still wait in the write buffer, so the lane
+takes the symbol as filled only once those writes have reached the SRAM.
+After a short slot the lane frees the remaining symbols of that slot as they
+are filled or voided.
 
 Metric beats
 ~~~~~~~~~~~~
@@ -698,7 +705,8 @@ Shared resources
        of it, in stream order
    * - configuration queue full
      - the distributor holds the configuration beat (``tone_ready`` low)
-       until the selection pops a slot
+       until the selection pops a slot, which it does when the last beat of
+       that slot's report moves into the report register
 
 Errors
 ------
@@ -744,8 +752,9 @@ core reset is held for 16 core cycles after its synchroniser releases.
      - the soft FIFO pointers keep their values. The decoder side holds
        ``soft_ready`` low and requests a flush. The core side sets its read
        pointer to the write pointer, voids the unfilled symbols of the tone
-       slot in progress, and acknowledges. The soft stream restarts at the
-       next ``soft_first``
+       slot that the soft stream is filling, and acknowledges. A tone slot
+       whose soft slot has not begun keeps its symbols. The soft stream
+       restarts at the next ``soft_first``
    * - ``tap_trst_n``
      - the TAP returns to Test-Logic-Reset with IDCODE selected, and the BIST
        request falls in the core domain even with ``tap_tck`` stopped; a BIST
@@ -787,8 +796,8 @@ loads ``0001``.
 ``enable[k]``, carried into the core clock through a synchroniser. A run
 starts on the rising edge of a lane's ``bist_run`` and ends when the lane
 raises ``bist_done``; clearing ``run`` releases the SRAMs to function. While
-``run`` is high the distributor gives no tone credits, so the tone stream
-stops once the lanes have drained.
+``run`` is high with a lane enabled, the distributor gives no tone credits,
+so the tone stream stops once the lanes have drained.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -797,11 +806,13 @@ Each lane runs March C- on its ten SRAMs one at a time, in SRAM order (soft 0
 to 5, then state 0 to 3), at the core clock, with data patterns all zeros and
 all ones. ``bist_fail`` is set on the first mismatch and held. At the end of a
 BIST, and when ``bist_run`` falls before the end, every fresh bit is set and the
-soft symbols held are voided. The lane's metric copies and held requests keep
-their count and order through a BIST, so every copy is still sent once, to the
-request that it answers. The content of a copy made before the end of a BIST,
-or sent during one, is lost. The first header built after a BIST starts, and
-the first built after it ends, set ``state_lost``.
+soft symbols held are voided. These voids do not set ``void_seen``.
+Which of a slot's filled symbols the lanes hold at that point is not defined,
+so a BIST may void any leading run of them. The lane's metric copies and held
+requests keep their count and order through a BIST, so every copy is still
+sent once, to the request that it answers. The content of a copy made before
+the end of a BIST, or sent during one, is lost. The first header built after
+a BIST starts, and the first built after it ends, set ``state_lost``.
 
 A metric readout goes on through a BIST. A report whose copies were lost this
 way has the header of its slot, and its picks are not defined.
