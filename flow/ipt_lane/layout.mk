@@ -1,8 +1,8 @@
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
-# The tree builder's aims and options are the router's own and stand with its hooks: the lane's
-# skew share is 40 ps (the plan, section Clock tree and insertion budget), and clock gates are
-# copied next to their registers, which took two levels of buffers out of the tree.
+# The tree builder's aims and options are the router's own and stand with its hooks: it aims at
+# 30 ps, the lane's skew share is 80 ps (the plan, section Clock tree and insertion budget), and
+# clock gates are copied next to their registers, which took two levels of buffers out of the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
