@@ -17,9 +17,11 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
 # Cells that no step may use: the platform's small and congested cells, flops without a scan
-# twin or with an asynchronous control, latches, and scan flops and clock gates, which only
-# the scan swap and the RTL's own wrappers place.
-CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+# twin, latches, and scan flops and clock gates, which only the scan swap and the RTL's own
+# wrappers place. The flop with asynchronous set and reset stays allowed for the TAP's
+# registers alone, the only ones in the RTL with an asynchronous reset, and they stay off the
+# scan chains.
+CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 # Layout may size the RTL's clock gates and copy them next to their registers, but adds none.
 LAYOUT_BARRED := $(filter-out ICG*,$(CELLS_BARRED))
 

@@ -71,13 +71,18 @@ First review
      - the TAP reset needs ``tap_tck``; a stopped BIST leaves March data as
        hypothesis state
      - high
-     - ``tap_trst_n`` also synchronised into the core clock; after a BIST
+     - ``tap_trst_n`` resets the TAP registers asynchronously, and the BIST
+       request enters the core clock through a synchroniser; after a BIST
        every fresh bit is set, soft symbols voided, ``state_lost`` reported;
        the metric copies and requests keep their count and order, so a
        readout that meets a BIST goes on and every later slot reads its own
        copies
-     - top bench ``+test=trst`` (TAP reset with ``tap_tck`` stopped in
-       mid-BIST, then a slot) and ``+test=bist_soft
+     - TAP reset bench ``ipt_top_tap_reset_tb`` ``+test=stopped`` (TAP reset
+       with ``tap_tck`` stopped in mid-BIST and through the release, then a
+       slot of one PRB that must be taken whole, with ``MBIST_CTRL`` read
+       clear afterwards) and ``+test=release`` (IDCODE from the second rising
+       edge after a release), top bench ``+test=trst`` (the same reset with
+       ``tap_tck`` restarted before the release) and ``+test=bist_soft
        +cases=soft_during_bist,bist_readout`` (a BIST of lane 7 stopped
        while soft words wait in its write buffer, and the words must still
        reach the SRAM; then a BIST of lane 7 during a metric readout,

@@ -349,14 +349,16 @@ wires, because the router keeps the M6 trunk at its least width.
 Resets
 ------
 
-Each reset pin is asynchronous and enters a two-flop synchroniser in its own
-domain. The registers behind it reset synchronously, so the domain's clock
-must run while its reset is low. Every clock gate opens during its
-domain's reset. The core reset is held 16 core cycles after its synchroniser
-releases, and the head accepts tone beats 8 cycles later, so ``tone_ready``
-rises about 26 core cycles after ``core_rst_n`` rises (counted from
-``clock_reset.sv`` and ``tone_distributor.sv``). No port accepts a transfer
-while the logic behind it is in reset.
+The core and decoder reset pins are asynchronous and each enters a two-flop
+synchroniser in its own domain. The registers behind them reset synchronously,
+so the domain's clock must run while its reset is low. Every clock gate opens
+during its domain's reset. The TAP registers are the exception, since
+``tap_trst_n`` resets them asynchronously, with no synchroniser and with or
+without ``tap_tck``. The core reset is held 16 core cycles after its
+synchroniser releases, and the head accepts tone beats 8 cycles later, so
+``tone_ready`` rises about 26 core cycles after ``core_rst_n`` rises (counted
+from ``clock_reset.sv`` and ``tone_distributor.sv``). No port accepts a
+transfer while the logic behind it is in reset.
 
 What a reset of one domain alone does is specified in the interface
 specification, section Resets. In short:
@@ -370,18 +372,22 @@ specification, section Resets. In short:
   ``soft_ready`` low and asks the core side to flush, which voids the
   unfilled symbols of the slot in progress, so that slot's report sets
   ``void_seen``. The soft stream restarts at its next ``soft_first``.
-* ``tap_trst_n`` returns the TAP to Test-Logic-Reset and, through a
-  synchroniser of its own in the core clock, drops the BIST request even
-  while ``tap_tck`` is stopped. Function is not affected.
+* ``tap_trst_n`` returns the TAP to Test-Logic-Reset at once, clears
+  ``MBIST_CTRL`` and drops the BIST request, even while ``tap_tck`` is
+  stopped. The core clock takes the request through its synchroniser, so a
+  BIST stops within three core cycles. Function is not affected.
 
-At power-up the chip must hold ``tap_trst_n`` low while ``tap_tck`` is
-stopped. The TAP controller itself reaches Test-Logic-Reset once
-``tap_tck`` has run three cycles with ``tap_trst_n`` low, or after five
-cycles with ``tap_tms`` high. The specification sets no order between the
-three releases. The top bench raises ``tap_trst_n``, ``core_rst_n`` and
-``dec_rst_n`` in that order after 24 core cycles with all three low. In
-mid-traffic it holds a core reset for 24 core cycles and a decoder reset for
-at least 16 decoder cycles, and shorter pulses were not simulated.
+At power-up the chip must hold ``tap_trst_n`` low, and ``tap_tck`` may stay
+stopped meanwhile. Otherwise the TAP registers power up unknown and may
+request a BIST. ``tap_tms`` must be high while ``tap_trst_n`` rises, so the
+release needs no timing against ``tap_tck``, and the controller follows
+``tap_tms`` from the first rising edge after it. Without ``tap_trst_n`` the
+controller also reaches Test-Logic-Reset after five cycles with ``tap_tms``
+high. The specification sets no order between the three releases. The top
+bench raises ``tap_trst_n``, ``core_rst_n`` and ``dec_rst_n`` in that order
+after 24 core cycles with all three low. In mid-traffic it holds a core reset
+for 24 core cycles and a decoder reset for at least 16 decoder cycles, and
+shorter pulses were not simulated.
 
 Scan
 ----

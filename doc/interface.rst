@@ -733,8 +733,9 @@ Errors
 Resets
 ------
 
-Each reset is asynchronous at its pin and synchronised in its own domain. The
-core reset is held for 16 core cycles after its synchroniser releases.
+Each reset is asynchronous at its pin. The core and decoder resets are
+synchronised in their own domains, and the core reset is held for 16 core
+cycles after its synchroniser releases.
 
 .. list-table::
    :header-rows: 1
@@ -756,15 +757,19 @@ core reset is held for 16 core cycles after its synchroniser releases.
        whose soft slot has not begun keeps its symbols. The soft stream
        restarts at the next ``soft_first``
    * - ``tap_trst_n``
-     - the TAP returns to Test-Logic-Reset with IDCODE selected, and the BIST
-       request falls in the core domain even with ``tap_tck`` stopped; a BIST
-       in progress stops, with the outcome of a BIST end. Function is not
-       affected
+     - the TAP returns at once to Test-Logic-Reset with IDCODE selected and
+       ``MBIST_CTRL`` clear, even with ``tap_tck`` stopped, and the BIST
+       request falls in the core domain. A BIST in progress stops, with the
+       outcome of a BIST end. Function is not affected
 
-The TAP controller's own reset is synchronised to ``tap_tck``, so the
-controller reaches Test-Logic-Reset once ``tap_tck`` has run three cycles with
-``tap_trst_n`` low. Integration must hold ``tap_trst_n`` low at power-up while
-``tap_tck`` is stopped.
+The TAP registers take ``tap_trst_n`` without a synchroniser, as IEEE 1149.1
+asks. While the pin is low, ``tap_tdo`` is low and the BIST request is clear
+whether or not ``tap_tck`` runs. The controller follows ``tap_tms`` from the
+first rising edge of ``tap_tck`` after the release. ``tap_tms`` must be high
+while ``tap_trst_n`` rises, so the release needs no timing against
+``tap_tck``. The lanes' ``bist_run`` falls by the third ``core_clk`` edge
+after the pin falls. Integration must hold ``tap_trst_n`` low at power-up,
+and ``tap_tck`` need not run for it.
 
 Test access port
 ----------------

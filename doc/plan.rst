@@ -905,9 +905,13 @@ limit is in the metrics of a 2-PRB subband:
 Test
 ----
 
-Scan: every register has a synchronous reset or none, so full scan holds.
-Flops are swapped to scan flops after the floorplan and stitched by location
-after global placement, with chains within one clock. The lane has 8 chains.
+Scan: every register outside the TAP has a synchronous reset or none, so
+full scan holds there. The TAP registers that ``tap_trst_n`` clears reset
+asynchronously, as IEEE 1149.1 asks, and the kit has no scan flop with an
+asynchronous reset, so they stay off the chains. The TAP chain holds the
+synchronisers of the BIST status. Flops are swapped to scan flops after the
+floorplan and stitched by location after global placement, with chains within
+one clock. The lane has 8 chains.
 The top has 32 core chains, each through one north and one south lane chain of
 a column and a share of the top's flops, one decoder chain and one TAP chain.
 Clock gates take ``scan_en`` on their test enable.

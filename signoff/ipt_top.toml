@@ -73,6 +73,12 @@ reason = "the top's flops join the chains by location after global placement, an
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+to = ["u_tap.*"]
+reason = "IEEE 1149.1 asynchronous reset of the TAP registers; TMS is high while tap_trst_n rises, so every TAP register takes its reset value at the edges around the release, and the BIST request still leaves a TAP flop for its two-stage synchroniser into the core clock"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "dec_rst_n", "tap_trst_n"]
 reason = "each reset pin is asynchronous and enters through its own synchroniser"
@@ -114,3 +120,10 @@ from = ["scan_in"]
 to = ["g_lane[*].u_lane.scan_in"]
 modes = ["func", "bist"]
 reason = "scan data moves only in shift mode; in function and BIST scan_en is held at 0, so the lanes' first scan flops take their functional inputs and scan_in reaches no register"
+
+# EXTRA BENCHES
+# Tests added after release 1.0, whose bench files are locked.
+[[extra_bench]]
+top = "ipt_top_tap_reset_tb"
+files = ["tb/tb_util_pkg.sv", "tb/tb_tone_source.sv", "tb/tb_soft_source.sv", "tb/tb_report_monitor.sv", "tb/tb_tap_driver.sv", "tb/ipt_top_tap_reset_tb.sv"]
+plusargs = ["+test=stopped", "+test=release"]

@@ -193,9 +193,12 @@ if {$sdc_mode eq "flow"} {
 }
 
 # RESETS
-# Each reset pin is asynchronous and enters through its own synchroniser. The bound is the
-# functional period of the fastest clock that the reset reaches, in every mode, and hold is not
-# checked against a pin with no clock.
+# Each reset pin is asynchronous and enters through its own synchroniser. tap_trst_n also
+# clears the TAP registers at their asynchronous reset pins. The bound is the functional period
+# of the fastest clock that the reset reaches, in every mode, and hold is not checked against a
+# pin with no clock. At the TAP registers the bound stands in for recovery against tap_tck and
+# removal is not checked, because TMS is high while tap_trst_n rises, so every TAP register
+# takes its reset value at the edges around the release.
 set_max_delay -ignore_clock_latency 833 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports dec_rst_n]

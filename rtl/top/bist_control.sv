@@ -20,8 +20,9 @@ module bist_control (
     .q  (request_sync)
   );
 
-  // The TAP reset also reaches here through its own synchroniser, so that a
-  // BIST stops even while tap_tck is stopped.
+  // The TAP drops the request asynchronously at its reset, and the
+  // synchronised copy of that reset clears the run here as well, so a BIST
+  // stops without tap_tck.
   always_ff @(posedge clk) begin
     if (core_reset || core_tap_reset) begin
       lane_bist_run <= '0;

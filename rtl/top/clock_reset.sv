@@ -1,8 +1,7 @@
-// Root clock gate of the core domain and the reset synchronisers of all three domains.
+// Root clock gate of the core domain and the resets of all three domains.
 module clock_reset (
   input  logic core_clk,
   input  logic dec_clk,
-  input  logic tap_tck,
   input  logic core_rst_n,
   input  logic dec_rst_n,
   input  logic tap_trst_n,
@@ -15,7 +14,7 @@ module clock_reset (
   output logic core_started,     // core reset is over and the lanes have left it
   output logic dec_reset,
   output logic dec_core_reset,
-  output logic tck_reset,
+  output logic tck_reset,        // asynchronous, straight from tap_trst_n
   output logic core_tap_reset
 );
 
@@ -112,18 +111,11 @@ module clock_reset (
   );
 
   // TAP RESETS
-  // tap_trst_n also enters the core domain, so that it stops a BIST while
-  // tap_tck is stopped.
-  logic tck_rst_n_sync;
+  // The TAP takes the pin without a synchroniser, since its registers reset
+  // asynchronously. The core domain takes a synchronised copy.
   logic core_trst_n_sync;
 
-  ipt_sync u_tck_rst_sync (
-    .clk(tap_tck),
-    .d  (tap_trst_n),
-    .q  (tck_rst_n_sync)
-  );
-
-  assign tck_reset = ~tck_rst_n_sync;
+  assign tck_reset = ~tap_trst_n;
 
   ipt_sync u_trst_to_core (
     .clk(core_clk),

@@ -57,7 +57,6 @@ module ipt_top (
   clock_reset u_clock_reset (
     .core_clk      (core_clk),
     .dec_clk       (dec_clk),
-    .tap_tck       (tap_tck),
     .core_rst_n    (core_rst_n),
     .dec_rst_n     (dec_rst_n),
     .tap_trst_n    (tap_trst_n),

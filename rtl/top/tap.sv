@@ -1,7 +1,7 @@
 // IEEE 1149.1 test access port with the memory BIST registers.
 module tap (
   input  logic       tap_tck,
-  input  logic       tck_reset,
+  input  logic       tck_reset,          // tap_trst_n inverted, asynchronous
   input  logic       tap_tms,
   input  logic       tap_tdi,
   output logic       tap_tdo,
@@ -61,7 +61,11 @@ module tap (
     endcase
   end
 
-  always_ff @(posedge tap_tck) begin
+  // Unlike the rest of the design, every TAP register that the reset clears
+  // takes tap_trst_n asynchronously. IEEE 1149.1 asks for a reset without
+  // tap_tck, and for the controller to follow TMS from the first rising edge
+  // after the release.
+  always_ff @(posedge tap_tck or posedge tck_reset) begin
     if (tck_reset) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -73,8 +77,11 @@ module tap (
   logic [3:0] instruction;
   logic [3:0] instruction_shift;
 
-  always_ff @(posedge tap_tck) begin
-    if (tck_reset || state == TEST_LOGIC_RESET) begin
+  always_ff @(posedge tap_tck or posedge tck_reset) begin
+    if (tck_reset) begin
+      instruction <= IDCODE;
+      instruction_shift <= IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
       instruction_shift <= IDCODE;
     end else begin
@@ -107,8 +114,11 @@ module tap (
 
   assign all_done = &(done_sync | ~control[8:1]);
 
-  always_ff @(posedge tap_tck) begin
-    if (tck_reset || state == TEST_LOGIC_RESET) begin
+  always_ff @(posedge tap_tck or posedge tck_reset) begin
+    if (tck_reset) begin
+      control <= '0;
+      data_shift <= '0;
+    end else if (state == TEST_LOGIC_RESET) begin
       control <= '0;
       data_shift <= '0;
     end else begin
@@ -142,7 +152,7 @@ module tap (
 
   // The request leaves from flops of its own, so that the core domain's
   // synchronisers never see the AND of two bits that change together.
-  always_ff @(posedge tap_tck) begin
+  always_ff @(posedge tap_tck or posedge tck_reset) begin
     if (tck_reset) begin
       lane_bist_request <= '0;
     end else begin
@@ -151,7 +161,7 @@ module tap (
   end
 
   // TDO
-  always_ff @(negedge tap_tck) begin
+  always_ff @(negedge tap_tck or posedge tck_reset) begin
     if (tck_reset) begin
       tap_tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
