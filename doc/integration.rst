@@ -386,8 +386,10 @@ controller also reaches Test-Logic-Reset after five cycles with ``tap_tms``
 high. The specification sets no order between the three releases. The top
 bench raises ``tap_trst_n``, ``core_rst_n`` and ``dec_rst_n`` in that order
 after 24 core cycles with all three low. In mid-traffic it holds a core reset
-for 24 core cycles and a decoder reset for at least 16 decoder cycles, and
-shorter pulses were not simulated.
+for 24 core cycles and a decoder reset for at least 16 decoder cycles. The
+core reset bench (``ipt_top_core_reset_tb``) also pulses ``core_rst_n`` for 3
+and 8 core cycles at six points of a two-PRB slot. Shorter decoder reset
+pulses were not simulated.
 
 Scan
 ----

@@ -127,3 +127,8 @@ reason = "scan data moves only in shift mode; in function and BIST scan_en is he
 top = "ipt_top_tap_reset_tb"
 files = ["tb/tb_util_pkg.sv", "tb/tb_tone_source.sv", "tb/tb_soft_source.sv", "tb/tb_report_monitor.sv", "tb/tb_tap_driver.sv", "tb/ipt_top_tap_reset_tb.sv"]
 plusargs = ["+test=stopped", "+test=release"]
+
+[[extra_bench]]
+top = "ipt_top_core_reset_tb"
+files = ["tb/tb_util_pkg.sv", "tb/tb_tone_source.sv", "tb/tb_soft_source.sv", "tb/tb_report_monitor.sv", "tb/tb_tap_driver.sv", "tb/ipt_top_core_reset_tb.sv"]
+plusargs = ["+offsets=572,577,6,5761 +low=3 +dec_ratio=1", "+offsets=3457,692 +low=8 +dec_ratio=1"]

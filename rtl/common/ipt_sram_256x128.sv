@@ -1,6 +1,7 @@
 // One 256x128 single-port SRAM with its BIST multiplexer.
 module ipt_sram_256x128 (
   input  logic         clk,
+  input  logic         rst,       // lane reset, read by the enable check alone
 
   // FUNCTION PORT
   input  logic         ce,
@@ -48,11 +49,13 @@ module ipt_sram_256x128 (
 
   // ENABLE RULE
   // A function read must have its data taken in the next cycle. BIST compares
-  // every word that it reads, so its reads always count as used.
+  // every word that it reads, so its reads always count as used. A read
+  // issued in a cycle in which the lane reset is asserted is exempt, because
+  // that reset clears the register that would take its data.
   logic function_read_pending;
 
   always_ff @(posedge clk) begin
-    function_read_pending <= ce & ~we & ~bist_owned;
+    function_read_pending <= ce & ~we & ~bist_owned & ~rst;
   end
 
   always_ff @(posedge clk) begin

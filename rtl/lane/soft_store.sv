@@ -145,6 +145,7 @@ module soft_store (
   for (genvar i = 0; i < 6; i++) begin : g_sram
     ipt_sram_256x128 u_sram (
       .clk      (clk),
+      .rst      (rst),
       .ce       (sram_ce[i]),
       .we       (sram_we[i]),
       .addr     (sram_addr[i]),

@@ -591,6 +591,7 @@ module state_store (
   for (genvar k = 0; k < 4; k++) begin : g_sram
     ipt_sram_256x128 u_sram (
       .clk      (clk),
+      .rst      (rst),
       .ce       (sram_ce),
       .we       (sram_we),
       .addr     (sram_addr),
