@@ -810,8 +810,9 @@ Memory BIST
 Each lane runs March C- on its ten SRAMs one at a time, in SRAM order (soft 0
 to 5, then state 0 to 3), at the core clock, with data patterns all zeros and
 all ones. ``bist_fail`` is set on the first mismatch and held. At the end of a
-BIST, and when ``bist_run`` falls before the end, every fresh bit is set and the
-soft symbols held are voided. These voids do not set ``void_seen``.
+BIST, and when ``bist_run`` falls before the end, every fresh bit is set and a
+PRB state held in the lane is dropped, so every PRB is initial at its next
+use. The soft symbols held are voided. These voids do not set ``void_seen``.
 Which of a slot's filled symbols the lanes hold at that point is not defined,
 so a BIST may void any leading run of them. The lane's metric copies and held
 requests keep their count and order through a BIST, so every copy is still

@@ -911,6 +911,32 @@ def slot_cases():
     case.bist[171] = 0x01
     cases[case.name] = case
 
+    # A BIST of lane 0 while its banks hold the first PRBs of slot 175, whose
+    # configuration beat alone has reached the lane. The lane bench runs it
+    # once slot 174's copy is read, and sends slot 175's soft symbols and
+    # tones after it. Every PRB of slot 175 starts from initial state.
+    for name, prbs in (("bist_held_config", 3), ("bist_held_config_one_prb", 1)):
+        case = Scenario(name)
+        case.add_slot(case.config(prbs, 0, 173, restart=True), 14 * 12 * prbs, lambda prb: 5 + prb)
+        case.add_slot(case.config(prbs, 0, 174), 14 * 12 * prbs, lambda prb: 6 - prb)
+        case.add_slot(case.config(prbs, 0, 175, p_init=2.0), 14 * 12 * prbs, lambda prb: 2 + prb)
+        case.bist[(175, 0, 0)] = 0x01
+        cases[case.name] = case
+
+    # A BIST of lane 0 inside slot 177, after soft symbols 0 to 9 are filled,
+    # once the lane has drained the tones sent before it. The one-PRB case
+    # stops at the start of symbol 9, and the three-PRB case at tone 5 of
+    # PRB 1 in symbol 9, so the banks hold the PRB in progress and the next.
+    # The BIST voids soft symbol 9 and the PRBs restart from initial state
+    # at their next tone. Slot 178 follows without restart.
+    for name, prbs, beats in (("bist_inside_slot", 1, 9 * 12), ("bist_inside_prb", 3, 9 * 36 + 17)):
+        case = Scenario(name)
+        case.add_slot(case.config(prbs, 0, 176), 14 * 12 * prbs, lambda prb: 5 - prb)
+        case.add_slot(case.config(prbs, 0, 177), 14 * 12 * prbs, lambda prb: 6 - prb)
+        case.add_slot(case.config(prbs, 0, 178), 14 * 12 * prbs, lambda prb: 3)
+        case.bist[(177, beats, 10)] = 0x01
+        cases[case.name] = case
+
     # sustained workloads, which end inside their slot
     case = Scenario("full_load")
     case.add_slot(case.config(273, 0, 0, inr_db=20.0), 3 * 3276, lambda prb: 3, inr_db=20.0)

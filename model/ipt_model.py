@@ -555,9 +555,13 @@ def run(tone_beats, soft_slots, bist=None):
     """Runs a case from reset. Returns report beats, lane streams and lane metric beats.
 
     bist maps a slot number to a lane mask: a memory BIST of those lanes
-    ends before the slot's configuration beat reaches them, so they start
-    the slot from initial state. The headers that report the BIST follow
-    the bench's timing and are left to it.
+    ends before the slot's first tone reaches them, so they start the slot
+    from initial state. A key (slot, beats, filled) stands for a BIST that
+    ends after the slot's first beats data beats, once soft symbols 0 to
+    filled - 1 of the slot have been filled: the lanes void the symbols of
+    these that they have not freed, and every PRB is initial at its next
+    use. The headers that report the BIST follow the bench's timing and are
+    left to it.
     """
     bist = bist or {}
     slots, lane_tone_streams = split_tone_stream(tone_beats)
@@ -596,12 +600,26 @@ def run(tone_beats, soft_slots, bist=None):
             for lane in lanes:
                 lane.restart()
 
+        # BISTs inside the slot
+        stops = {key[1]: (key[2], mask) for key, mask in bist.items()
+                 if isinstance(key, tuple) and key[0] == config.slot}
+        voided = set()
+
         # Tones in stream order
         processed = 0
-        for symbol, lane, tone, value in slot.beats:
+        per_symbol = TONES_PER_PRB * config.prb_count
+        for index, (symbol, lane, tone, value) in enumerate(slot.beats):
+            if index in stops:
+                filled, mask = stops[index]
+                for held in lanes:
+                    if mask >> held.index & 1:
+                        held.restart()
+                        voided.update((held.index, number) for number in range(index // per_symbol, filled))
             words = slot.symbols[symbol]
             if words is None:
                 break
+            if (lane, symbol) in voided:
+                words = "void"
             lanes[lane].process_tone(config, words, tone, value)
             processed += 1
         ended = slot.short or len(slot.beats) == config.data_beats()

@@ -73,3 +73,14 @@ reason = "the front state register holds only its enumerated codes, and the defa
 module = "state_store"
 text = ["default: begin"]
 reason = "the engine state register holds only its fourteen enumerated codes, and the default arm only sends any other code back to idle"
+
+# EXTRA BENCHES
+# Tests added after release 1.0, whose bench files are locked.
+[[extra_bench]]
+top = "ipt_lane_bist_state_tb"
+files = ["tb/tb_util_pkg.sv", "tb/ipt_lane_bist_state_tb.sv"]
+plusargs = ["+case=bist_held_config +bist_slot=2",
+            "+case=bist_held_config_one_prb +bist_slot=2",
+            "+case=bist_inside_slot +bist_slot=1 +bist_beats=108 +bist_symbols=10",
+            "+case=bist_inside_prb +bist_slot=1 +bist_beats=341 +bist_symbols=10",
+            "+case=bist_inside_prb +bist_slot=1 +bist_beats=341 +bist_symbols=10 +bist_stop=3000"]

@@ -89,13 +89,14 @@ module state_store (
   // FRESH BITS
   logic [35:0] fresh;
   logic        store_done;
+  logic        store_kept;   // a write-back whose bank was not dropped
   logic [5:0]  store_prb;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 36; p++) begin
       if (rst || fresh_set) begin
         fresh[p] <= 1'b1;
-      end else if (store_done && store_prb == 6'(p)) begin
+      end else if (store_kept && store_prb == 6'(p)) begin
         fresh[p] <= 1'b0;
       end
     end
@@ -157,18 +158,46 @@ module state_store (
   logic        load_fresh;
   logic [5:0]  next_prefetch;
   logic [3:0]  prefetch_symbol;
+  logic [1:0]  bank_dropped;   // held state older than the last fresh set
+  logic        renew_hit [2];
+  logic        discard [2];
+  logic        renew_start;
 
   assign active_hit = bank_state[active_bank] == BANK_ACTIVE && bank_prb[active_bank] == want_prb;
 
   for (genvar b = 0; b < 2; b++) begin : g_hit
-    assign ready_hit[b] = bank_state[b] == BANK_READY && bank_prb[b] == want_prb;
+    assign ready_hit[b] = bank_state[b] == BANK_READY && bank_prb[b] == want_prb && !bank_dropped[b];
   end
 
   // A tone on the next PRB starts in the same cycle as the flip to its bank.
   assign flip = want_valid & ~active_hit & ~ending & (ready_hit[0] | ready_hit[1]);
   assign flip_bank = ready_hit[1];
-  assign go = want_valid & active_hit | flip;
+  assign go = want_valid & active_hit & ~bank_dropped[active_bank] | flip;
   assign go_bank = active_hit ? active_bank : flip_bank;
+
+  // DROPPED BANKS
+  // Setting the fresh bits, at a BIST end, drops the state that the banks
+  // hold or are loading. A dropped bank keeps its PRB and its place in the
+  // prefetch order, takes the initial state when a tone wants its PRB, and is
+  // released without a write-back, so an unused PRB stays fresh.
+  for (genvar b = 0; b < 2; b++) begin : g_dropped
+    assign renew_hit[b] = want_valid && bank_dropped[b] && !bank_pending[b] && bank_prb[b] == want_prb &&
+                          (bank_state[b] == BANK_READY || bank_state[b] == BANK_ACTIVE);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst) begin
+        bank_dropped[b] <= 1'b0;
+      end else if (fresh_set && bank_state[b] != BANK_EMPTY) begin
+        bank_dropped[b] <= 1'b1;
+      end else if (bank_state[b] == BANK_EMPTY || (fill_grant && fill_init && fill_bank == 1'(b))) begin
+        bank_dropped[b] <= 1'b0;
+      end
+    end
+  end
+
+  assign store_kept = store_done & ~bank_dropped[store_bank];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,9 +216,9 @@ module state_store (
           bank_state[b] <= BANK_EMPTY;
         end else if (load_start && load_target == 1'(b)) begin
           bank_state[b] <= BANK_LOADING;
-        end else if (load_finished && finished_bank == 1'(b)) begin
+        end else if (load_finished && finished_bank == 1'(b) && bank_state[b] == BANK_LOADING) begin
           bank_state[b] <= BANK_READY;
-        end else if (store_done && store_bank == 1'(b)) begin
+        end else if ((store_done && store_bank == 1'(b)) || discard[b]) begin
           bank_state[b] <= BANK_EMPTY;
         end
       end
@@ -268,15 +297,31 @@ module state_store (
   logic [127:0]  capture [4];
 
   for (genvar b = 0; b < 2; b++) begin : g_store_ready
-    assign store_ready[b] = bank_state[b] == BANK_RELEASED && !bank_pending[b];
+    assign store_ready[b] = bank_state[b] == BANK_RELEASED && !bank_pending[b] && !bank_dropped[b];
+    assign discard[b] = bank_state[b] == BANK_RELEASED && !bank_pending[b] && bank_dropped[b] &&
+                        engine == ENGINE_IDLE;
   end
 
+  // The fresh bit of the next prefetch is registered, so no load starts in
+  // the two cycles after the fresh bits are set.
+  logic fresh_settle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_settle <= 1'b0;
+    end else begin
+      fresh_settle <= fresh_set;
+    end
+  end
+
+  assign renew_start = engine == ENGINE_IDLE && (renew_hit[0] || renew_hit[1]);
   assign step_next = engine_step + 3'd1;
   assign sweep_prb = {sweep_pair, sweep_half};
   assign sweep_start = ending && engine == ENGINE_IDLE && !store_ready[0] && !store_ready[1] &&
                        bank_state[0] == BANK_EMPTY && bank_state[1] == BANK_EMPTY &&
                        !buffer_full[buffer_pointer];
-  assign load_start = engine == ENGINE_IDLE && !store_ready[0] && !store_ready[1] && load_wanted;
+  assign load_start = engine == ENGINE_IDLE && !store_ready[0] && !store_ready[1] && !renew_start &&
+                      !fresh_set && !fresh_settle && load_wanted;
 
   assign store_bank = engine_bank;
   assign store_j = step_j;
@@ -328,7 +373,10 @@ module state_store (
           sweep_pair <= '0;
           sweep_half <= 1'b0;
           sweep_j <= 1'b0;
-          if (store_ready[0] || store_ready[1]) begin
+          if (renew_start) begin
+            engine <= ENGINE_INIT;
+            engine_bank <= renew_hit[1];
+          end else if (store_ready[0] || store_ready[1]) begin
             engine <= ENGINE_STORE_SELECT;
             engine_bank <= ~store_ready[0];
             engine_prb <= store_ready[0] ? bank_prb[0] : bank_prb[1];
