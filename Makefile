@@ -53,7 +53,7 @@ LANE_PLACE_FILES := $(addprefix flow/ipt_lane/,config.mk macros.tcl pdn.tcl pins
 LANE_TREE_FILES := flow/ipt_lane/layout.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_leaves.tcl flow/common/hold_eco.tcl flow/common/final_timing.tcl
 TOP_PLACE_FILES := $(addprefix flow/ipt_top/,config.mk macros.tcl pdn.tcl pins.tcl regions.tcl release_regions.tcl place_repair.tcl scan_stitch.tcl) \
   $(addprefix flow/common/,scan_swap.tcl scan_lib.tcl)
-TOP_TREE_FILES := flow/ipt_top/layout.mk flow/ipt_top/clock_tree.tcl flow/ipt_top/port_eco.tcl flow/ipt_top/final_layers.tcl flow/common/final_timing.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_TREE_FILES := flow/ipt_top/layout.mk flow/ipt_top/clock_tree.tcl flow/ipt_top/port_eco.tcl flow/ipt_top/shift_trim.tcl flow/ipt_top/final_layers.tcl flow/common/final_timing.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
 
 # Stages are remade when the content of their inputs changes, not their dates: a stamp holds
 # the inputs' checksums and is rewritten only when they change, so a new checkout of the same
@@ -168,11 +168,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-tree.sum
 
 # The routed top then gets a setup ECO on its port paths (flow/ipt_top/port_eco.tcl): swaps by
 # threshold voltage, then hold buffers taken out where the fast corner's hold allows, and cells
-# on output paths slowed where their hold at SS against the partner needs it.
+# on output paths slowed where their hold at SS against the partner needs it. Hold buffers that
+# the shift links no longer need are then taken out the same way (flow/ipt_top/shift_trim.tcl).
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(top_orfs) route
 	$(call top_port_eco)
+	$(call top_shift_trim)
+
+top_shift_trim = ECO_SETUP_MARGIN=5 ECO_TRIM_HOLD_MARGIN=10 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ipt_top/shift_trim.tcl > $(TOP)/shift_trim.log 2>&1 || (tail -20 $(TOP)/shift_trim.log; exit 1); \
+	  grep "shift trim:" $(TOP)/shift_trim.log
 
 top_port_eco = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=16 ECO_TRIM_HOLD_MARGIN=10 ECO_OUTPUT_HOLD_MARGIN=8 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ipt_top/port_eco.tcl > $(TOP)/port_eco.log 2>&1 || (tail -20 $(TOP)/port_eco.log; exit 1); \
