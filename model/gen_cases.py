@@ -937,6 +937,32 @@ def slot_cases():
         case.bist[(177, beats, 10)] = 0x01
         cases[case.name] = case
 
+    # A BIST of every lane while their banks hold the first two PRBs of slot
+    # 185, whose configuration beat alone has reached the lanes. Slot 184
+    # left state in those PRBs, so a lane that kept the banks' state through
+    # the BIST moves the picks. The top bench runs the BIST once slot 184's
+    # report has left, and holds slot 185's soft slot back until it has
+    # stopped, so the voids of slot 184's later symbols are reported with 185.
+    case = Scenario("bist_held_full_band")
+    case.add_slot(case.config(273, 0, 184, inr_db=25.0), 192, by_subband(4, 2), soft_length=1)
+    case.add_slot(case.config(273, 0, 185, inr_db=25.0), 192, by_subband(4, 5), soft_length=1)
+    case.add_slot(case.config(1, 0, 186), 0, lambda prb: 1, soft=False)
+    case.bist[(185, 0, 0)] = 0xFF
+    case.late_voids[184] = 185
+    cases[case.name] = case
+
+    # The same slots with the BIST after 18 tones of every lane in slot 185,
+    # once its soft symbol is filled, so that each lane holds PRB 1 active
+    # and PRB 2 ready. The BIST voids the symbol, and PRB 1 takes its last six
+    # tones from initial state.
+    case = Scenario("bist_inside_full_band")
+    case.add_slot(case.config(273, 0, 184, inr_db=25.0), 192, by_subband(4, 2), soft_length=1)
+    case.add_slot(case.config(273, 0, 185, inr_db=45.0), 192, by_subband(4, 5), soft_length=1)
+    case.add_slot(case.config(1, 0, 186), 0, lambda prb: 1, soft=False)
+    case.bist[(185, 8 * 18, 1)] = 0xFF
+    case.late_voids[184] = 185
+    cases[case.name] = case
+
     # sustained workloads, which end inside their slot
     case = Scenario("full_load")
     case.add_slot(case.config(273, 0, 0, inr_db=20.0), 3 * 3276, lambda prb: 3, inr_db=20.0)

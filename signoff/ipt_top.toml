@@ -132,3 +132,8 @@ plusargs = ["+test=stopped", "+test=release"]
 top = "ipt_top_core_reset_tb"
 files = ["tb/tb_util_pkg.sv", "tb/tb_tone_source.sv", "tb/tb_soft_source.sv", "tb/tb_report_monitor.sv", "tb/tb_tap_driver.sv", "tb/ipt_top_core_reset_tb.sv"]
 plusargs = ["+offsets=572,577,6,5761 +low=3 +dec_ratio=1", "+offsets=3457,692 +low=8 +dec_ratio=1"]
+
+[[extra_bench]]
+top = "ipt_top_bist_state_tb"
+files = ["tb/tb_util_pkg.sv", "tb/tb_soft_source.sv", "tb/tb_report_monitor.sv", "tb/tb_tap_driver.sv", "tb/ipt_top_bist_state_tb.sv"]
+plusargs = ["+case=bist_held_full_band", "+case=bist_inside_full_band +bist_beats=144 +bist_symbols=1"]
