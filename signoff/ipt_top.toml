@@ -80,8 +80,8 @@ reason = "IEEE 1149.1 asynchronous reset of the TAP registers; TMS is high while
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "dec_rst_n", "tap_trst_n"]
-reason = "each reset pin is asynchronous and enters through its own synchroniser"
+from = ["core_rst_n", "dec_rst_n"]
+reason = "each of these reset pins is asynchronous and enters through its own synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -193,12 +193,12 @@ if {$sdc_mode eq "flow"} {
 }
 
 # RESETS
-# Each reset pin is asynchronous and enters through its own synchroniser. tap_trst_n also
-# clears the TAP registers at their asynchronous reset pins. The bound is the functional period
-# of the fastest clock that the reset reaches, in every mode, and hold is not checked against a
-# pin with no clock. At the TAP registers the bound stands in for recovery against tap_tck and
-# removal is not checked, because TMS is high while tap_trst_n rises, so every TAP register
-# takes its reset value at the edges around the release.
+# core_rst_n and dec_rst_n are asynchronous and enter through their own synchronisers. The
+# bound is the functional period of the fastest clock that the reset reaches, in every mode, and
+# hold is not checked against a pin with no clock. tap_trst_n clears the TAP registers at their
+# asynchronous reset pins. There the bound stands in for recovery against tap_tck and removal is
+# not checked, because TMS is high while tap_trst_n rises, so every TAP register takes its reset
+# value at the edges around the release.
 set_max_delay -ignore_clock_latency 833 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports dec_rst_n]
@@ -217,7 +217,7 @@ set_false_path -hold -from [get_clocks dec_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks dec_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dec_clk]
 
-# MBIST_CTRL and the TAP reset reach the core through synchronisers, and MBIST_STATUS returns to
+# MBIST_CTRL reaches the core through synchronisers, and MBIST_STATUS returns to
 # the TAP through its own. Each carries a level that is held for many cycles of either clock.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks tap_tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]

@@ -3,7 +3,6 @@ module bist_control (
   input  logic       core_clk,            // ungated, for the synchroniser
   input  logic       clk,                 // root clock
   input  logic       core_reset,
-  input  logic       core_tap_reset,      // tap_trst_n synchronised into the core clock
   input  logic [7:0] lane_bist_request,   // tck domain
   output logic [7:0] lane_bist_run,
   output logic       bist_active,
@@ -20,11 +19,10 @@ module bist_control (
     .q  (request_sync)
   );
 
-  // The TAP drops the request asynchronously at its reset, and the
-  // synchronised copy of that reset clears the run here as well, so a BIST
-  // stops without tap_tck.
+  // The TAP drops the request asynchronously at its reset, so a BIST stops
+  // without tap_tck.
   always_ff @(posedge clk) begin
-    if (core_reset || core_tap_reset) begin
+    if (core_reset) begin
       lane_bist_run <= '0;
     end else begin
       lane_bist_run <= request_sync;
@@ -44,6 +42,6 @@ module bist_control (
   end
 
   assign state_lost_event = bist_active ^ active_q;
-  assign pending = ((|request_sync) & ~core_tap_reset) | bist_active | active_q;
+  assign pending = (|request_sync) | bist_active | active_q;
 
 endmodule

@@ -14,8 +14,7 @@ module clock_reset (
   output logic core_started,     // core reset is over and the lanes have left it
   output logic dec_reset,
   output logic dec_core_reset,
-  output logic tck_reset,        // asynchronous, straight from tap_trst_n
-  output logic core_tap_reset
+  output logic tck_reset         // asynchronous, straight from tap_trst_n
 );
 
   // CORE RESET
@@ -110,19 +109,9 @@ module clock_reset (
     .q  (dec_core_reset)
   );
 
-  // TAP RESETS
+  // TAP RESET
   // The TAP takes the pin without a synchroniser, since its registers reset
-  // asynchronously. The core domain takes a synchronised copy.
-  logic core_trst_n_sync;
-
+  // asynchronously.
   assign tck_reset = ~tap_trst_n;
-
-  ipt_sync u_trst_to_core (
-    .clk(core_clk),
-    .d  (tap_trst_n),
-    .q  (core_trst_n_sync)
-  );
-
-  assign core_tap_reset = ~core_trst_n_sync;
 
 endmodule

@@ -50,7 +50,6 @@ module ipt_top (
   logic dec_reset;
   logic dec_core_reset;
   logic tck_reset;
-  logic core_tap_reset;
   logic work_pending;
   logic head_reset_q;
 
@@ -69,8 +68,7 @@ module ipt_top (
     .core_started  (core_started),
     .dec_reset     (dec_reset),
     .dec_core_reset(dec_core_reset),
-    .tck_reset     (tck_reset),
-    .core_tap_reset(core_tap_reset)
+    .tck_reset     (tck_reset)
   );
 
   // The clock unit sits at the clock root in the middle of the die. The reset
@@ -303,7 +301,6 @@ module ipt_top (
     .core_clk         (core_clk),
     .clk              (root_clk),
     .core_reset       (head_reset_q),
-    .core_tap_reset   (core_tap_reset),
     .lane_bist_request(lane_bist_request),
     .lane_bist_run    (fwd_bist_run[0]),
     .bist_active      (bist_active),
