@@ -238,6 +238,75 @@ if {[llength $trimmed]} {
   read_spef $spef
 }
 
+# HOLD WINDOW
+# An input path can miss setup at the slow corner and hold at the fast one together, when the
+# capturing register's clock reaches it late at the fast corner against the partner offset:
+# report_ready to report_valid read -1.18 ps of setup and -0.13 ps of hold on the first layout
+# of the repaired RTL, so neither the swaps nor the trim could act. On such a path the hold
+# buffers take their SLVT twins, which give more fast-corner delay for each ps of slow-corner
+# delay (0.59 against 0.49 for BUFx4), and the hold that they give up comes back through SLVT
+# buffers put in front of the register, one at a time, each placed and routed before the next,
+# while setup stays above its margin.
+proc route_again {nets} {
+  detailed_placement
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::spef
+  read_spef $::spef
+}
+set window_ends {}
+foreach end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+    -group_path_count 50 -endpoint_path_count 1 -to $own_clocks] {
+  set endpoint [get_property $end endpoint]
+  if {[get_property $endpoint is_port]} continue
+  set endpoint [get_full_name $endpoint]
+  if {[worst min fast -to $endpoint] >= $hold_margin} continue
+  lappend window_ends $endpoint
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match "hold*" [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF.*)_ASAP7_75t_(R|L)$} $master -> base]} continue
+    replace_cell [get_cells [list [$inst getName]]] ${base}_ASAP7_75t_SL
+    puts "port eco: window [$inst getName] $master ${base}_ASAP7_75t_SL on the path to $endpoint"
+  }
+}
+puts "port eco: [llength $window_ends] endpoints miss setup and hold together"
+remove_fillers
+foreach endpoint $window_ends {
+  for {set added 0} {$added < 6 && [worst min fast -to $endpoint] < $hold_margin} {incr added} {
+    puts [format "port eco: window %s setup %.2f ps (slow), hold %.2f ps (fast)" $endpoint \
+      [worst max slow -to $endpoint] [worst min fast -to $endpoint]]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [list $endpoint]] \
+      -buffer_name hold_window]
+    set nets [list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]]
+    route_again $nets
+    if {[worst max slow -to $endpoint] < $setup_margin} {
+      set name [$buffer getName]
+      remove_buffers [list $name]
+      set split [string last "/" $endpoint]
+      set register [$block findInst [string range $endpoint 0 [expr {$split - 1}]]]
+      route_again [list [[$register findITerm [string range $endpoint [expr {$split + 1}] end]] getNet]]
+      puts "port eco: window $name taken back, setup under the margin"
+      break
+    }
+    puts "port eco: window [$buffer getName] in front of $endpoint"
+  }
+  puts [format "port eco: window %s setup %.2f ps (slow), hold %.2f ps (fast)" $endpoint \
+    [worst max slow -to $endpoint] [worst min fast -to $endpoint]]
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
 # OUTPUT HOLD AT SS
 # The flow's constraints time port hold at the fast corner alone (the top's constraints,
 # section TONE STREAM AND REPORT), but the partner's registers take the outputs 650 ps after
