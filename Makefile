@@ -374,7 +374,7 @@ ci-floorplan: floorplan-check vt-share
 	$(call must_fail,$(MAKE) --no-print-directory vt-share-bad,FAIL  ipt_lane  SLVT)
 	$(call must_fail,$(MAKE) --no-print-directory floorplan-check-bad,ipt_lane: .* passed$(comma) [1-9][0-9]* failed)
 
-ci-gate: flow-gate flow-gate-bad scan-enable scan-enable-bad
+ci-gate: flow-gate flow-gate-bad scan-enable scan-enable-bad mutant-proofs mutant-proofs-bad
 
 ci-equivalence:
 	$(MAKE) --no-print-directory -j 3 lane-equivalence top-equivalence equivalence-bad EQ_THREADS=$$(( ($(THREADS) + 2) / 3 ))
