@@ -88,8 +88,14 @@ $(LANE_RESULTS)/2_floorplan.odb: $(STAMPS)/lane-floorplan.sum
 	$(call start_layout,ipt_lane,$(LANE)/synth/ipt_lane.v,constraints/ipt_lane/flow.sdc)
 	$(call locked,ipt_lane) $(call orfs,ipt_lane) floorplan
 
+# Each stage of the layout tool's own make starts from the database that this Makefile's rule
+# for the stage before has made, which is marked old. Its own dependencies on the lane's views
+# go by date, so a lane rebuilt with the same content would otherwise start the top again from
+# synthesis, past this Makefile's ECO stages.
+stage_input = -o $(CURDIR)/$(1)/$(2).odb -o $(CURDIR)/$(1)/$(2).sdc
+
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
-	$(call locked,ipt_lane) $(call orfs,ipt_lane) place
+	$(call locked,ipt_lane) $(call orfs,ipt_lane) $(call stage_input,$(LANE_RESULTS),2_floorplan) place
 
 $(LANE)/placed.def: $(LANE_RESULTS)/3_place.odb flow/common/write_def.tcl
 	LAYOUT_DB=3_place.odb LAYOUT_DEF=$(CURDIR)/$@ $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl > $(LANE)/write_def.log
@@ -102,13 +108,13 @@ lane-final: $(LANE)/final.def $(LANE)/final.gds
 STAMP_lane-tree = $(LANE_TREE_FILES) tools/tools.mk
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane-tree.sum
 	rm -f $(LANE_RESULTS)/4_* $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
-	$(call locked,ipt_lane) $(call orfs,ipt_lane) cts
+	$(call locked,ipt_lane) $(call orfs,ipt_lane) $(call stage_input,$(LANE_RESULTS),3_place) cts
 
 # The routed lane then gets its wire-bound clock leaves split (flow/common/clock_leaves.tcl) and
 # a hold ECO (flow/common/hold_eco.tcl), each with extracted parasitics.
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
 	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
-	$(call locked,ipt_lane) $(call orfs,ipt_lane) route
+	$(call locked,ipt_lane) $(call orfs,ipt_lane) $(call stage_input,$(LANE_RESULTS),4_cts) route
 	ECO_LEAF_WIRE_SLEW=15 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_leaves.tcl > $(LANE)/clock_leaves.log 2>&1 || (tail -20 $(LANE)/clock_leaves.log; exit 1)
 	grep "clock leaves:" $(LANE)/clock_leaves.log
@@ -118,7 +124,7 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	rm -f $(LANE_RESULTS)/6_*
-	$(call locked,ipt_lane) $(call orfs,ipt_lane) finish
+	$(call locked,ipt_lane) $(call orfs,ipt_lane) $(call stage_input,$(LANE_RESULTS),5_route) finish
 
 $(LANE)/final.gds: $(LANE_RESULTS)/6_final.gds
 	cp $< $@
@@ -152,7 +158,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/top-floorplan.sum
 	$(top_orfs) floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
-	$(top_orfs) place
+	$(top_orfs) $(call stage_input,$(TOP_RESULTS),2_floorplan) place
 
 $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb flow/common/write_def.tcl
 	LAYOUT_DB=3_place.odb LAYOUT_DEF=$(CURDIR)/$@ $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl > $(TOP)/write_def.log
@@ -164,7 +170,7 @@ top-final: $(TOP)/final.def $(TOP)/final.gds
 STAMP_top-tree = $(TOP_TREE_FILES) tools/tools.mk
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-tree.sum
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	$(top_orfs) cts
+	$(top_orfs) $(call stage_input,$(TOP_RESULTS),3_place) cts
 
 # The routed top then gets a setup ECO on its port paths (flow/ipt_top/port_eco.tcl): swaps by
 # threshold voltage, then hold buffers taken out where the fast corner's hold allows, and cells
@@ -172,7 +178,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-tree.sum
 # the shift links no longer need are then taken out the same way (flow/ipt_top/shift_trim.tcl).
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	$(top_orfs) route
+	$(top_orfs) $(call stage_input,$(TOP_RESULTS),4_cts) route
 	$(call top_port_eco)
 	$(call top_shift_trim)
 
@@ -186,7 +192,7 @@ top_port_eco = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=16 ECO_TRIM_HOLD_MARGIN=10 ECO
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE)/final.gds
 	rm -f $(TOP_RESULTS)/6_*
-	$(top_orfs) finish
+	$(top_orfs) $(call stage_input,$(TOP_RESULTS),5_route) finish
 
 $(TOP)/final.gds: $(TOP_RESULTS)/6_final.gds
 	cp $< $@
