@@ -73,7 +73,8 @@ First review
      - high
      - ``tap_trst_n`` resets the TAP registers asynchronously, and the BIST
        request enters the core clock through a synchroniser; after a BIST
-       every fresh bit is set, soft symbols voided, ``state_lost`` reported;
+       every fresh bit is set and the PRB state that a bank holds dropped,
+       soft symbols voided, ``state_lost`` reported;
        the metric copies and requests keep their count and order, so a
        readout that meets a BIST goes on and every later slot reads its own
        copies
@@ -87,7 +88,11 @@ First review
        while soft words wait in its write buffer, and the words must still
        reach the SRAM; then a BIST of lane 7 during a metric readout,
        followed by a slot checked against the model), lane bench
-       ``+test=bist``
+       ``+test=bist``, the lane's BIST state bench
+       ``ipt_lane_bist_state_tb`` (a configuration held across a BIST, and
+       a slot stopped at the start of symbol 9 and inside PRB 1, with a full
+       and an early-stopped BIST) and the top's (``ipt_top_bist_state_tb``,
+       the same across all eight lanes through the TAP)
    * - L3
      - a decoder reset alone resets one side of the Gray-coded FIFO
      - high
