@@ -63,7 +63,10 @@ First review
      - every clock gate enable ORed with its domain's reset; the core reset
        is held 16 cycles after release
      - top bench ``+test=reset_core``, followed by the full-band case
-       ``full_band_ties`` from the initial state; the four-state
+       ``full_band_ties`` from the initial state; the core reset bench
+       ``ipt_top_core_reset_tb`` (3 and 8 cycle pulses at six points of a
+       queued two-PRB slot, with the SRAM wrappers' read check on through
+       the reset); the four-state
        power-up of the netlists in ``make gatesim`` (target
        ``powerup-x``), where every control output must be known after
        reset
