@@ -10,26 +10,29 @@ merged in), the routed netlist, DEF, SPEF and SDC of the top, and for the
 lane also its LEF and Liberty at SS, TT and FF. The top itself has no LEF
 and no Liberty view.
 
-Both levels are signed off: the closing run (``signoff-close``, one ``make
-signoff`` from a fresh clone) gives SIGNOFF PASS at the lane, on
-lane-route-9, and at the top, on top-route-16, and both release runs
-(``release-lane``, ``release-top``) pass too; release 1.0 is commit 28bc504. The open items that bear on
-integration are listed at the end.
+Release 1.0 is commit 28bc504, and it was signed off at both levels. Its
+closing run (``signoff-close``, one ``make signoff`` from a fresh clone) gave
+SIGNOFF PASS at the lane, on lane-route-9, and at the top, on top-route-16,
+and both release runs (``release-lane``, ``release-top``) passed too. The RTL
+has since been repaired in three places (run record "RTL repairs after
+release 1.0"), and both levels were laid out again as lane-route-10 and
+top-route-19. These notes describe those two layouts. On them the sign-off
+gives SIGNOFF PASS at the lane and SIGNOFF OPEN at the top (run
+signoff-repair), where 28 checks pass and the mutant check is open, so the
+repaired top is not signed off. The open items that bear on integration
+are listed at the end.
 
 These notes give what the views do not show. Beat layouts, field meanings and
 the outcome of every error are in the interface specification, and the
 derivations of the floorplan, clocking and budgets are in the plan. Figures
 name the run that made them, as listed in the run table in ``runs/``.
-Outlines and pin positions were read from the hand-off DEF of top-route-12
-and the LEF of lane-route-8. The final top, top-route-16, was synthesized
-and placed again, and its pin positions within each group were not compared
-with top-route-12's; the lane's placement is lane-route-8's. Against the
-views of top-route-11, the tone
-pins and ``core_rst_n`` moved 0.672 um south, the report pins 0.864 um
-south, and the soft-symbol pins were placed in another order within their
-span. The clock, TAP, scan and other reset pins did not move. In the lane's
-LEF the scan pins and ``tone_data`` moved east along the south edge, and the
-outline, ``clk`` and the supply pins are unchanged.
+Outlines and pin positions were read from the hand-off DEF of top-route-19
+and the LEF of lane-route-10. Against the positions that these notes gave
+for release 1.0 (read from top-route-12 and lane-route-8), the report pins
+moved 0.9 um north to y 132.0 to 150.5 um, the soft-symbol pins now span
+x 10.9 to 36.0 um, and the lane's scan pins moved 5.8 um west to x 297.8 to
+299.4 um. The tone, clock, TAP, scan and reset pins of the top are where
+they were, and so are the lane's outline, ``clk`` and supply pins.
 
 Outline and floorplan
 ---------------------
@@ -67,7 +70,7 @@ north row (R0, origin y = 189.81 um), lanes 1, 3, 5 and 7 in the south row
 between the rows. The columns start at x = 50.976 um and stand 328.32 um
 apart. The 40 um head column at the west end holds the port logic, with the
 decoder-clock logic at its south end. The channels between lane columns are
-10.3 to 10.5 um wide (run sta-handoff-12) and carry wires only, because a
+10.3 to 10.5 um wide (run sta-handoff-17) and carry wires only, because a
 row halo of 10.5 um keeps standard cells out of them. Inside a lane the ten
 SRAMs stand along the north edge with a 1 um halo and a 3 um placement
 keep-out in front of each pin edge.
@@ -111,14 +114,14 @@ count on more than one beat every two cycles.
      - ``core_clk``
      - 415 / 0
      - 415 / 0
-     - west, M4, y 131.1 to 149.6 um
+     - west, M4, y 132.0 to 150.5 um
    * - soft symbols
      - in ``soft_valid``, ``soft_first``, ``soft_last``,
        ``soft_slot[7:0]``, ``soft_data[127:0]``; out ``soft_ready``
      - ``dec_clk``
      - 445 / 0
      - 445 / 0
-     - south, M5, x 11.3 to 34.6 um
+     - south, M5, x 10.9 to 36.0 um
    * - test access
      - in ``tap_tms``, ``tap_tdi``; out ``tap_tdo`` (falling edge)
      - ``tap_tck``
@@ -161,9 +164,11 @@ from north to south in the order tone and ``core_rst_n``, report, scan, TAP.
 
 Port delays count from the mean clock arrival at our own port registers, as
 sign-off measures them, not from the clock pin. The integrator needs these
-arrivals to place the partners' clocks. The figures below are from
-sign-off's port skew check in the closing run (``signoff-close``, on
-top-route-16, functional mode; all 33 items of its clocks check passed).
+arrivals to place the partners' clocks. The figures below are release
+1.0's, from sign-off's port skew check in the closing run
+(``signoff-close``, on top-route-16, functional mode; all 33 items of its
+clocks check passed). The project's checks do not measure them, so they
+stand until the top's sign-off on top-route-19 gives its own.
 
 .. list-table:: Mean clock arrival at the port registers (ps from the pin)
    :header-rows: 1
@@ -253,22 +258,28 @@ therefore time the tone and report ports also against a virtual clock
 ``core_clk_partner`` with a source latency of 650 ps at SS, 490 ps at TT and
 380 ps at FF (the plan, section Clock tree and insertion budget). The chip's
 trees to those partners must match these latencies, since the port budgets
-above hold only if the partner launches and captures at them. In ``top_full7``, on top-route-11,
-the previous layout, the partner's registers (380 ps) stood 70 ps before
-our port registers' mean at FF (450.3 ps). On top-route-14 the reference
-register of our port budgets arrived at FF 379.1 ps after the pin early and
-429.4 ps late, so the partner's fast launch stands within 1 ps of that
-register's early arrival. Layout times both corners
-in one session, so it holds port hold against the partner's fast latency less
-that register's own early arrival at FF (inputs) or late arrival (outputs),
-taken again on the routed parasitics in the flow's final report, which then
-reads fast-corner hold within 0.4 ps of sign-off's (+8.28 against +8.63 ps,
-top_q1). Hold at SS against the partner's 650 ps is met on the outputs by
-slower cells in the routed top's port ECO (+8.05 ps flat at SS,
-sta-handoff-16).
+above hold only if the partner launches and captures at them. In
+``top_full7``, on top-route-11, an earlier layout, the partner's registers
+(380 ps) stood 70 ps before our port registers' mean at FF (450.3 ps). On
+top-route-14 the reference register of our port budgets arrived at FF 379.1
+ps after the pin early and 429.4 ps late, so the partner's fast launch
+stands within 1 ps of that register's early arrival. Layout times both
+corners in one session, so it holds port hold against the partner's fast
+latency less that register's own early arrival at FF (inputs) or late
+arrival (outputs), taken again on the routed parasitics in the flow's final
+report. In release 1.0 that report read fast-corner hold within 0.4 ps of
+sign-off's (+8.28 against +8.63 ps, top_q1, on top-route-15). On
+top-route-19 the flow's port ECO gave ``report_ready`` to ``report_valid``,
+which had missed setup and hold together, +16.22 ps of setup at SS and +2.68
+ps of hold at FF against the partner (run record "RTL repairs after release
+1.0"). Hold at SS against the partner's 650 ps is met on the outputs by
+slower cells in the routed top's port ECO. Flat timing in the functional
+mode reads at least +27.98 ps of hold at SS and +11.71 ps at FF on every
+endpoint, the output ports included (sta-handoff-17).
 
 No partner clock is modelled on the soft port. Its 445 ps budget counts from
-our decoder port registers at 458.7 ps (SS, ``signoff-close``), so a decoder tree that differs
+our decoder port registers at 458.7 ps (SS, ``signoff-close`` on
+top-route-16), so a decoder tree that differs
 from that arrival takes the difference from the budget or from hold.
 
 The specification caps insertion at 650 ps from the block pin to any
@@ -277,8 +288,9 @@ pins, which must stand within 15 ps of each other, and 200 to 280 ps with
 80 ps of skew to a lane's own tree, and it aims the top's registers at the
 lanes' mean register. The figures below are flat at SS in the functional
 mode, with 5% late derate and the eight routed lanes inside the top (run
-sta-handoff-16, on top-route-16 and lane-route-9). Insertion and skew meet
-the specification.
+sta-handoff-17, on top-route-19 and lane-route-10). Skew meets the
+specification. Insertion reaches 653.8 and 654.6 ps at lanes 0 and 1, over
+the 650 ps cap, which is an open item listed in ``signoff/pending``.
 
 .. list-table:: Core clock insertion, flat at SS (ps)
    :header-rows: 1
@@ -291,60 +303,63 @@ the specification.
      - Skew
      - Specification (plan)
    * - top registers
-     - 6,527
-     - 567.0
-     - 593.8
-     - 635.6
-     - 68.7
+     - 6,525
+     - 583.0
+     - 615.2
+     - 634.1
+     - 51.1
      - 650, 120 (at the lanes' mean)
    * - lane ``clk`` pins (after the column's gate copy)
      - 8
-     - 341.0
+     - 350.2
      -
-     - 358.1
-     - 17.1
+     - 368.2
+     - 18.0
      - (360, within 15)
    * - lane flops
-     - 8 x 23,049
-     - 543.8
-     - 572.3 to 589.5
-     - 629.1
-     - 68.1 in each lane
+     - 8 x 23,052
+     - 560.4
+     - 590.6 to 608.8
+     - 654.6
+     - 76.0 in each lane
      - 650
    * - lane tree alone, from its ``clk`` pin
-     - 23,049
-     - 230.9
-     - 259.5
-     - 299.1
-     - 68.1
+     - 23,052
+     - 244.9
+     - 275.1
+     - 320.9
+     - 76.0
      - (200 to 280, 80)
    * - SRAMs
      - 80
-     - 548.0
-     - 574.5
-     - 599.3
-     - 51.3
+     - 583.5
+     - 596.3
+     - 613.2
+     - 29.7
      - 650
-   * - all sinks
-     - 190,919
-     - 543.8
-     - 579.4
-     - 635.6
-     - 91.8
+   * - all flops
+     - 190,941
+     - 560.4
+     - 598.4
+     - 654.6
+     - 94.1
      - 650, 120
 
-Column 0 (lanes 0 and 1) has the latest lane flops, at 629.1 ps, and column
-3 the earliest, at 612.1 ps at most. The western middle node of the trunk
-also drives the head's branch, which puts columns 0 and 1 about 17 ps after
-the eastern ones, so the lane pins spread over 17.1 ps against the plan's
-15. The root gate's enable runs beside the trunk on repeaters of its own,
-whose nets repair may not buffer, and its two registers are clocked with the
-others. The latest sinks are now the top's own, the third skid buffer of the
-tone distributor at 635.6 ps, which leaves 14.4 ps under the cap. The lane's
-tree lost 5.7 ps at its far end when its wire-bound leaves were split after
-routing (run record "Fifth layout pass: clock leaves, the enable's nets,
-partner offsets and output hold"). Most of the trunk's delay is in its
-wires, because the router keeps the M6 trunk at its least width.
+Column 0 (lanes 0 and 1) has the latest lane flops, at 654.6 ps, and column
+3 the earliest, at 636.6 ps at most. The lane pins of column 0 stand about
+18 ps after those of column 3 and those of column 1 about 8 ps after, so the
+pins spread over 18.0 ps against the plan's 15 and the latest reaches 368.2
+ps against its 360. In release 1.0 the lag of the western columns was traced
+to the western middle node of the trunk, which also drives the head's
+branch, and it was not traced again on top-route-19. The root gate's enable
+runs beside the trunk on repeaters of its own, whose nets repair may not
+buffer, and its two registers are clocked with the others. The latest sinks
+are the bits of one state bank word in each lane, which arrive 320.9 ps
+after the lane's ``clk`` pin, so the lane's own tree exceeds the plan's 280
+ps. The top's own registers reach 634.1 ps. The cause of the late word and
+the two lane ECOs tried are given with the open item in ``signoff/pending``.
+Most of the trunk's delay is in its wires, because the router keeps the M6
+trunk at its least width.
 
 Resets
 ------
@@ -400,9 +415,9 @@ has 8 chains (``SCAN_CHAINS = 8`` in ``flow/ipt_lane/config.mk``). The RTL
 ties the scan outputs low. The flops are swapped to scan flops after the
 floorplan and stitched by location after global placement, so the chains
 exist only in the routed netlist. The counts below are from the gate-level
-shift simulation of the hand-off netlists of lane-route-9 and top-route-16
-(run gatesim-13), which shifted all 8 chains of the lane in 3,050 cycles and
-all 34 of the top in 6,554.
+shift simulation of the hand-off netlists of lane-route-10 and top-route-19
+(run gatesim-14), which shifted all 8 chains of the lane in 3,050 cycles and
+all 34 of the top in 6,553.
 
 .. list-table:: Scan chains of ``ipt_top``
    :header-rows: 1
@@ -415,22 +430,22 @@ all 34 of the top in 6,554.
    * - 0 to 7
      - ``core_clk``
      - lane 0 chain j, lane 1 chain j, then head and column 0 flops
-     - 6,370 to 6,385
+     - 6,376 to 6,385
      - 0 to 6
    * - 8 to 15
      - ``core_clk``
      - lanes 2 and 3, chain j - 8, then column 1 flops
-     - 5,817 to 5,833
-     - all
+     - 5,819 to 5,834
+     - 15
    * - 16 to 23
      - ``core_clk``
      - lanes 4 and 5, chain j - 16, then column 2 flops
-     - 5,814 to 5,829
-     - 16 to 22
+     - 5,815 to 5,829
+     - all
    * - 24 to 31
      - ``core_clk``
      - lanes 6 and 7, chain j - 24, then column 3 flops
-     - 5,807 to 5,826
+     - 5,813 to 5,826
      - 31
    * - 32
      - ``dec_clk``
@@ -439,19 +454,20 @@ all 34 of the top in 6,554.
      - no
    * - 33
      - ``tap_tck``
-     - TAP flops, ending on the falling-edge ``tap_tdo`` flop
-     - 96 (95 shift cycles)
+     - the TAP's synchronisers of the BIST status (done and fail of each
+       lane, two stages)
+     - 32
      - no
 
-A lane has 23,049 flops, 2,882 on each chain (2,875 on chain 7, which
-inverts). Each lane chain starts and ends on a flop next to the lane's scan
-pins (south edge, x 303.6 to 305.2 um). The lane's other flops are cut from
-west to east into eight stripes of equal count, and each stripe is ordered
-in 10 um bands. At the top, core chain j takes a share of the top's flops in
-column j / 8 (the head's flops go to column 0), starting on the flop nearest
-the south lane's ``scan_out`` pin and ordered in 10 um bands, and ends
-through a buffer (``scan_out_buffer_j``) on its ``scan_out`` pin. No chain
-ends on the first stage of a synchroniser. The script is
+A lane has 23,052 flops, 2,882 on each chain and 2,878 on chain 7, and no
+lane chain inverts. Each lane chain starts and ends on a flop next to the
+lane's scan pins (south edge, x 297.8 to 299.4 um). The lane's other flops
+are cut from west to east into eight stripes of equal count, and each stripe
+is ordered in 10 um bands. At the top, core chain j takes a share of the
+top's flops in column j / 8 (the head's flops go to column 0), starting on
+the flop nearest the south lane's ``scan_out`` pin and ordered in 10 um
+bands, and ends through a buffer (``scan_out_buffer_j``) on its ``scan_out``
+pin. No chain ends on the first stage of a synchroniser. The script is
 ``flow/ipt_top/scan_stitch.tcl``.
 
 Shift mode holds ``scan_en`` and ``scan_mode`` high, with all three clocks at
@@ -461,9 +477,14 @@ their test enable, so they are open while shifting. The longest chain needs
 phase and shifted 6,553 cycles through every chain. In function and BIST both
 pins must be low.
 
-``scan_mode`` is read by no logic in either level. The design has no
-asynchronous reset, clock multiplexer or test point for it to switch, so it
-stands in the port list and in the constraints only.
+The TAP's 62 registers that ``tap_trst_n`` resets asynchronously are the
+kit's asynchronous set/reset flop, which has no scan twin, so they stay off
+the chains. The top has 192,241 flops on its chains (gatesim-14).
+
+``scan_mode`` is read by no logic in either level. The design has no clock
+multiplexer or test point for it to switch, and its only asynchronous resets
+are on the TAP registers outside the chains, so it stands in the port list
+and in the constraints only.
 
 Memory BIST
 -----------
@@ -547,15 +568,16 @@ reset, BIST during a metric readout, 273 PRBs and the clock gates' scan
 enable").
 
 The run time follows from ``lane_bist.sv``. March C- makes 10 operations a
-word, one a cycle, with no idle cycle between elements or SRAMs, so ten SRAMs
-of 256 words take 10 x 10 x 256 = 25,600 cycles. One cycle in the lane's
-input register, one start cycle and three cycles of the compare pipeline
-make 25,605 core cycles from ``bist_run`` at the lane pin to ``bist_done``,
-21.3 us at 833 ps. Run gatesim-13 measured 25,605 cycles in every lane of
-the routed netlists of lane-route-9 and top-route-16. Through the TAP, with ``tap_tck`` at 20 ns and the
-status polled about every 530 core cycles, the testbench read all eight lanes
-done 26,618 core cycles (22.2 us) after the control write. An injected SRAM
-fault set the fail bit of its lane alone (run gatesim-12, ``top_bist_fault``).
+word, one a cycle, with no idle cycle between elements or SRAMs, so ten
+SRAMs of 256 words take 10 x 10 x 256 = 25,600 cycles. One cycle in the
+lane's input register, one start cycle and three cycles of the compare
+pipeline make 25,605 core cycles from ``bist_run`` at the lane pin to
+``bist_done``, 21.3 us at 833 ps. Run gatesim-14 measured 25,605 cycles in
+every lane of the routed netlists of lane-route-10 and top-route-19. Through
+the TAP, with ``tap_tck`` at 20 ns and the status polled about every 530
+core cycles, the testbench read all eight lanes done 26,618 core cycles
+(22.2 us) after the control write. An injected SRAM fault in lane 5 set the
+fail bit of that lane alone (run gatesim-14, ``top_bist_fault``).
 
 Power
 -----
@@ -587,42 +609,42 @@ lane has 0.8% and the top 1.6%, the specification's shares.
 
    * - Level
      - Share
-     - Sign-off
-     - Project's analysis, final layouts
+     - Sign-off, lane-route-10 and top-route-19
+     - Project's analysis, lane-route-10 and top-route-19
    * - lane
      - 0.8
-     - 0.273 / 0.353 (``signoff-close``)
-     - 0.321 / 0.389, the same with BIST (power-7)
+     - 0.275 / 0.435 (signoff-repair)
+     - 0.355 / 0.454, the same with BIST (power-8)
    * - top
      - 1.6
-     - 1.241 / 1.253 (``signoff-close``)
-     - 1.111 / 1.104, with BIST 1.114 / 1.108 (power-7)
+     - 1.241 / 1.252 (signoff-repair)
+     - 0.841 / 1.174, with BIST 0.844 / 1.177 (power-8)
    * - sum
      - 2.4
      - 1.61 at most
-     - 1.50 at most
+     - 1.63 at most
 
 Sign-off's top analysis counts each lane at 45.6 mW, its full-load cell power
 from power-1 plus its SRAMs at the specification's 1.5 mW while enabled. The
 project's analysis feeds the lanes along their pin straps where sign-off feeds
-each strap at its middle. It ran on the hand-off views of lane-route-9 and
-top-route-16 in the closing run and meets both shares (run power-7; method
-in the run record "Power and IR drop on the final layouts"). At 1.25 times
-full load the two levels' drops add up to 1.790% on VDD and 1.867% on VSS,
-1.871% with BIST. Against power-6, on top-route-12, the top's VDD drop rose
-from 0.810% to 1.111%; the cause was not traced. BIST
-enables one SRAM a lane in every cycle, 12 mW in all against 1.1 mW for all
-80 at full load, and adds at most 0.003% to the top's drop. If the chip's
+each strap at its middle. Both analyses ran on lane-route-10 and
+top-route-19 and meet both shares (project's run power-8,
+method in the run record "Power and IR drop on the final layouts"). At 1.25
+times full load the two levels' drops add up to 1.495% on VDD and 2.035% on
+VSS, 2.039% with BIST. Against power-7, on release 1.0's layouts, the top's
+VDD drop fell from 1.111% to 0.841% and its VSS drop rose from 1.104% to
+1.174%, and the lane's rose to 0.355% and 0.454%. The cause was not traced.
+BIST enables one SRAM a lane in every cycle, 12 mW in all against 1.1 mW for
+all 80 at full load, and adds at most 0.003% to the top's drop. If the chip's
 supply needs it, BIST can run the lane columns in turn through the enable
 bits of ``MBIST_CTRL``.
 
-The power figures below are from run power-7 on the final layouts
-(lane-route-9 and top-route-16), at TT (0.7 V, 25 C) over workloads of 40,000
-core cycles.
+The power figures below are from run power-8 on lane-route-10 and
+top-route-19, at TT (0.7 V, 25 C) over workloads of 40,000 core cycles.
 The SRAM column is the kit's abstract SRAM Liberty, so every figure
 containing it is an estimate. The method is in "Power and IR drop".
 
-.. list-table:: Power at TT, run power-7 on the final layouts (mW)
+.. list-table:: Power at TT, run power-8 on lane-route-10 and top-route-19 (mW)
    :header-rows: 1
 
    * - Workload
@@ -632,27 +654,28 @@ containing it is an estimate. The method is in "Power and IR drop".
      - Standard cells, share of full load
      - Specification
    * - full load (all lanes, 273 PRBs, 256QAM)
-     - 611.28
-     - 268.56
-     - 342.72
+     - 603.82
+     - 268.57
+     - 335.25
      - 100%
      -
    * - idle (clocks running, no tones)
-     - 25.87
+     - 24.40
      - 11.11
-     - 14.76
-     - 4.3%
+     - 13.29
+     - 4.0%
      - at most 15%
    * - two lanes (51 PRBs)
-     - 176.47
+     - 173.33
      - 75.69
-     - 100.79
-     - 29.4%
+     - 97.64
+     - 29.1%
      - at most 40%
 
-Sign-off's power check on the top reads 385.8 mW at TT for full load
-(``signoff-close``, on top-route-16), but it counts the lanes at power-1's 45.6 mW each, with the
-SRAMs at their IR power rather than their Liberty power.
+Sign-off's power check on the top reads 384.7 mW at TT for full load
+(signoff-repair, on top-route-19), but it counts the lanes at
+power-1's 45.6 mW each, with the SRAMs at their IR power rather than their
+Liberty power.
 
 Estimated or unchecked
 ----------------------
@@ -661,44 +684,57 @@ Estimated or unchecked
   it by 10% either way at every corner, and its power is the kit's abstract
   figure. SRAM timing and power are estimates.
 * Lane views. The top's sign-off times each lane by its Liberty views and
-  places it by its LEF. Those views carry no power. Flat timing with the lanes'
-  netlists and SPEF meets every mode at SS and FF (setup +5.07 ps at SS,
-  hold +8.05 ps at SS and +5.04 ps at FF, run sta-handoff-16) but reads
-  tighter than sign-off, which reads setup +20.07 ps and hold +8.63 ps at
-  the top (top_q2). Part of the difference is in extraction: on the top's
-  trunk, sign-off's extraction gives each BUFx24 stage 5 to 7 ps more at SS
-  than the router's extraction behind the hand-off SPEF, with the same rules
-  file. It was measured on one path and not traced further.
+  places it by its LEF. Those views carry no power. Flat timing with the
+  lanes' netlists and SPEF meets every mode at SS and FF (setup +5.02 ps at
+  SS, hold +20.66 ps at SS and +8.05 ps at FF, both in shift mode, run
+  sta-handoff-17). In release 1.0 flat timing read tighter than sign-off,
+  +5.07 ps of setup at SS (sta-handoff-16) against sign-off's +20.07 ps,
+  with sign-off's hold at +8.63 ps (top_q2, on top-route-16). Sign-off has
+  not yet timed top-route-19. Part of that difference is in extraction: on
+  the top's trunk, sign-off's extraction gives each BUFx24 stage 5 to 7 ps
+  more at SS than the router's extraction behind the hand-off SPEF, with the
+  same rules file. It was measured on one path and not traced further.
 * Top views. There is no LEF or Liberty of ``ipt_top``, so the chip must time
   it from its netlist and SPEF, with the lanes' Liberty views or flat.
 * Power. The workload figures and the project's IR figures are from run
-  power-7 on the final layouts. The activity comes from simulation without
-  delays, so glitches are not counted. Only TT was analysed.
+  power-8 on lane-route-10 and top-route-19. The activity comes from
+  simulation without delays, so glitches are not counted. Only TT was
+  analysed.
 * Timing. The typical corner and crosstalk were not timed flat, and one set
   of RC rules serves SS and FF.
-* Scan. Only shift was simulated, on the netlists of lane-route-9 and
-  top-route-16 (gatesim-13). Capture was neither timed nor simulated, no ATPG was run, and
-  there is no fault coverage figure. Equivalence was proved with ``scan_en``
-  and ``scan_mode`` low, without the scan outputs.
+* Scan. Only shift was simulated, on the netlists of lane-route-10 and
+  top-route-19 (gatesim-14). Capture was neither timed nor simulated, no
+  ATPG was run, and there is no fault coverage figure. Equivalence was
+  proved with ``scan_en`` and ``scan_mode`` low, without the scan outputs.
 * Physical checks. ASAP7 has no LVS deck, so sign-off traced the GDS's metal
   to the cells' pins and extracted no device, and at the top it did not look
   inside the lanes. The DRC deck ran on 952 of the top's 4,760 windows,
-  and 685,120 markers in 14 rules that stock blocks also break were not
-  judged (``top_full7``, on top-route-11, the previous layout).
+  and 691,435 markers in 16 rules that stock blocks also break were not
+  judged (signoff-repair, on top-route-19).
   The kit has no antenna rules.
 * Crossings. Sign-off checked their structure. Gray coding, pulse widths and
   data stability rest on the testbench.
-* The closing ``make signoff`` ran as one command from a fresh clone
-  (``signoff-close``); every project check in it passed.
+* Release 1.0's closing ``make signoff`` ran as one command from a fresh
+  clone (``signoff-close``), and every project check in it passed. On
+  lane-route-10 and top-route-19 the project's checks ran one by one (run
+  signoff-repair), and all 17 passed, the module proofs of
+  mutant survivors included.
 
 Open items
 ----------
-
-* The DRC figures in these notes are still ``top_full7``'s, on top-route-11;
-  the closing run's were not read into them.
 
 These stand in ``signoff/pending`` with their figures:
 
 * The selection picks the true interferer type in 5 of 8 identification
   cases (``identify_types``).
+* The top's mutant check catches 25 of 30 in its draw over all modules,
+  one under its bar of 26 (runs fn-top-2 and fn-top-3, on the repaired RTL).
+  It is listed under a 'tool:' row (``ipt_top:mutants``). Four survivors
+  change no output of their modules, and the check's own proofs, which
+  would replace them, end undecided on the flattened top. The project's
+  module proofs (``make mutant-proofs``) stand in for three of them and
+  passed in run signoff-repair.
+* Core clock insertion reaches 653.8 ps at lane 0 and 654.6 ps at lane 1,
+  at SS against the 650 ps cap (sta-handoff-17, rows
+  ``clock_report:ipt_top:all``, ``lane0`` and ``lane1``).
 

@@ -428,7 +428,47 @@ utilisation counts cells, taps and macros over the core.
      -
      - 0
      - 411,323 (design area with the lanes)
-     - top-route-15 with output paths slowed by threshold voltage in the port ECO (65 cells, output hold at SS +8.05 ps); the final top; 8 threads
+     - top-route-15 with output paths slowed by threshold voltage in the port ECO (65 cells, output hold at SS +8.05 ps); release 1.0's top; 8 threads
+   * - lane-route-10
+     - lane
+     - GDS
+     - +12.63
+     -
+     - +9.89
+     -
+     - 0
+     - 32,246 (design area with the SRAMs)
+     - the repaired RTL (run record "RTL repairs after release 1.0"), from synthesis with lane-route-9's flow; 2 leaves split after routing, hold ECO 2,138 new or resized cells; the final lane; 8 threads
+   * - top-route-17
+     - top
+     - GDS
+     - +5.03
+     -
+     - +10.96
+     -
+     - 0
+     - 411,673 (design area with the lanes)
+     - the repaired RTL on lane-route-10's views, from synthesis; the TAP's 62 registers reset asynchronously and stay off the chains; port ECO 287 cells swapped, then one hold buffer taken out of a shift link (-19.85 to +12.60 ps at SS at the functional period, run record "RTL repairs after release 1.0"); 8 threads
+   * - top-route-18
+     - top
+     - GDS
+     - -1.18
+     -
+     - +8.05
+     -
+     - 0
+     -
+     - top-route-17 without the core side's copy of the TAP reset, from synthesis; after the port ECO report_ready to report_valid misses setup at SS and hold at FF against the partner offset together (-1.18 and -0.13 ps); 8 threads
+   * - top-route-19
+     - top
+     - GDS
+     - +5.02
+     -
+     - +8.05
+     -
+     - 0
+     - 411,274 (design area with the lanes)
+     - top-route-18 with the port ECO's hold window step: report_valid's hold buffers to SLVT and two SLVT buffers in front of it (setup +16.22 ps at SS, hold +2.68 ps at FF against the partner); the final top; 8 threads
 
 The ci-final rows come from ``make ci`` in a fresh clone of the repository
 at 12 threads, whose placed netlists were also proved equal to the RTL.
@@ -646,3 +686,38 @@ Check runs
        brought to 45b5918, which adds the top's record and changes no
        source: SIGNOFF PASS (30 passed, its record check 19 of 19; ended 04:18 UTC)
      - top-route-16, rebuilt in that clone at 28bc504
+   * - fn-lane-1, fn-top-1
+     - ``signoff run ... --only lock,design,bench,coverage,mutants -j 6``
+       with the three RTL repairs and their extra benches: the lane passes
+       (mutants 2 of 2 items), the top catches 24 of 30 in the draw over
+       all modules and 15 of 20 in control logic
+     - the RTL of e558aff
+   * - fn-top-2
+     - the same at the top, with the top's BIST state bench and without the
+       core side's copy of the TAP reset: 25 of 30 and 15 of 20
+     - the RTL of 2e1a64a
+   * - fn-top-3
+     - ``signoff run signoff/ipt_top.toml --only mutants`` with
+       ``patience = 6`` in the top's configuration: 25 of 30, the check's
+       own proofs still given 20 s of CPU each; the setting was taken out
+     - the RTL of 2e1a64a
+   * - signoff-repair
+     - in the working checkout, with the sources as committed at e3351c3
+       (later commits change documents and records only) and the layouts
+       of lane-route-10 and top-route-19:
+       ``signoff run signoff/ipt_lane.toml -j 4 --record`` beside the
+       project checks of ``make signoff`` run one by one (gatesim-14,
+       sta-handoff-17, power-8, the floorplan check, the flow gate, the
+       scan-enable proof, the hand-off check, the pictures and the mutant
+       proofs, each with its bad case; all 17 passed), then ``signoff run
+       signoff/ipt_top.toml -j 8 --record``. The lane's gave SIGNOFF PASS
+       (28 passed, 6 not applicable), the top's SIGNOFF OPEN (28 passed, the
+       mutant check open on its pending row at 25 of 30, 5 not
+       applicable; its DRC took 6,980 s)
+     - lane-route-10 and top-route-19
+   * - ci-repair
+     - ``.ci/run`` in a fresh clone at e3351c3 with an empty HOME, beside
+       the top's sign-off at the lowest priority: every step passed,
+       function 1,216 s, flow 749 s, early 407 s, floorplan 111 s, gate
+       165 s, equivalence 61 s
+     - layouts built in that clone
