@@ -235,7 +235,9 @@ between lane columns 1 and 2 to the root buffer on the spine. Each half of
 the trunk runs from the root to a node midway between its two lane columns
 and branches there to each column, so every column's lane pins lie three
 repeaters and 492 um from the root. The head has a branch of its own from
-the western middle node. Repeaters are BUFx24, at most 170 um apart, except
+the western middle node, through a repeater beside the middle one, so that
+the western columns share their node's repeater as the eastern ones do.
+Repeaters are BUFx24, at most 170 um apart, except
 for the 175 um climb from the pin, which is one wire. The trunk runs on M6
 at the least width with twice the spacing. The router cannot widen wires on
 M2 to M7 of this kit, because a wider wire would need cuts as wide under it

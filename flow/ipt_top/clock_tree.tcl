@@ -170,10 +170,11 @@ foreach inst [$block getInsts] {
 # from the root. Balanced so, the columns need no delay chains; with a chain ahead of the
 # nearer columns' gates, the placement estimate (which puts the trunk about 30% faster than
 # extraction) left them up to 35 ps early. The head's node, at its east edge, has a branch of
-# its own from the western middle node. That third wire puts the western columns about 15 ps
-# after the eastern ones, but a branch from the root moved the head's registers 20 ps later and
-# cost 110 ps of setup between the clock unit and the head. Repeaters stand no more than
-# trunk_step apart.
+# its own from the western middle node, through a repeater beside the middle one on the same
+# input. On the middle repeater's own net the head's wire runs beside column 0's for 165 um
+# and puts column 0 10 ps after column 1, and a branch from the root moved the head's registers
+# 20 ps later and cost 110 ps of setup between the clock unit and the head. Repeaters stand no
+# more than trunk_step apart.
 proc trunk_to {name from_x to_x net} {
   if {abs($to_x - $from_x) < 1.0} {
     return $net
@@ -199,7 +200,9 @@ foreach side {west east} {
     incr index
   }
 }
-dict set nodes [format %.3f $head_x] [trunk_to clock_trunk_head $middle(west) $head_x $middle_net(west)]
+set middle_input [[[[$middle_net(west) getFirstOutput] getInst] findITerm A] getNet]
+lassign [clock_buffer clock_trunk_head_0 $trunk_cell [expr {$middle(west) - 6}] $spine_y $middle_input] head_repeater head_net
+dict set nodes [format %.3f $head_x] [trunk_to clock_trunk_head $middle(west) $head_x $head_net]
 lappend west $head_x
 
 # The trunk's wires take twice the spacing, which the router keeps. A wider wire would need cuts
