@@ -144,6 +144,19 @@ term of the same OR, the reset value of the distributor's ``round`` is
 overwritten at every configuration before it is read, and the residual's
 clamp at -32768 lies outside the range that the tone and soft widths give.
 Lane 7's ``lane_busy`` stuck at 0 was argued unreachable in release 1.0.
+A probe after the repairs tried to reach it with bench runs that stop the
+soft stream for 2,000 cycles at the first beat of lane 7's part in a
+full-band slot (of 192 data beats with whole soft slots, and of 32 with
+soft slots of one symbol and the next slot's tones held back until the
+stream had drained), on the RTL and on a copy with lane 7's
+``lane_busy`` tied low at its column. Both copies gave the same outcome in
+each run: with 192 beats both passed, and with 32 both stopped at the
+second slot's ``void_seen``, which depends on the streams' timing and which
+the model had put otherwise. A trace of both lanes' ``lane_busy`` showed
+lane 6 busy in every cycle in which lane 7 was, through the stall
+(lane 6 held tones of the stopped symbol as well), the tones and the metric
+readout. In every slot lane 6 holds at least as many tones as lane 7. The
+runs were not kept.
 The check's own proofs, which replace a mutant shown to change no output,
 ran out of time on the flattened top (each read a 144 MB netlist in 20 s of
 CPU), so the top's configuration gives every sign-off time-out six times
