@@ -468,7 +468,27 @@ utilisation counts cells, taps and macros over the core.
      -
      - 0
      - 411,274 (design area with the lanes)
-     - top-route-18 with the port ECO's hold window step: report_valid's hold buffers to SLVT and two SLVT buffers in front of it (setup +16.22 ps at SS, hold +2.68 ps at FF against the partner); the final top; 8 threads
+     - top-route-18 with the port ECO's hold window step: report_valid's hold buffers to SLVT and two SLVT buffers in front of it (setup +16.22 ps at SS, hold +2.68 ps at FF against the partner); 8 threads
+   * - top-route-20
+     - top
+     - GDS
+     - -0.41
+     -
+     - -3.56
+     -
+     - 0
+     -
+     - top-route-19 from the clock tree, with a repeater of its own for column 0's branch beside the western middle one; column 1 now shares the middle repeater's net with the head's wire, 650.5 ps of insertion at lanes 2 and 3 (run record "Clock insertion at the western columns"); slack is the port ECO's last figure, report_valid missing setup and hold together; 8 threads
+   * - top-route-21
+     - top
+     - GDS
+     - +5.07
+     -
+     - +8.34
+     -
+     - 0
+     - 411,277 (design area with the lanes)
+     - top-route-19 from the clock tree, with a repeater of its own for the head's branch beside the western middle one; insertion 648.4 ps flat at SS; the port ECO met its margin in its first round; the final top; 8 threads
 
 The ci-final rows come from ``make ci`` in a fresh clone of the repository
 at 12 threads, whose placed netlists were also proved equal to the RTL.
@@ -493,6 +513,8 @@ Records of the runs that decided something:
 * "Interferer identification at each type's ratio"
 * "Clock closure: the tree rebuilt to the insertion cap"
 * "Fifth layout pass: clock leaves, the enable's nets, partner offsets and output hold"
+* "RTL repairs after release 1.0: the TAP reset, PRB state across a BIST and the read check under reset"
+* "Clock insertion at the western columns"
 
 Check runs
 ----------
@@ -720,4 +742,22 @@ Check runs
        the top's sign-off at the lowest priority: every step passed,
        function 1,216 s, flow 749 s, early 407 s, floorplan 111 s, gate
        165 s, equivalence 61 s
+     - layouts built in that clone
+   * - signoff-tree
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the working checkout at
+       050e6f8 (later commits change documents and records only): the top
+       laid out again from its clock tree (top-route-21), the lane's
+       sign-off beside the project checks (gatesim-15, sta-handoff-18,
+       power-9, the floorplan check, the flow gate, the scan-enable proof,
+       the hand-off check and the pictures, each with its bad case; all 15
+       passed), then the top's. The lane's gave SIGNOFF PASS (28 passed, 6
+       not applicable), the top's SIGNOFF OPEN (28 passed, the mutant check
+       open on its pending row at 25 of 30 as before, 5 not applicable; its
+       DRC took 5,221 s)
+     - lane-route-10 and top-route-21
+   * - ci-tree
+     - ``.ci/run`` in a fresh clone at 050e6f8 with an empty HOME, at the
+       lowest priority beside signoff-tree: every step passed, function
+       1,123 s, flow 572 s, early 295 s, floorplan 64 s, gate 137 s (the
+       module proofs of mutant survivors included), equivalence 46 s
      - layouts built in that clone

@@ -14,17 +14,17 @@ ipt_lane,wire_length_um,1.0545e+06
 ipt_top,bench_steady_from_ns,3456.5
 ipt_top,bench_steady_to_ns,33444.5
 ipt_top,bench_tone_cycles,47.99
-ipt_top,cell_area_um2,6600.05
+ipt_top,cell_area_um2,6603.14
 ipt_top,core_area_um2,471258
 ipt_top,die_area_um2,474250
 ipt_top,excepted_endpoints,17208
 ipt_top,exceptions,21
-ipt_top,hold_slack_ns,0.007578
+ipt_top,hold_slack_ns,0.007867
 ipt_top,max_delays_ns,1.944
 ipt_top,period_ns,0.833
-ipt_top,power_mw,384.728
-ipt_top,setup_slack_ns,0.008214
+ipt_top,power_mw,384.783
+ipt_top,setup_slack_ns,0.005186
 ipt_top,slot_us,241.87
 ipt_top,synth_cells,25269
 ipt_top,timed_endpoints,42136
-ipt_top,wire_length_um,1.16123e+06
+ipt_top,wire_length_um,1.15941e+06
