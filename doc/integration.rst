@@ -16,18 +16,20 @@ SIGNOFF PASS at the lane, on lane-route-9, and at the top, on top-route-16,
 and both release runs (``release-lane``, ``release-top``) passed too. The RTL
 has since been repaired in three places (run record "RTL repairs after
 release 1.0"), and both levels were laid out again as lane-route-10 and
-top-route-19. These notes describe those two layouts. On them the sign-off
-gives SIGNOFF PASS at the lane and SIGNOFF OPEN at the top (run
-signoff-repair), where 28 checks pass and the mutant check is open, so the
-repaired top is not signed off. The open items that bear on integration
-are listed at the end.
+top-route-21, whose clock tree gives the head's branch a repeater of its own
+(run record "Clock insertion at the western columns"). These notes describe
+those two layouts. On them the sign-off gives SIGNOFF PASS at the lane and
+SIGNOFF OPEN at the top (run signoff-tree), where 28 checks pass and the
+mutant check is open, so the repaired top is not signed off. The open items
+that bear on integration are listed at the end.
 
 These notes give what the views do not show. Beat layouts, field meanings and
 the outcome of every error are in the interface specification, and the
 derivations of the floorplan, clocking and budgets are in the plan. Figures
 name the run that made them, as listed in the run table in ``runs/``.
 Outlines and pin positions were read from the hand-off DEF of top-route-19
-and the LEF of lane-route-10. Against the positions that these notes gave
+and the LEF of lane-route-10. top-route-21 changes the clock tree alone, on
+the same floorplan and pins. Against the positions that these notes gave
 for release 1.0 (read from top-route-12 and lane-route-8), the report pins
 moved 0.9 um north to y 132.0 to 150.5 um, the soft-symbol pins now span
 x 10.9 to 36.0 um, and the lane's scan pins moved 5.8 um west to x 297.8 to
@@ -70,7 +72,7 @@ north row (R0, origin y = 189.81 um), lanes 1, 3, 5 and 7 in the south row
 between the rows. The columns start at x = 50.976 um and stand 328.32 um
 apart. The 40 um head column at the west end holds the port logic, with the
 decoder-clock logic at its south end. The channels between lane columns are
-10.3 to 10.5 um wide (run sta-handoff-17) and carry wires only, because a
+10.3 to 10.5 um wide (run sta-handoff-18) and carry wires only, because a
 row halo of 10.5 um keeps standard cells out of them. Inside a lane the ten
 SRAMs stand along the north edge with a 1 um halo and a 3 um placement
 keep-out in front of each pin edge.
@@ -164,11 +166,10 @@ from north to south in the order tone and ``core_rst_n``, report, scan, TAP.
 
 Port delays count from the mean clock arrival at our own port registers, as
 sign-off measures them, not from the clock pin. The integrator needs these
-arrivals to place the partners' clocks. The figures below are release
-1.0's, from sign-off's port skew check in the closing run
-(``signoff-close``, on top-route-16, functional mode; all 33 items of its
-clocks check passed). The project's checks do not measure them, so they
-stand until the top's sign-off on top-route-19 gives its own.
+arrivals to place the partners' clocks. The figures below are from
+sign-off's port skew check (run signoff-tree, on top-route-21, functional
+mode; all 33 items of its clocks check passed). The project's checks do not
+measure them.
 
 .. list-table:: Mean clock arrival at the port registers (ps from the pin)
    :header-rows: 1
@@ -181,10 +182,10 @@ stand until the top's sign-off on top-route-19 gives its own.
      - Largest offset from the mean at SS (limit)
    * - ``core_clk``
      - 452
-     - 581.0
-     - 477.2
-     - 422.8
-     - 26.0 (41.7)
+     - 585.3
+     - 479.3
+     - 423.6
+     - 13.8 (41.7)
    * - partner trees, as constrained
      -
      - 650
@@ -193,16 +194,16 @@ stand until the top's sign-off on top-route-19 gives its own.
      -
    * - ``dec_clk``
      - 140
-     - 458.7
-     - 379.0
-     - 340.1
-     - 17.4 (55.6)
+     - 427.5
+     - 341.1
+     - 294.6
+     - 25.9 (55.6)
    * - ``tap_tck``
      - 10
-     - 326.5
-     - 278.3
-     - 255.0
-     - 5.6 (1,000)
+     - 66.0
+     - 49.5
+     - 41.4
+     - 1.2 (1,000)
 
 The tone stream carries one configuration beat (``tone_cfg`` high) at the
 start of each slot, followed by that slot's data beats. The configuration
@@ -269,17 +270,17 @@ latency less that register's own early arrival at FF (inputs) or late
 arrival (outputs), taken again on the routed parasitics in the flow's final
 report. In release 1.0 that report read fast-corner hold within 0.4 ps of
 sign-off's (+8.28 against +8.63 ps, top_q1, on top-route-15). On
-top-route-19 the flow's port ECO gave ``report_ready`` to ``report_valid``,
-which had missed setup and hold together, +16.22 ps of setup at SS and +2.68
-ps of hold at FF against the partner (run record "RTL repairs after release
-1.0"). Hold at SS against the partner's 650 ps is met on the outputs by
-slower cells in the routed top's port ECO. Flat timing in the functional
-mode reads at least +27.98 ps of hold at SS and +11.71 ps at FF on every
-endpoint, the output ports included (sta-handoff-17).
+top-route-21 the flow's port ECO met its setup margin by threshold-voltage
+swaps alone, with +9.25 ps of hold at FF into our own clocks, and no path
+needed its hold window step. Hold at SS against the partner's 650 ps is met
+on the outputs (+19.27 ps), and the port ECO had no cell to slow. Flat
+timing in the functional mode reads at least +19.27 ps of hold at SS and
++9.15 ps at FF on every endpoint, the output ports included
+(sta-handoff-18).
 
 No partner clock is modelled on the soft port. Its 445 ps budget counts from
-our decoder port registers at 458.7 ps (SS, ``signoff-close`` on
-top-route-16), so a decoder tree that differs
+our decoder port registers at 427.5 ps (SS, signoff-tree on
+top-route-21), so a decoder tree that differs
 from that arrival takes the difference from the budget or from hold.
 
 The specification caps insertion at 650 ps from the block pin to any
@@ -288,9 +289,8 @@ pins, which must stand within 15 ps of each other, and 200 to 280 ps with
 80 ps of skew to a lane's own tree, and it aims the top's registers at the
 lanes' mean register. The figures below are flat at SS in the functional
 mode, with 5% late derate and the eight routed lanes inside the top (run
-sta-handoff-17, on top-route-19 and lane-route-10). Skew meets the
-specification. Insertion reaches 653.8 and 654.6 ps at lanes 0 and 1, over
-the 650 ps cap, which is an open item listed in ``signoff/pending``.
+sta-handoff-18, on top-route-21 and lane-route-10). Both meet the
+specification, insertion with 1.6 ps to spare.
 
 .. list-table:: Core clock insertion, flat at SS (ps)
    :header-rows: 1
@@ -304,23 +304,23 @@ the 650 ps cap, which is an open item listed in ``signoff/pending``.
      - Specification (plan)
    * - top registers
      - 6,525
-     - 583.0
-     - 615.2
-     - 634.1
-     - 51.1
+     - 576.4
+     - 604.7
+     - 630.7
+     - 54.2
      - 650, 120 (at the lanes' mean)
    * - lane ``clk`` pins (after the column's gate copy)
      - 8
-     - 350.2
+     - 348.7
      -
-     - 368.2
-     - 18.0
+     - 361.9
+     - 13.2
      - (360, within 15)
    * - lane flops
      - 8 x 23,052
-     - 560.4
-     - 590.6 to 608.8
-     - 654.6
+     - 559.0
+     - 589.2 to 602.7
+     - 648.4
      - 76.0 in each lane
      - 650
    * - lane tree alone, from its ``clk`` pin
@@ -332,32 +332,31 @@ the 650 ps cap, which is an open item listed in ``signoff/pending``.
      - (200 to 280, 80)
    * - SRAMs
      - 80
-     - 583.5
-     - 596.3
-     - 613.2
-     - 29.7
+     - 582.0
+     - 594.7
+     - 607.0
+     - 25.0
      - 650
    * - all flops
      - 190,941
-     - 560.4
-     - 598.4
-     - 654.6
-     - 94.1
+     - 559.0
+     - 596.5
+     - 648.4
+     - 89.5
      - 650, 120
 
-Column 0 (lanes 0 and 1) has the latest lane flops, at 654.6 ps, and column
-3 the earliest, at 636.6 ps at most. The lane pins of column 0 stand about
-18 ps after those of column 3 and those of column 1 about 8 ps after, so the
-pins spread over 18.0 ps against the plan's 15 and the latest reaches 368.2
-ps against its 360. In release 1.0 the lag of the western columns was traced
-to the western middle node of the trunk, which also drives the head's
-branch, and it was not traced again on top-route-19. The root gate's enable
+The western columns (lanes 0 to 3) have the latest lane flops, at 648.4 ps,
+and column 3 the earliest, at 635.1 ps at most. The lane pins of columns 0
+and 1 stand about 13 ps after those of columns 2 and 3, within the plan's
+15 ps, and the latest reaches 361.9 ps against its 360. The head's branch
+leaves the western middle node through a repeater of its own, so that the
+two western columns share the middle repeater as the eastern ones do (run
+record "Clock insertion at the western columns"). The root gate's enable
 runs beside the trunk on repeaters of its own, whose nets repair may not
 buffer, and its two registers are clocked with the others. The latest sinks
 are the bits of one state bank word in each lane, which arrive 320.9 ps
 after the lane's ``clk`` pin, so the lane's own tree exceeds the plan's 280
-ps. The top's own registers reach 634.1 ps. The cause of the late word and
-the two lane ECOs tried are given with the open item in ``signoff/pending``.
+ps. The top's own registers reach 630.7 ps.
 Most of the trunk's delay is in its wires, because the router keeps the M6
 trunk at its least width.
 
@@ -415,8 +414,8 @@ has 8 chains (``SCAN_CHAINS = 8`` in ``flow/ipt_lane/config.mk``). The RTL
 ties the scan outputs low. The flops are swapped to scan flops after the
 floorplan and stitched by location after global placement, so the chains
 exist only in the routed netlist. The counts below are from the gate-level
-shift simulation of the hand-off netlists of lane-route-10 and top-route-19
-(run gatesim-14), which shifted all 8 chains of the lane in 3,050 cycles and
+shift simulation of the hand-off netlists of lane-route-10 and top-route-21
+(run gatesim-15), which shifted all 8 chains of the lane in 3,050 cycles and
 all 34 of the top in 6,553.
 
 .. list-table:: Scan chains of ``ipt_top``
@@ -479,7 +478,7 @@ pins must be low.
 
 The TAP's 62 registers that ``tap_trst_n`` resets asynchronously are the
 kit's asynchronous set/reset flop, which has no scan twin, so they stay off
-the chains. The top has 192,241 flops on its chains (gatesim-14).
+the chains. The top has 192,241 flops on its chains (gatesim-15).
 
 ``scan_mode`` is read by no logic in either level. The design has no clock
 multiplexer or test point for it to switch, and its only asynchronous resets
@@ -572,12 +571,12 @@ word, one a cycle, with no idle cycle between elements or SRAMs, so ten
 SRAMs of 256 words take 10 x 10 x 256 = 25,600 cycles. One cycle in the
 lane's input register, one start cycle and three cycles of the compare
 pipeline make 25,605 core cycles from ``bist_run`` at the lane pin to
-``bist_done``, 21.3 us at 833 ps. Run gatesim-14 measured 25,605 cycles in
-every lane of the routed netlists of lane-route-10 and top-route-19. Through
+``bist_done``, 21.3 us at 833 ps. Run gatesim-15 measured 25,605 cycles in
+every lane of the routed netlists of lane-route-10 and top-route-21. Through
 the TAP, with ``tap_tck`` at 20 ns and the status polled about every 530
 core cycles, the testbench read all eight lanes done 26,618 core cycles
 (22.2 us) after the control write. An injected SRAM fault in lane 5 set the
-fail bit of that lane alone (run gatesim-14, ``top_bist_fault``).
+fail bit of that lane alone (run gatesim-15, ``top_bist_fault``).
 
 Power
 -----
@@ -609,16 +608,16 @@ lane has 0.8% and the top 1.6%, the specification's shares.
 
    * - Level
      - Share
-     - Sign-off, lane-route-10 and top-route-19
-     - Project's analysis, lane-route-10 and top-route-19
+     - Sign-off, lane-route-10 and top-route-21
+     - Project's analysis, lane-route-10 and top-route-21
    * - lane
      - 0.8
-     - 0.275 / 0.435 (signoff-repair)
-     - 0.355 / 0.454, the same with BIST (power-8)
+     - 0.275 / 0.435 (signoff-tree)
+     - 0.355 / 0.454, the same with BIST (power-9)
    * - top
      - 1.6
-     - 1.241 / 1.252 (signoff-repair)
-     - 0.841 / 1.174, with BIST 0.844 / 1.177 (power-8)
+     - 1.241 / 1.252 (signoff-tree)
+     - 0.841 / 1.166, with BIST 0.844 / 1.169 (power-9)
    * - sum
      - 2.4
      - 1.61 at most
@@ -628,23 +627,23 @@ Sign-off's top analysis counts each lane at 45.6 mW, its full-load cell power
 from power-1 plus its SRAMs at the specification's 1.5 mW while enabled. The
 project's analysis feeds the lanes along their pin straps where sign-off feeds
 each strap at its middle. Both analyses ran on lane-route-10 and
-top-route-19 and meet both shares (project's run power-8,
+top-route-21 and meet both shares (project's run power-9,
 method in the run record "Power and IR drop on the final layouts"). At 1.25
-times full load the two levels' drops add up to 1.495% on VDD and 2.035% on
-VSS, 2.039% with BIST. Against power-7, on release 1.0's layouts, the top's
+times full load the two levels' drops add up to 1.495% on VDD and 2.024% on
+VSS, 2.028% with BIST. Against power-7, on release 1.0's layouts, the top's
 VDD drop fell from 1.111% to 0.841% and its VSS drop rose from 1.104% to
-1.174%, and the lane's rose to 0.355% and 0.454%. The cause was not traced.
+1.166%, and the lane's rose to 0.355% and 0.454%. The cause was not traced.
 BIST enables one SRAM a lane in every cycle, 12 mW in all against 1.1 mW for
 all 80 at full load, and adds at most 0.003% to the top's drop. If the chip's
 supply needs it, BIST can run the lane columns in turn through the enable
 bits of ``MBIST_CTRL``.
 
-The power figures below are from run power-8 on lane-route-10 and
-top-route-19, at TT (0.7 V, 25 C) over workloads of 40,000 core cycles.
+The power figures below are from run power-9 on lane-route-10 and
+top-route-21, at TT (0.7 V, 25 C) over workloads of 40,000 core cycles.
 The SRAM column is the kit's abstract SRAM Liberty, so every figure
 containing it is an estimate. The method is in "Power and IR drop".
 
-.. list-table:: Power at TT, run power-8 on lane-route-10 and top-route-19 (mW)
+.. list-table:: Power at TT, run power-9 on lane-route-10 and top-route-21 (mW)
    :header-rows: 1
 
    * - Workload
@@ -654,26 +653,26 @@ containing it is an estimate. The method is in "Power and IR drop".
      - Standard cells, share of full load
      - Specification
    * - full load (all lanes, 273 PRBs, 256QAM)
-     - 603.82
+     - 603.88
      - 268.57
-     - 335.25
+     - 335.32
      - 100%
      -
    * - idle (clocks running, no tones)
-     - 24.40
+     - 24.45
      - 11.11
-     - 13.29
+     - 13.34
      - 4.0%
      - at most 15%
    * - two lanes (51 PRBs)
-     - 173.33
+     - 173.39
      - 75.69
-     - 97.64
+     - 97.70
      - 29.1%
      - at most 40%
 
-Sign-off's power check on the top reads 384.7 mW at TT for full load
-(signoff-repair, on top-route-19), but it counts the lanes at
+Sign-off's power check on the top reads 384.8 mW at TT for full load
+(signoff-tree, on top-route-21), but it counts the lanes at
 power-1's 45.6 mW each, with the SRAMs at their IR power rather than their
 Liberty power.
 
@@ -685,40 +684,42 @@ Estimated or unchecked
   figure. SRAM timing and power are estimates.
 * Lane views. The top's sign-off times each lane by its Liberty views and
   places it by its LEF. Those views carry no power. Flat timing with the
-  lanes' netlists and SPEF meets every mode at SS and FF (setup +5.02 ps at
-  SS, hold +20.66 ps at SS and +8.05 ps at FF, both in shift mode, run
-  sta-handoff-17). In release 1.0 flat timing read tighter than sign-off,
-  +5.07 ps of setup at SS (sta-handoff-16) against sign-off's +20.07 ps,
-  with sign-off's hold at +8.63 ps (top_q2, on top-route-16). Sign-off has
-  not yet timed top-route-19. Part of that difference is in extraction: on
+  lanes' netlists and SPEF meets every mode at SS and FF (setup +5.07 ps at
+  SS, hold +19.27 ps at SS and +8.34 ps at FF, the latter in shift mode, run
+  sta-handoff-18). Sign-off, with the lanes as timing views, reads setup
+  +5.19 ps and hold +7.87 ps on top-route-21 (signoff-tree). In release 1.0
+  flat timing read tighter than sign-off, +5.07 ps of setup at SS
+  (sta-handoff-16) against sign-off's +20.07 ps, with sign-off's hold at
+  +8.63 ps (top_q2, on top-route-16). Part of such a difference is in
+  extraction: on
   the top's trunk, sign-off's extraction gives each BUFx24 stage 5 to 7 ps
   more at SS than the router's extraction behind the hand-off SPEF, with the
   same rules file. It was measured on one path and not traced further.
 * Top views. There is no LEF or Liberty of ``ipt_top``, so the chip must time
   it from its netlist and SPEF, with the lanes' Liberty views or flat.
 * Power. The workload figures and the project's IR figures are from run
-  power-8 on lane-route-10 and top-route-19. The activity comes from
+  power-9 on lane-route-10 and top-route-21. The activity comes from
   simulation without delays, so glitches are not counted. Only TT was
   analysed.
 * Timing. The typical corner and crosstalk were not timed flat, and one set
   of RC rules serves SS and FF.
 * Scan. Only shift was simulated, on the netlists of lane-route-10 and
-  top-route-19 (gatesim-14). Capture was neither timed nor simulated, no
+  top-route-21 (gatesim-15). Capture was neither timed nor simulated, no
   ATPG was run, and there is no fault coverage figure. Equivalence was
   proved with ``scan_en`` and ``scan_mode`` low, without the scan outputs.
 * Physical checks. ASAP7 has no LVS deck, so sign-off traced the GDS's metal
   to the cells' pins and extracted no device, and at the top it did not look
   inside the lanes. The DRC deck ran on 952 of the top's 4,760 windows,
-  and 691,435 markers in 16 rules that stock blocks also break were not
-  judged (signoff-repair, on top-route-19).
+  and 689,187 markers in 16 rules that stock blocks also break were not
+  judged (signoff-tree, on top-route-21).
   The kit has no antenna rules.
 * Crossings. Sign-off checked their structure. Gray coding, pulse widths and
   data stability rest on the testbench.
 * Release 1.0's closing ``make signoff`` ran as one command from a fresh
   clone (``signoff-close``), and every project check in it passed. On
-  lane-route-10 and top-route-19 the project's checks ran one by one (run
-  signoff-repair), and all 17 passed, the module proofs of
-  mutant survivors included.
+  lane-route-10 and top-route-21 one ``make signoff`` in the working
+  checkout (run signoff-tree) passed all 15 of its project checks. The
+  module proofs of mutant survivors passed in CI (ci-tree).
 
 Open items
 ----------
@@ -731,10 +732,7 @@ These stand in ``signoff/pending`` with their figures:
   one under its bar of 26 (runs fn-top-2 and fn-top-3, on the repaired RTL).
   It is listed under a 'tool:' row (``ipt_top:mutants``). Four survivors
   change no output of their modules, and the check's own proofs, which
-  would replace them, end undecided on the flattened top. The project's
-  module proofs (``make mutant-proofs``) stand in for three of them and
-  passed in run signoff-repair.
-* Core clock insertion reaches 653.8 ps at lane 0 and 654.6 ps at lane 1,
-  at SS against the 650 ps cap (sta-handoff-17, rows
-  ``clock_report:ipt_top:all``, ``lane0`` and ``lane1``).
+  would replace them, end undecided on the flattened top; the same draw gave
+  the same 25 of 30 in signoff-tree. The project's module proofs (``make
+  mutant-proofs``) stand in for three of them and passed in CI (ci-tree).
 
