@@ -402,8 +402,9 @@ bench raises ``tap_trst_n``, ``core_rst_n`` and ``dec_rst_n`` in that order
 after 24 core cycles with all three low. In mid-traffic it holds a core reset
 for 24 core cycles and a decoder reset for at least 16 decoder cycles. The
 core reset bench (``ipt_top_core_reset_tb``) also pulses ``core_rst_n`` for 3
-and 8 core cycles at six points of a two-PRB slot. Shorter decoder reset
-pulses were not simulated.
+and 8 core cycles at six points of a two-PRB slot. Both pulses are shorter
+than the least low time that the interface specification sets in section
+Resets. Shorter decoder reset pulses were not simulated.
 
 Scan
 ----

@@ -735,7 +735,9 @@ Resets
 
 Each reset is asynchronous at its pin. The core and decoder resets are
 synchronised in their own domains, and the core reset is held for 16 core
-cycles after its synchroniser releases.
+cycles after its synchroniser releases. ``core_rst_n`` must stay low for at
+least 10 core cycles and ``dec_rst_n`` for at least 4 decoder cycles, so that
+each port has dropped its ready before the pin rises.
 
 .. list-table::
    :header-rows: 1
