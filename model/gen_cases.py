@@ -963,6 +963,19 @@ def slot_cases():
     case.late_voids[184] = 185
     cases[case.name] = case
 
+    # Three slots of two PRBs in lane 0. Slot 188's soft slot is taken whole
+    # before its data beats, and a BIST of every lane starts once 22 of them
+    # are taken, while the stream goes on and lane 0 holds tones. The lane
+    # frees symbol 0 during the BIST, which lets the scatter fill symbol 13,
+    # so the BIST voids all 14 symbols. The PRBs restart from initial state,
+    # and slot 189 follows.
+    case = Scenario("bist_busy_lane")
+    case.add_slot(case.config(2, 0, 187, restart=True), 14 * 24, lambda prb: 5 + prb)
+    case.add_slot(case.config(2, 0, 188), 14 * 24, lambda prb: 6 - prb)
+    case.add_slot(case.config(2, 0, 189), 14 * 24, lambda prb: 3)
+    case.bist[(188, 22, 14)] = 0xFF
+    cases[case.name] = case
+
     # sustained workloads, which end inside their slot
     case = Scenario("full_load")
     case.add_slot(case.config(273, 0, 0, inr_db=20.0), 3 * 3276, lambda prb: 3, inr_db=20.0)

@@ -83,4 +83,6 @@ plusargs = ["+case=bist_held_config +bist_slot=2",
             "+case=bist_held_config_one_prb +bist_slot=2",
             "+case=bist_inside_slot +bist_slot=1 +bist_beats=108 +bist_symbols=10",
             "+case=bist_inside_prb +bist_slot=1 +bist_beats=341 +bist_symbols=10",
-            "+case=bist_inside_prb +bist_slot=1 +bist_beats=341 +bist_symbols=10 +bist_stop=3000"]
+            "+case=bist_inside_prb +bist_slot=1 +bist_beats=341 +bist_symbols=10 +bist_stop=3000",
+            "+case=bist_inside_prb +bist_slot=1 +bist_beats=341 +bist_symbols=10 +bist_delay=30",
+            "+case=bist_inside_prb +bist_slot=1 +bist_beats=341 +bist_symbols=10 +bist_delay=30 +bist_stop=20"]

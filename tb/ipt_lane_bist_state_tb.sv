@@ -63,7 +63,9 @@ module ipt_lane_bist_state_tb;
   // The BIST runs in slot bist_slot of the case (counted from 0), after
   // bist_beats of its data beats and bist_symbols of its soft symbols, as the
   // case's generator assumes. bist_stop lowers bist_run that many cycles
-  // after it rose, before the end of the BIST.
+  // after it rose, before the end of the BIST. With bist_delay the BIST
+  // starts that many cycles after the last beat before it was sent, while
+  // the lane still holds tones, and otherwise once the lane has drained.
   real   period_ns;
   string case_name;
   string case_dir;
@@ -71,6 +73,7 @@ module ipt_lane_bist_state_tb;
   int    bist_beats;
   int    bist_symbols;
   int    bist_stop;
+  int    bist_delay;
   int    metric_wait;
   int    max_cycles;
 
@@ -82,6 +85,7 @@ module ipt_lane_bist_state_tb;
     bist_beats = 0;
     bist_symbols = 0;
     bist_stop = 0;
+    bist_delay = -1;
     metric_wait = 1000;
     max_cycles = 200000;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -91,6 +95,7 @@ module ipt_lane_bist_state_tb;
     void'($value$plusargs("bist_beats=%d", bist_beats));
     void'($value$plusargs("bist_symbols=%d", bist_symbols));
     void'($value$plusargs("bist_stop=%d", bist_stop));
+    void'($value$plusargs("bist_delay=%d", bist_delay));
     void'($value$plusargs("metric_wait=%d", metric_wait));
     void'($value$plusargs("max_cycles=%d", max_cycles));
   end
@@ -375,10 +380,14 @@ module ipt_lane_bist_state_tb;
     // Up to the BIST point, with the lane drained and earlier copies read
     streams_on = 1'b1;
     wait (tone_next > tone_stop && symbols_given == symbol_stop && metric_slot == bist_slot && metric_outstanding == 0);
-    wait (tone_credits == CREDITS && soft_credits == CREDITS);
-    repeat (DRAIN_CYCLES) @(posedge clk);
-    $display("INFO: cycle %0d: BIST after %0d beats of slot %0d and %0d of its soft symbols, %0d symbols freed",
-             cycle, bist_beats, bist_slot, bist_symbols, freed);
+    if (bist_delay < 0) begin
+      wait (tone_credits == CREDITS && soft_credits == CREDITS);
+      repeat (DRAIN_CYCLES) @(posedge clk);
+    end else begin
+      repeat (bist_delay) @(posedge clk);
+    end
+    $display("INFO: cycle %0d: BIST after %0d beats of slot %0d and %0d of its soft symbols, %0d symbols freed, %0d tone credits out",
+             cycle, bist_beats, bist_slot, bist_symbols, freed, CREDITS - tone_credits);
     run_bist();
 
     // The rest of the case

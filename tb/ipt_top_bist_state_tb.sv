@@ -1,6 +1,7 @@
 module ipt_top_bist_state_tb;
 
   localparam logic [3:0]   IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0]   IR_MBIST_STATUS = 4'b1001;
   localparam logic [191:0] STATE_LOST = 192'd1 << 28;
   localparam int           DEPTH = 1 << 12;
 
@@ -113,6 +114,9 @@ module ipt_top_bist_state_tb;
   int     bist_beats;
   int     bist_symbols;
   int     bist_cycles;
+  int     bist_wait;
+  bit     soft_ahead;
+  bit     flowing;
   longint max_cycles;
 
   initial begin
@@ -122,6 +126,8 @@ module ipt_top_bist_state_tb;
     bist_beats = 0;
     bist_symbols = 0;
     bist_cycles = 2000;
+    bist_wait = 1000;
+    soft_ahead = 1'b0;
     max_cycles = 25000;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("test=%s", test));
@@ -129,6 +135,9 @@ module ipt_top_bist_state_tb;
     void'($value$plusargs("bist_beats=%d", bist_beats));
     void'($value$plusargs("bist_symbols=%d", bist_symbols));
     void'($value$plusargs("bist_cycles=%d", bist_cycles));
+    void'($value$plusargs("bist_wait=%d", bist_wait));
+    soft_ahead = $test$plusargs("soft_ahead");
+    flowing = $test$plusargs("flowing");
     void'($value$plusargs("max_cycles=%d", max_cycles));
   end
 
@@ -247,7 +256,7 @@ module ipt_top_bist_state_tb;
     if (!ok) fail($sformatf("case %s: soft.hex cannot be used", case_name));
     u_report.append_case({"tests/cases/", case_name, "/report.hex"}, 0, '0, 0, '0, ok);
     if (!ok) fail($sformatf("case %s: report.hex cannot be used", case_name));
-    if (u_report.report_count() != 2) fail($sformatf("case %s: %0d reports, expected 2", case_name, u_report.report_count()));
+    if (u_report.report_count() < 2) fail($sformatf("case %s: %0d reports, expected 2 or more", case_name, u_report.report_count()));
   endtask
 
   // POWER-UP
@@ -297,10 +306,17 @@ module ipt_top_bist_state_tb;
   // bist_symbols soft symbols follow, and then a BIST of every lane, stopped
   // after bist_cycles. The lanes must drop the state held in their banks, so
   // that every PRB takes its next tone from initial state. The header after
-  // the first reports the BIST.
+  // the first reports the BIST. The BIST starts bist_wait cycles after the
+  // last of these beats is taken, so a short wait finds the lanes still
+  // holding tones. With bist_cycles 0 it runs until MBIST_STATUS shows every
+  // lane done. With soft_ahead the soft symbols are taken before the data
+  // beats start. With flowing the tone stream goes on past the BIST point,
+  // so the lanes' FIFOs are full when the BIST starts and the stream stalls
+  // only while the BIST runs.
   task automatic run_bist_in_slot();
     logic [63:0] value;
     int soft_stop;
+    int bist_point;
     u_tap.to_idle();
     u_tap.instruction(IR_MBIST_CTRL);
 
@@ -314,15 +330,30 @@ module ipt_top_bist_state_tb;
     while (tone_taken < tone_stop || u_report.reports_received() < 1) @(posedge core_clk);
     $display("INFO: cycle %0d: first report checked, second configuration taken", cycle);
 
-    tone_stop = tone_stop + bist_beats;
     soft_stop = soft_symbol_end(1, bist_symbols);
     u_soft.set_limit(soft_stop);
-    while (tone_taken < tone_stop || soft_beats < soft_stop) @(posedge core_clk);
-    repeat (1000) @(posedge core_clk);
+    if (soft_ahead) begin
+      while (soft_beats < soft_stop) @(posedge core_clk);
+    end
+    bist_point = tone_stop + bist_beats;
+    tone_stop = flowing ? tone_count : bist_point;
+    while (tone_taken < bist_point || soft_beats < soft_stop) @(posedge core_clk);
+    repeat (bist_wait) @(posedge core_clk);
 
     u_tap.data({55'd0, 8'hff, 1'b1}, 9, value);
     $display("INFO: cycle %0d: BIST of every lane after %0d data beats and %0d soft symbols", cycle, bist_beats, bist_symbols);
-    repeat (bist_cycles) @(posedge core_clk);
+    if (bist_cycles > 0) begin
+      repeat (bist_cycles) @(posedge core_clk);
+    end else begin
+      u_tap.instruction(IR_MBIST_STATUS);
+      value = '0;
+      while (!value[16]) begin
+        u_tap.data(64'd0, 17, value);
+      end
+      if (value[15:0] !== 16'h00ff) fail($sformatf("MBIST_STATUS %h at the end of the BIST", value[16:0]));
+      $display("INFO: cycle %0d: BIST done in every lane", cycle);
+      u_tap.instruction(IR_MBIST_CTRL);
+    end
     u_tap.data({55'd0, 8'hff, 1'b0}, 9, value);
     $display("INFO: cycle %0d: BIST stopped", cycle);
     repeat (100) @(posedge core_clk);

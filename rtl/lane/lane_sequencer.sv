@@ -167,13 +167,14 @@ module lane_sequencer #(
   // soft read and the cancel start. They lag the queue by a cycle, and the
   // only change that can make them wrong is a free, so the cycle after a free
   // is blocked. A slot close also lags, but the slot is then not running.
+  // A BIST end voids the head at once, a cycle ahead of the queue.
   always_ff @(posedge clk) begin
     if (rst) begin
       symbol_ready_held <= 1'b0;
     end else begin
       symbol_ready_held <= (queue_count != 5'd0) && (lag == 12'd0) && queue_settled[queue_read];
     end
-    head_void <= queue_void[queue_read];
+    head_void <= queue_void[queue_read] | bist_end;
   end
 
   assign symbol_ready = symbol_ready_held && !symbol_freed;
@@ -278,6 +279,8 @@ module lane_sequencer #(
 
   // RESIDUAL HANDOVER
   // The cancel output register holds the next residual until its tone starts.
+  // A BIST end voids a residual made before it, since the PRB state that the
+  // residual would update is dropped.
   logic [5:0] r_next_prb;
   logic       r_next_void;
   logic       take;
@@ -295,7 +298,9 @@ module lane_sequencer #(
   always_ff @(posedge clk) begin
     if (front == FRONT_CANCEL && cancel_done) begin
       r_next_prb <= head_prb;
-      r_next_void <= head_void;
+    end
+    if ((front == FRONT_CANCEL && cancel_done) || bist_end) begin
+      r_next_void <= head_void | bist_end;
     end
   end
 

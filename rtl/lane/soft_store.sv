@@ -91,12 +91,23 @@ module soft_store (
   // PORT ARBITRATION
   // The cancel read always goes first. The buffered write waits only when it
   // falls on the SRAM being read. Both are decided a cycle ahead of the SRAM
-  // access, so the macro pins come straight from flops.
+  // access, so the macro pins come straight from flops. A read requested
+  // while the BIST holds the SRAMs waits for the hold to end. The sequencer
+  // keeps the head, and with it read_addr, until the word comes.
   logic [2:0] read_sram;
   logic [2:0] drain_sram;
+  logic       read_waiting;
   logic       reading;
 
-  assign reading = read_request & ~hold;
+  always_ff @(posedge clk) begin
+    if (rst || !hold) begin
+      read_waiting <= 1'b0;
+    end else if (read_request) begin
+      read_waiting <= 1'b1;
+    end
+  end
+
+  assign reading = (read_request | read_waiting) & ~hold;
   assign read_sram = read_addr[10:8];
   assign drain_sram = drain_addr[10:8];
   assign drain = (count != 3'd0) & ~hold & ~(reading & (read_sram == drain_sram));
