@@ -111,16 +111,16 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane-tree.sum
 	$(call locked,ipt_lane) $(call orfs,ipt_lane) $(call stage_input,$(LANE_RESULTS),3_place) cts
 
 # The routed lane then gets its wire-bound clock leaves split (flow/common/clock_leaves.tcl) and
-# a hold ECO (flow/common/hold_eco.tcl), each with extracted parasitics.
+# a setup and hold ECO (flow/common/hold_eco.tcl), each with extracted parasitics.
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
 	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
 	$(call locked,ipt_lane) $(call orfs,ipt_lane) $(call stage_input,$(LANE_RESULTS),4_cts) route
 	ECO_LEAF_WIRE_SLEW=15 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_leaves.tcl > $(LANE)/clock_leaves.log 2>&1 || (tail -20 $(LANE)/clock_leaves.log; exit 1)
 	grep "clock leaves:" $(LANE)/clock_leaves.log
-	ECO_HOLD_MARGIN=4 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl > $(LANE)/hold_eco.log 2>&1 || (tail -20 $(LANE)/hold_eco.log; exit 1)
-	grep "hold eco:" $(LANE)/hold_eco.log
+	grep -A1 "setup eco:\|hold eco:" $(LANE)/hold_eco.log
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	rm -f $(LANE_RESULTS)/6_*

@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
-# Hold that the router's wires take away is mended here, on the routed database, with
-# extracted parasitics: new hold buffers are placed into the space of removed fillers, only
+# Setup and hold that the router's wires take away are mended here, on the routed database,
+# with extracted parasitics: new hold buffers are placed into the space of removed fillers, only
 # their nets and those of resized cells are routed again, and the fillers go back.
 
 # CONSTRAINTS AND PARASITICS
@@ -17,6 +17,8 @@ puts "hold eco: before"
 report_worst_slack -min -digits 2
 
 # REPAIR
+# Setup that the router's wires take away is mended first, by threshold voltage and size
+# within each cell's footprint, so that no cell moves. The hold repair then keeps that slack.
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -24,6 +26,11 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+puts "setup eco: before"
+report_worst_slack -max -digits 2
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,size" -match_cell_footprint
+puts "setup eco: after"
+report_worst_slack -max -digits 2
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -match_cell_footprint
 
 set changed {}
