@@ -567,6 +567,17 @@ are not defined. The top bench covers this with a BIST of lane 7 during a
 reset, BIST during a metric readout, 273 PRBs and the clock gates' scan
 enable").
 
+A BIST may also start while the streams flow and the lanes hold tones. The
+tone stream stalls while run is high and goes on once it is cleared. The
+lanes void the symbols that they hold, and a tone begun before the BIST's
+end changes no state after it, so the slot's report sets ``state_lost`` and
+its PRBs restart from initial state. Which leading symbols are voided depends
+on how far the lanes had got, as the interface specification allows. The
+top's BIST state bench runs this case (``bist_busy_lane``), and the lane's
+BIST state bench starts BISTs a few cycles after the last beat, run to the
+end and stopped after 20 cycles (run record "BIST while the lanes hold
+tones").
+
 The run time follows from ``lane_bist.sv``. March C- makes 10 operations a
 word, one a cycle, with no idle cycle between elements or SRAMs, so ten
 SRAMs of 256 words take 10 x 10 x 256 = 25,600 cycles. One cycle in the

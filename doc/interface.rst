@@ -600,7 +600,8 @@ leaves a lane flop. Pulses are one cycle long.
    * - ``bist_run``
      - in
      - 1
-     - level: run memory BIST; function must be idle
+     - level: run memory BIST, at any point of the lane's work (section
+       Memory BIST)
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 1
@@ -804,7 +805,7 @@ loads ``0001``.
 starts on the rising edge of a lane's ``bist_run`` and ends when the lane
 raises ``bist_done``; clearing ``run`` releases the SRAMs to function. While
 ``run`` is high with a lane enabled, the distributor gives no tone credits,
-so the tone stream stops once the lanes have drained.
+so the tone stream stalls until ``run`` is cleared.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -815,6 +816,10 @@ all ones. ``bist_fail`` is set on the first mismatch and held. At the end of a
 BIST, and when ``bist_run`` falls before the end, every fresh bit is set and a
 PRB state held in the lane is dropped, so every PRB is initial at its next
 use. The soft symbols held are voided. These voids do not set ``void_seen``.
+A BIST may start while the lane holds tones. The lane's work waits for the
+SRAMs while the BIST runs and goes on after it, and no tone whose
+cancellation began before the end of the BIST changes a state that outlasts
+it.
 Which of a slot's filled symbols the lanes hold at that point is not defined,
 so a BIST may void any leading run of them. The lane's metric copies and held
 requests keep their count and order through a BIST, so every copy is still
