@@ -118,7 +118,7 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
 	ECO_LEAF_WIRE_SLEW=15 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_leaves.tcl > $(LANE)/clock_leaves.log 2>&1 || (tail -20 $(LANE)/clock_leaves.log; exit 1)
 	grep "clock leaves:" $(LANE)/clock_leaves.log
-	ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	ECO_HOLD_MARGIN=4 RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(call orfs,ipt_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl > $(LANE)/hold_eco.log 2>&1 || (tail -20 $(LANE)/hold_eco.log; exit 1)
 	grep -A1 "setup eco:\|hold eco:" $(LANE)/hold_eco.log
 

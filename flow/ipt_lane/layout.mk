@@ -14,6 +14,13 @@ export ROUTING_LAYER_ADJUSTMENT = 0.3
 export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# ROUTED ECO
+# Setup is mended on the routed lane to 45 ps. Inside the top's flat timing the lane's clock
+# paths are twice as long, so their derated windows are wider, inputs of one gate more often
+# switch together, and the timer adds that delay: one adder path read 40.25 ps alone and
+# -3.34 ps flat.
+export ECO_SETUP_MARGIN = 45
+
 # FINISH
 # The final report's timing stands on constraints read again on the routed parasitics.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/final_timing.tcl
