@@ -963,6 +963,19 @@ def slot_cases():
     case.late_voids[184] = 185
     cases[case.name] = case
 
+    # The same slots with a BIST of lane 7 alone after 18 tones of every
+    # lane in slot 185, started while lane 7 still holds tones. The other
+    # lanes finish theirs during the BIST, so lane 7 alone has work when it
+    # ends. The BIST voids lane 7's symbol, and its PRBs take their later
+    # tones from initial state.
+    case = Scenario("bist_lane7_full_band")
+    case.add_slot(case.config(273, 0, 184, inr_db=25.0), 192, by_subband(4, 2), soft_length=1)
+    case.add_slot(case.config(273, 0, 185, inr_db=45.0), 192, by_subband(4, 5), soft_length=1)
+    case.add_slot(case.config(1, 0, 186), 0, lambda prb: 1, soft=False)
+    case.bist[(185, 8 * 18, 1)] = 0x80
+    case.late_voids[184] = 185
+    cases[case.name] = case
+
     # Three slots of two PRBs in lane 0. Slot 188's soft slot is taken whole
     # before its data beats, and a BIST of every lane starts once 22 of them
     # are taken, while the stream goes on and lane 0 holds tones. The lane

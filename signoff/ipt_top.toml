@@ -137,4 +137,5 @@ plusargs = ["+offsets=572,577,6,5761 +low=3 +dec_ratio=1", "+offsets=3457,692 +l
 top = "ipt_top_bist_state_tb"
 files = ["tb/tb_util_pkg.sv", "tb/tb_soft_source.sv", "tb/tb_report_monitor.sv", "tb/tb_tap_driver.sv", "tb/ipt_top_bist_state_tb.sv"]
 plusargs = ["+case=bist_held_full_band", "+case=bist_inside_full_band +bist_beats=144 +bist_symbols=1",
-            "+case=bist_busy_lane +bist_beats=22 +bist_symbols=14 +soft_ahead +flowing +bist_wait=300 +bist_cycles=0 +max_cycles=80000"]
+            "+case=bist_busy_lane +bist_beats=22 +bist_symbols=14 +soft_ahead +flowing +bist_wait=300 +bist_cycles=0 +max_cycles=80000",
+            "+case=bist_lane7_full_band +bist_beats=144 +bist_symbols=1 +bist_lanes=80 +flowing +freeze +bist_wait=0 +bist_cycles=0 +resume_wait=1000 +max_cycles=80000"]

@@ -115,8 +115,11 @@ module ipt_top_bist_state_tb;
   int     bist_symbols;
   int     bist_cycles;
   int     bist_wait;
+  logic [7:0] bist_lanes;
   bit     soft_ahead;
   bit     flowing;
+  bit     freeze;
+  int     resume_wait;
   longint max_cycles;
 
   initial begin
@@ -127,6 +130,7 @@ module ipt_top_bist_state_tb;
     bist_symbols = 0;
     bist_cycles = 2000;
     bist_wait = 1000;
+    bist_lanes = 8'hff;
     soft_ahead = 1'b0;
     max_cycles = 25000;
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -136,8 +140,12 @@ module ipt_top_bist_state_tb;
     void'($value$plusargs("bist_symbols=%d", bist_symbols));
     void'($value$plusargs("bist_cycles=%d", bist_cycles));
     void'($value$plusargs("bist_wait=%d", bist_wait));
+    void'($value$plusargs("bist_lanes=%h", bist_lanes));
     soft_ahead = $test$plusargs("soft_ahead");
     flowing = $test$plusargs("flowing");
+    freeze = $test$plusargs("freeze");
+    resume_wait = 100;
+    void'($value$plusargs("resume_wait=%d", resume_wait));
     void'($value$plusargs("max_cycles=%d", max_cycles));
   end
 
@@ -312,7 +320,9 @@ module ipt_top_bist_state_tb;
   // lane done. With soft_ahead the soft symbols are taken before the data
   // beats start. With flowing the tone stream goes on past the BIST point,
   // so the lanes' FIFOs are full when the BIST starts and the stream stalls
-  // only while the BIST runs.
+  // only while the BIST runs. With freeze as well, the stream stops once the
+  // BIST is written and starts again resume_wait cycles after its end, so a
+  // lane that the BIST held finishes its tones alone.
   task automatic run_bist_in_slot();
     logic [63:0] value;
     int soft_stop;
@@ -340,8 +350,9 @@ module ipt_top_bist_state_tb;
     while (tone_taken < bist_point || soft_beats < soft_stop) @(posedge core_clk);
     repeat (bist_wait) @(posedge core_clk);
 
-    u_tap.data({55'd0, 8'hff, 1'b1}, 9, value);
-    $display("INFO: cycle %0d: BIST of every lane after %0d data beats and %0d soft symbols", cycle, bist_beats, bist_symbols);
+    u_tap.data({55'd0, bist_lanes, 1'b1}, 9, value);
+    if (freeze) tone_stop = tone_next - 1;
+    $display("INFO: cycle %0d: BIST of lanes %h after %0d data beats and %0d soft symbols", cycle, bist_lanes, bist_beats, bist_symbols);
     if (bist_cycles > 0) begin
       repeat (bist_cycles) @(posedge core_clk);
     end else begin
@@ -350,13 +361,13 @@ module ipt_top_bist_state_tb;
       while (!value[16]) begin
         u_tap.data(64'd0, 17, value);
       end
-      if (value[15:0] !== 16'h00ff) fail($sformatf("MBIST_STATUS %h at the end of the BIST", value[16:0]));
-      $display("INFO: cycle %0d: BIST done in every lane", cycle);
+      if (value[15:0] !== {8'h00, bist_lanes}) fail($sformatf("MBIST_STATUS %h at the end of the BIST", value[16:0]));
+      $display("INFO: cycle %0d: BIST done in every enabled lane", cycle);
       u_tap.instruction(IR_MBIST_CTRL);
     end
-    u_tap.data({55'd0, 8'hff, 1'b0}, 9, value);
+    u_tap.data({55'd0, bist_lanes, 1'b0}, 9, value);
     $display("INFO: cycle %0d: BIST stopped", cycle);
-    repeat (100) @(posedge core_clk);
+    repeat (resume_wait) @(posedge core_clk);
 
     tone_stop = tone_count;
     u_soft.set_limit(1 << 16);
