@@ -77,7 +77,8 @@ First review
      - ``tap_trst_n`` resets the TAP registers asynchronously, and the BIST
        request enters the core clock through a synchroniser; after a BIST
        every fresh bit is set and the PRB state that a bank holds dropped,
-       soft symbols voided, ``state_lost`` reported;
+       soft symbols voided, ``state_lost`` reported; a lane's work waits for
+       the SRAMs during a BIST and a residual made before its end is voided;
        the metric copies and requests keep their count and order, so a
        readout that meets a BIST goes on and every later slot reads its own
        copies
@@ -94,8 +95,12 @@ First review
        ``+test=bist``, the lane's BIST state bench
        ``ipt_lane_bist_state_tb`` (a configuration held across a BIST, and
        a slot stopped at the start of symbol 9 and inside PRB 1, with a full
-       and an early-stopped BIST) and the top's (``ipt_top_bist_state_tb``,
-       the same across all eight lanes through the TAP)
+       and an early-stopped BIST, and BISTs started 30 cycles after the last
+       beat while the lane holds tones) and the top's
+       (``ipt_top_bist_state_tb``, the same across all eight lanes through
+       the TAP, a BIST written while the streams flow in ``bist_busy_lane``,
+       and a BIST of lane 7 alone that leaves it working by itself in
+       ``bist_lane7_full_band``)
    * - L3
      - a decoder reset alone resets one side of the Gray-coded FIFO
      - high

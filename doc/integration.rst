@@ -14,22 +14,20 @@ Release 1.0 is commit 28bc504, and it was signed off at both levels. Its
 closing run (``signoff-close``, one ``make signoff`` from a fresh clone) gave
 SIGNOFF PASS at the lane, on lane-route-9, and at the top, on top-route-16,
 and both release runs (``release-lane``, ``release-top``) passed too. The RTL
-has since been repaired in three places (run record "RTL repairs after
-release 1.0"), and both levels were laid out again as lane-route-10 and
-top-route-21, whose clock tree gives the head's branch a repeater of its own
-(run record "Clock insertion at the western columns"). These notes describe
-those two layouts. On them the sign-off gives SIGNOFF PASS at the lane and
-SIGNOFF OPEN at the top (run signoff-tree), where 28 checks pass and the
-mutant check is open, so the repaired top is not signed off. The open items
-that bear on integration are listed at the end.
+has since been repaired in four places (run records "RTL repairs after
+release 1.0" and "BIST while the lanes hold tones"), and both levels were
+laid out again as lane-route-16 and top-route-27. These notes describe those
+two layouts. On them the sign-off gives SIGNOFF PASS at the lane and
+SIGNOFF PASS at the top (run signoff-busy). The open items that bear on
+integration are listed at the end.
 
 These notes give what the views do not show. Beat layouts, field meanings and
 the outcome of every error are in the interface specification, and the
 derivations of the floorplan, clocking and budgets are in the plan. Figures
 name the run that made them, as listed in the run table in ``runs/``.
 Outlines and pin positions were read from the hand-off DEF of top-route-19
-and the LEF of lane-route-10. top-route-21 changes the clock tree alone, on
-the same floorplan and pins. Against the positions that these notes gave
+and the LEF of lane-route-10. Later layouts keep the same floorplan and pin
+scripts. Against the positions that these notes gave
 for release 1.0 (read from top-route-12 and lane-route-8), the report pins
 moved 0.9 um north to y 132.0 to 150.5 um, the soft-symbol pins now span
 x 10.9 to 36.0 um, and the lane's scan pins moved 5.8 um west to x 297.8 to
@@ -72,7 +70,7 @@ north row (R0, origin y = 189.81 um), lanes 1, 3, 5 and 7 in the south row
 between the rows. The columns start at x = 50.976 um and stand 328.32 um
 apart. The 40 um head column at the west end holds the port logic, with the
 decoder-clock logic at its south end. The channels between lane columns are
-10.3 to 10.5 um wide (run sta-handoff-18) and carry wires only, because a
+10.3 to 10.5 um wide (run sta-handoff-19) and carry wires only, because a
 row halo of 10.5 um keeps standard cells out of them. Inside a lane the ten
 SRAMs stand along the north edge with a 1 um halo and a 3 um placement
 keep-out in front of each pin edge.
@@ -167,7 +165,7 @@ from north to south in the order tone and ``core_rst_n``, report, scan, TAP.
 Port delays count from the mean clock arrival at our own port registers, as
 sign-off measures them, not from the clock pin. The integrator needs these
 arrivals to place the partners' clocks. The figures below are from
-sign-off's port skew check (run signoff-tree, on top-route-21, functional
+sign-off's port skew check (run signoff-busy, on top-route-27, functional
 mode; all 33 items of its clocks check passed). The project's checks do not
 measure them.
 
@@ -182,10 +180,10 @@ measure them.
      - Largest offset from the mean at SS (limit)
    * - ``core_clk``
      - 452
-     - 585.3
-     - 479.3
-     - 423.6
-     - 13.8 (41.7)
+     - 585.7
+     - 482.0
+     - 427.7
+     - 18.2 (41.7)
    * - partner trees, as constrained
      -
      - 650
@@ -194,16 +192,16 @@ measure them.
      -
    * - ``dec_clk``
      - 140
-     - 427.5
-     - 341.1
-     - 294.6
-     - 25.9 (55.6)
+     - 445.1
+     - 361.1
+     - 317.0
+     - 12.9 (55.6)
    * - ``tap_tck``
      - 10
-     - 66.0
-     - 49.5
-     - 41.4
-     - 1.2 (1,000)
+     - 75.9
+     - 55.7
+     - 45.6
+     - 1.1 (1,000)
 
 The tone stream carries one configuration beat (``tone_cfg`` high) at the
 start of each slot, followed by that slot's data beats. The configuration
@@ -270,17 +268,17 @@ latency less that register's own early arrival at FF (inputs) or late
 arrival (outputs), taken again on the routed parasitics in the flow's final
 report. In release 1.0 that report read fast-corner hold within 0.4 ps of
 sign-off's (+8.28 against +8.63 ps, top_q1, on top-route-15). On
-top-route-21 the flow's port ECO met its setup margin by threshold-voltage
-swaps alone, with +9.25 ps of hold at FF into our own clocks, and no path
-needed its hold window step. Hold at SS against the partner's 650 ps is met
-on the outputs (+19.27 ps), and the port ECO had no cell to slow. Flat
-timing in the functional mode reads at least +19.27 ps of hold at SS and
-+9.15 ps at FF on every endpoint, the output ports included
-(sta-handoff-18).
+top-route-27 the flow's port ECO swapped 730 cells to lower threshold
+voltages and took out one hold buffer, and ended at +5.14 ps of setup at SS
+and +11.12 ps of hold at FF into our own clocks; no path needed its hold
+window step. Hold at SS against the partner's 650 ps is met on the outputs
+(+5.94 ps), and the port ECO had no cell to slow. Flat timing in the
+functional mode reads at least +5.94 ps of hold at SS and +7.12 ps at FF on
+every endpoint, the output ports included (sta-handoff-19).
 
 No partner clock is modelled on the soft port. Its 445 ps budget counts from
-our decoder port registers at 427.5 ps (SS, signoff-tree on
-top-route-21), so a decoder tree that differs
+our decoder port registers at 445.1 ps (SS, signoff-busy on
+top-route-27), so a decoder tree that differs
 from that arrival takes the difference from the budget or from hold.
 
 The specification caps insertion at 650 ps from the block pin to any
@@ -289,8 +287,8 @@ pins, which must stand within 15 ps of each other, and 200 to 280 ps with
 80 ps of skew to a lane's own tree, and it aims the top's registers at the
 lanes' mean register. The figures below are flat at SS in the functional
 mode, with 5% late derate and the eight routed lanes inside the top (run
-sta-handoff-18, on top-route-21 and lane-route-10). Both meet the
-specification, insertion with 1.6 ps to spare.
+sta-handoff-19, on top-route-27 and lane-route-16). Both meet the
+specification, insertion with 7.9 ps to spare.
 
 .. list-table:: Core clock insertion, flat at SS (ps)
    :header-rows: 1
@@ -304,59 +302,58 @@ specification, insertion with 1.6 ps to spare.
      - Specification (plan)
    * - top registers
      - 6,525
-     - 576.4
-     - 604.7
-     - 630.7
-     - 54.2
+     - 552.3
+     - 595.6
+     - 628.3
+     - 76.0
      - 650, 120 (at the lanes' mean)
    * - lane ``clk`` pins (after the column's gate copy)
      - 8
-     - 348.7
+     - 340.8
      -
-     - 361.9
-     - 13.2
+     - 358.8
+     - 18.0
      - (360, within 15)
    * - lane flops
-     - 8 x 23,052
-     - 559.0
-     - 589.2 to 602.7
-     - 648.4
-     - 76.0 in each lane
+     - 8 x 23,053
+     - 549.8
+     - 577.9 to 596.0
+     - 642.1
+     - 74.3 in each lane
      - 650
    * - lane tree alone, from its ``clk`` pin
-     - 23,052
-     - 244.9
-     - 275.1
-     - 320.9
-     - 76.0
+     - 23,053
+     - 235.2
+     - 263.3
+     - 309.4
+     - 74.3
      - (200 to 280, 80)
    * - SRAMs
      - 80
-     - 582.0
-     - 594.7
-     - 607.0
-     - 25.0
+     - 556.0
+     - 583.4
+     - 599.7
+     - 43.7
      - 650
    * - all flops
-     - 190,941
-     - 559.0
-     - 596.5
-     - 648.4
-     - 89.5
+     - 190,949
+     - 549.8
+     - 587.7
+     - 642.1
+     - 92.3
      - 650, 120
 
-The western columns (lanes 0 to 3) have the latest lane flops, at 648.4 ps,
-and column 3 the earliest, at 635.1 ps at most. The lane pins of columns 0
-and 1 stand about 13 ps after those of columns 2 and 3, within the plan's
-15 ps, and the latest reaches 361.9 ps against its 360. The head's branch
-leaves the western middle node through a repeater of its own, so that the
-two western columns share the middle repeater as the eastern ones do (run
-record "Clock insertion at the western columns"). The root gate's enable
-runs beside the trunk on repeaters of its own, whose nets repair may not
-buffer, and its two registers are clocked with the others. The latest sinks
-are the bits of one state bank word in each lane, which arrive 320.9 ps
-after the lane's ``clk`` pin, so the lane's own tree exceeds the plan's 280
-ps. The top's own registers reach 630.7 ps.
+The western columns (lanes 0 to 3) have the latest lane flops, at 642.1 ps,
+and column 3 the earliest, at 624.3 ps at most. The lane pins of columns 0
+and 1 stand 12 to 18 ps after those of columns 2 and 3, up to 3 ps more
+than the plan's 15 ps, and the latest reaches 358.8 ps against its 360. The
+head's branch leaves the western middle node through a repeater of its own,
+so that the two western columns share the middle repeater as the eastern
+ones do (run record "Clock insertion at the western columns"). The root
+gate's enable runs beside the trunk on repeaters of its own, whose nets
+repair may not buffer, and its two registers are clocked with the others.
+The lane's own tree reaches 309.4 ps after its ``clk`` pin, beyond the
+plan's 280 ps. The top's own registers reach 628.3 ps.
 Most of the trunk's delay is in its wires, because the router keeps the M6
 trunk at its least width.
 
@@ -415,8 +412,8 @@ has 8 chains (``SCAN_CHAINS = 8`` in ``flow/ipt_lane/config.mk``). The RTL
 ties the scan outputs low. The flops are swapped to scan flops after the
 floorplan and stitched by location after global placement, so the chains
 exist only in the routed netlist. The counts below are from the gate-level
-shift simulation of the hand-off netlists of lane-route-10 and top-route-21
-(run gatesim-15), which shifted all 8 chains of the lane in 3,050 cycles and
+shift simulation of the hand-off netlists of lane-route-16 and top-route-27
+(run gatesim-16), which shifted all 8 chains of the lane in 3,050 cycles and
 all 34 of the top in 6,553.
 
 .. list-table:: Scan chains of ``ipt_top``
@@ -430,22 +427,22 @@ all 34 of the top in 6,553.
    * - 0 to 7
      - ``core_clk``
      - lane 0 chain j, lane 1 chain j, then head and column 0 flops
-     - 6,376 to 6,385
+     - 6,378 to 6,385
      - 0 to 6
    * - 8 to 15
      - ``core_clk``
      - lanes 2 and 3, chain j - 8, then column 1 flops
-     - 5,819 to 5,834
+     - 5,821 to 5,834
      - 15
    * - 16 to 23
      - ``core_clk``
      - lanes 4 and 5, chain j - 16, then column 2 flops
-     - 5,815 to 5,829
+     - 5,817 to 5,829
      - all
    * - 24 to 31
      - ``core_clk``
      - lanes 6 and 7, chain j - 24, then column 3 flops
-     - 5,813 to 5,826
+     - 5,815 to 5,826
      - 31
    * - 32
      - ``dec_clk``
@@ -459,8 +456,8 @@ all 34 of the top in 6,553.
      - 32
      - no
 
-A lane has 23,052 flops, 2,882 on each chain and 2,878 on chain 7, and no
-lane chain inverts. Each lane chain starts and ends on a flop next to the
+A lane has 23,053 flops, 2,882 on each chain and 2,879 on chain 7, and
+chain 7 alone inverts. Each lane chain starts and ends on a flop next to the
 lane's scan pins (south edge, x 297.8 to 299.4 um). The lane's other flops
 are cut from west to east into eight stripes of equal count, and each stripe
 is ordered in 10 um bands. At the top, core chain j takes a share of the
@@ -479,7 +476,7 @@ pins must be low.
 
 The TAP's 62 registers that ``tap_trst_n`` resets asynchronously are the
 kit's asynchronous set/reset flop, which has no scan twin, so they stay off
-the chains. The top has 192,241 flops on its chains (gatesim-15).
+the chains. The top has 192,249 flops on its chains (gatesim-16).
 
 ``scan_mode`` is read by no logic in either level. The design has no clock
 multiplexer or test point for it to switch, and its only asynchronous resets
@@ -573,7 +570,8 @@ lanes void the symbols that they hold, and a tone begun before the BIST's
 end changes no state after it, so the slot's report sets ``state_lost`` and
 its PRBs restart from initial state. Which leading symbols are voided depends
 on how far the lanes had got, as the interface specification allows. The
-top's BIST state bench runs this case (``bist_busy_lane``), and the lane's
+top's BIST state bench runs this case (``bist_busy_lane``) and a BIST of
+lane 7 alone (``bist_lane7_full_band``), and the lane's
 BIST state bench starts BISTs a few cycles after the last beat, run to the
 end and stopped after 20 cycles (run record "BIST while the lanes hold
 tones").
@@ -583,12 +581,12 @@ word, one a cycle, with no idle cycle between elements or SRAMs, so ten
 SRAMs of 256 words take 10 x 10 x 256 = 25,600 cycles. One cycle in the
 lane's input register, one start cycle and three cycles of the compare
 pipeline make 25,605 core cycles from ``bist_run`` at the lane pin to
-``bist_done``, 21.3 us at 833 ps. Run gatesim-15 measured 25,605 cycles in
-every lane of the routed netlists of lane-route-10 and top-route-21. Through
+``bist_done``, 21.3 us at 833 ps. Run gatesim-16 measured 25,605 cycles in
+every lane of the routed netlists of lane-route-16 and top-route-27. Through
 the TAP, with ``tap_tck`` at 20 ns and the status polled about every 530
 core cycles, the testbench read all eight lanes done 26,618 core cycles
 (22.2 us) after the control write. An injected SRAM fault in lane 5 set the
-fail bit of that lane alone (run gatesim-15, ``top_bist_fault``).
+fail bit of that lane alone (run gatesim-16, ``top_bist_fault``).
 
 Power
 -----
@@ -620,42 +618,42 @@ lane has 0.8% and the top 1.6%, the specification's shares.
 
    * - Level
      - Share
-     - Sign-off, lane-route-10 and top-route-21
-     - Project's analysis, lane-route-10 and top-route-21
+     - Sign-off, lane-route-16 and top-route-27
+     - Project's analysis, lane-route-16 and top-route-27
    * - lane
      - 0.8
-     - 0.275 / 0.435 (signoff-tree)
-     - 0.355 / 0.454, the same with BIST (power-9)
+     - 0.292 / 0.403 (signoff-busy)
+     - 0.379 / 0.446, the same with BIST (power-10)
    * - top
      - 1.6
-     - 1.241 / 1.252 (signoff-tree)
-     - 0.841 / 1.166, with BIST 0.844 / 1.169 (power-9)
+     - 1.241 / 1.297 (signoff-busy)
+     - 1.016 / 1.157, with BIST 1.019 / 1.160 (power-10)
    * - sum
      - 2.4
+     - 1.70 at most
      - 1.61 at most
-     - 1.63 at most
 
 Sign-off's top analysis counts each lane at 45.6 mW, its full-load cell power
 from power-1 plus its SRAMs at the specification's 1.5 mW while enabled. The
 project's analysis feeds the lanes along their pin straps where sign-off feeds
-each strap at its middle. Both analyses ran on lane-route-10 and
-top-route-21 and meet both shares (project's run power-9,
+each strap at its middle. Both analyses ran on lane-route-16 and
+top-route-27 and meet both shares (project's run power-10,
 method in the run record "Power and IR drop on the final layouts"). At 1.25
-times full load the two levels' drops add up to 1.495% on VDD and 2.024% on
-VSS, 2.028% with BIST. Against power-7, on release 1.0's layouts, the top's
-VDD drop fell from 1.111% to 0.841% and its VSS drop rose from 1.104% to
-1.166%, and the lane's rose to 0.355% and 0.454%. The cause was not traced.
-BIST enables one SRAM a lane in every cycle, 12 mW in all against 1.1 mW for
-all 80 at full load, and adds at most 0.003% to the top's drop. If the chip's
-supply needs it, BIST can run the lane columns in turn through the enable
-bits of ``MBIST_CTRL``.
+times full load the two levels' drops add up to 1.743% on VDD and 2.003% on
+VSS, 2.007% with BIST. Against power-9, on lane-route-10 and top-route-21,
+the top's VDD drop rose from 0.841% to 1.016% and its VSS drop fell from
+1.166% to 1.157%, and the lane's moved to 0.379% and 0.446%. The cause was
+not traced. BIST enables one SRAM a lane in every cycle, 12 mW in all
+against 1.1 mW for all 80 at full load, and adds at most 0.003% to the top's
+drop. If the chip's supply needs it, BIST can run the lane columns in turn
+through the enable bits of ``MBIST_CTRL``.
 
-The power figures below are from run power-9 on lane-route-10 and
-top-route-21, at TT (0.7 V, 25 C) over workloads of 40,000 core cycles.
+The power figures below are from run power-10 on lane-route-16 and
+top-route-27, at TT (0.7 V, 25 C) over workloads of 40,000 core cycles.
 The SRAM column is the kit's abstract SRAM Liberty, so every figure
 containing it is an estimate. The method is in "Power and IR drop".
 
-.. list-table:: Power at TT, run power-9 on lane-route-10 and top-route-21 (mW)
+.. list-table:: Power at TT, run power-10 on lane-route-16 and top-route-27 (mW)
    :header-rows: 1
 
    * - Workload
@@ -665,26 +663,26 @@ containing it is an estimate. The method is in "Power and IR drop".
      - Standard cells, share of full load
      - Specification
    * - full load (all lanes, 273 PRBs, 256QAM)
-     - 603.88
-     - 268.57
-     - 335.32
+     - 607.47
+     - 268.55
+     - 338.92
      - 100%
      -
    * - idle (clocks running, no tones)
-     - 24.45
+     - 23.99
      - 11.11
-     - 13.34
-     - 4.0%
+     - 12.88
+     - 3.8%
      - at most 15%
    * - two lanes (51 PRBs)
-     - 173.39
+     - 174.05
      - 75.69
-     - 97.70
-     - 29.1%
+     - 98.37
+     - 29.0%
      - at most 40%
 
-Sign-off's power check on the top reads 384.8 mW at TT for full load
-(signoff-tree, on top-route-21), but it counts the lanes at
+Sign-off's power check on the top reads 385.3 mW at TT for full load
+(signoff-busy, on top-route-27), but it counts the lanes at
 power-1's 45.6 mW each, with the SRAMs at their IR power rather than their
 Liberty power.
 
@@ -696,10 +694,15 @@ Estimated or unchecked
   figure. SRAM timing and power are estimates.
 * Lane views. The top's sign-off times each lane by its Liberty views and
   places it by its LEF. Those views carry no power. Flat timing with the
-  lanes' netlists and SPEF meets every mode at SS and FF (setup +5.07 ps at
-  SS, hold +19.27 ps at SS and +8.34 ps at FF, the latter in shift mode, run
-  sta-handoff-18). Sign-off, with the lanes as timing views, reads setup
-  +5.19 ps and hold +7.87 ps on top-route-21 (signoff-tree). In release 1.0
+  lanes' netlists and SPEF meets every mode at SS and FF (setup +1.47 ps at
+  SS, hold +5.94 ps at SS and +7.12 ps at FF, run sta-handoff-19). Its
+  timer adds delay where a gate's inputs switch together in overlapping
+  windows, which the lane's own timing, with its shorter clock paths, does
+  not see. The lane's routed ECO therefore keeps 45 ps of setup in its own
+  timing (one adder path read +40.25 ps alone and -3.34 ps flat on
+  lane-route-13). Sign-off, with the lanes as timing views, reads setup
+  +22.1 ps and hold +10.0 ps on top-route-27 (signoff-busy), and
+  read +5.19 ps and +7.87 ps on top-route-21 (signoff-tree). In release 1.0
   flat timing read tighter than sign-off, +5.07 ps of setup at SS
   (sta-handoff-16) against sign-off's +20.07 ps, with sign-off's hold at
   +8.63 ps (top_q2, on top-route-16). Part of such a difference is in
@@ -710,41 +713,39 @@ Estimated or unchecked
 * Top views. There is no LEF or Liberty of ``ipt_top``, so the chip must time
   it from its netlist and SPEF, with the lanes' Liberty views or flat.
 * Power. The workload figures and the project's IR figures are from run
-  power-9 on lane-route-10 and top-route-21. The activity comes from
+  power-10 on lane-route-16 and top-route-27. The activity comes from
   simulation without delays, so glitches are not counted. Only TT was
   analysed.
 * Timing. The typical corner and crosstalk were not timed flat, and one set
   of RC rules serves SS and FF.
-* Scan. Only shift was simulated, on the netlists of lane-route-10 and
-  top-route-21 (gatesim-15). Capture was neither timed nor simulated, no
+* Scan. Only shift was simulated, on the netlists of lane-route-16 and
+  top-route-27 (gatesim-16). Capture was neither timed nor simulated, no
   ATPG was run, and there is no fault coverage figure. Equivalence was
   proved with ``scan_en`` and ``scan_mode`` low, without the scan outputs.
 * Physical checks. ASAP7 has no LVS deck, so sign-off traced the GDS's metal
   to the cells' pins and extracted no device, and at the top it did not look
   inside the lanes. The DRC deck ran on 952 of the top's 4,760 windows,
-  and 689,187 markers in 16 rules that stock blocks also break were not
-  judged (signoff-tree, on top-route-21).
+  and 668,597 markers in 16 rules that stock blocks also break were not
+  judged (signoff-busy, on top-route-27).
   The kit has no antenna rules.
 * Crossings. Sign-off checked their structure. Gray coding, pulse widths and
   data stability rest on the testbench.
 * Release 1.0's closing ``make signoff`` ran as one command from a fresh
   clone (``signoff-close``), and every project check in it passed. On
-  lane-route-10 and top-route-21 one ``make signoff`` in the working
-  checkout (run signoff-tree) passed all 15 of its project checks. The
-  module proofs of mutant survivors passed in CI (ci-tree).
+  lane-route-16 and top-route-27 one ``make signoff`` in the working
+  checkout (run signoff-busy) passed all 15 of its project checks. The
+  module proofs of mutant survivors passed in CI (ci-busy).
 
 Open items
 ----------
 
-These stand in ``signoff/pending`` with their figures:
+This stands in ``signoff/pending`` with its figures:
 
 * The selection picks the true interferer type in 5 of 8 identification
   cases (``identify_types``).
-* The top's mutant check catches 25 of 30 in its draw over all modules,
-  one under its bar of 26 (runs fn-top-2 and fn-top-3, on the repaired RTL).
-  It is listed under a 'tool:' row (``ipt_top:mutants``). Four survivors
-  change no output of their modules, and the check's own proofs, which
-  would replace them, end undecided on the flattened top; the same draw gave
-  the same 25 of 30 in signoff-tree. The project's module proofs (``make
-  mutant-proofs``) stand in for three of them and passed in CI (ci-tree).
+
+The top's mutant check passes (26 of 30, signoff-busy). Four survivors
+change no output of their modules; ``make mutant-proofs`` proves three of
+them and passed in CI (ci-busy), and the fourth (the root gate's pending
+term stuck at 1) is argued only.
 

@@ -438,7 +438,7 @@ utilisation counts cells, taps and macros over the core.
      -
      - 0
      - 32,246 (design area with the SRAMs)
-     - the repaired RTL (run record "RTL repairs after release 1.0"), from synthesis with lane-route-9's flow; 2 leaves split after routing, hold ECO 2,138 new or resized cells; the final lane; 8 threads
+     - the repaired RTL (run record "RTL repairs after release 1.0"), from synthesis with lane-route-9's flow; 2 leaves split after routing, hold ECO 2,138 new or resized cells; 8 threads
    * - top-route-17
      - top
      - GDS
@@ -488,7 +488,137 @@ utilisation counts cells, taps and macros over the core.
      -
      - 0
      - 411,277 (design area with the lanes)
-     - top-route-19 from the clock tree, with a repeater of its own for the head's branch beside the western middle one; insertion 648.4 ps flat at SS; the port ECO met its margin in its first round; the final top; 8 threads
+     - top-route-19 from the clock tree, with a repeater of its own for the head's branch beside the western middle one; insertion 648.4 ps flat at SS; the port ECO met its margin in its first round; 8 threads
+   * - lane-route-11
+     - lane
+     - GDS
+     - -4.95
+     -
+     - +9.78
+     -
+     - 0
+     -
+     - the RTL of 3a7f639 (run record "BIST while the lanes hold tones"), from synthesis with lane-route-10's flow; state store capture register to a state SRAM's write data misses setup at SS, before the hold ECO too; 8 threads
+   * - top-route-22
+     - top
+     - GDS
+     - +5.15
+     -
+     - +11.79
+     -
+     - 0
+     -
+     - the RTL of 3a7f639 on lane-route-11's views, from synthesis; not timed flat; 8 threads
+   * - lane-route-12
+     - lane
+     - GDS
+     - +14.14
+     -
+     - +9.78
+     -
+     - 0
+     -
+     - lane-route-11 from the clock tree with the routed ECO's setup step (threshold voltage and size within the footprint, margin 10 ps) ahead of the hold repair; 8 threads
+   * - top-route-23
+     - top
+     - GDS
+     - +5.03
+     -
+     - +10.73
+     -
+     - 0
+     -
+     - on lane-route-12, from synthesis; flat at SS report_valid misses its budget against the core clock by 56.61 ps, because the mean-arrival reference register is a lane flop, which shares only the root with the head's branch (the flow's own reference shares the head's branch, +7.89 ps), and lane 0's adder half_q[1][36] misses by 3.34 ps; 8 threads
+   * - lane-route-13
+     - lane
+     - GDS
+     - +24.61
+     -
+     - +9.78
+     -
+     - 0
+     -
+     - lane-route-12 with the ECO's setup margin at 25 ps; 8 threads
+   * - top-route-24
+     - top
+     - GDS
+     - +6.59
+     -
+     - +10.33
+     -
+     - 0
+     -
+     - on lane-route-13, from synthesis; flat at SS report_valid +64.99 ps (the reference register again in the top), lane 0's adder still -3.34 ps: flat, with the top's clock in front of the lane, the derated windows of the adder's inputs overlap and the timer adds their switching together (MAJx2 26.09 alone, 39.34 ps flat), which the lane's own timing (+40.25 ps on that path) does not see; 8 threads
+   * - lane-route-14
+     - lane
+     - GDS
+     - +39.34
+     -
+     - +9.78
+     -
+     - 0
+     -
+     - lane-route-13 with the ECO's setup margin at 40 ps, 1,919 new or resized cells in the ECO; the adder path stays at 40.25 ps alone; 8 threads
+   * - top-route-25
+     - top
+     - GDS
+     - +5.00
+     -
+     - +10.48
+     -
+     - 0
+     -
+     - on lane-route-14, from synthesis; flat at SS lane 0's adder -3.35 ps, the only miss; 8 threads
+   * - lane-route-15
+     - lane
+     - GDS
+     - +42.80
+     -
+     - +9.76
+     -
+     - 0
+     -
+     - lane-route-14 with the ECO's setup margin at 50 ps (reached 42.80 ps), 2,540 new or resized cells; 8 threads
+   * - top-route-26
+     - top
+     - GDS
+     - -18.50
+     -
+     - +11.63
+     -
+     - 0
+     -
+     - on lane-route-15, from synthesis; the lane's adder passes flat, but the port ECO ends at -18.50 ps on tone_ready from core_started, and three clock gate enables, whose nets are kept from repair, miss by 7.27 to 16.52 ps; 8 threads
+   * - lane-route-16
+     - lane
+     - GDS
+     - +42.39
+     -
+     - +9.78
+     -
+     - 0
+     - 32,536 (design area with the SRAMs)
+     - lane-route-15 with the ECO's setup margin at 45 ps; the final lane; 8 threads
+   * - top-route-27
+     - top
+     - GDS
+     - +5.14
+     -
+     - +10.49
+     -
+     - 0
+     -
+     - on lane-route-16, from synthesis; the port ECO met its margin in its first round; flat at SS setup +1.47 ps, hold +5.94 ps SS and +7.12 ps FF, insertion 642.1 ps, skew 92.3 ps; the final top; 8 threads
+   * - lane-route-17, top-route-28
+     - both
+     - GDS
+     - +42.80, +5.20
+     -
+     -
+     -
+     - 0
+     -
+     - as lane-route-16 and top-route-27 with the ECO's setup margin at 55 ps, in a second clone beside them; flat setup +5.2 ps at SS, hold +4.28 ps at FF, but insertion 649.6 ps against the 650 ps cap; not adopted; 8 threads
 
 The ci-final rows come from ``make ci`` in a fresh clone of the repository
 at 12 threads, whose placed netlists were also proved equal to the RTL.
@@ -515,6 +645,7 @@ Records of the runs that decided something:
 * "Fifth layout pass: clock leaves, the enable's nets, partner offsets and output hold"
 * "RTL repairs after release 1.0: the TAP reset, PRB state across a BIST and the read check under reset"
 * "Clock insertion at the western columns"
+* "BIST while the lanes hold tones"
 
 Check runs
 ----------
@@ -760,4 +891,38 @@ Check runs
        lowest priority beside signoff-tree: every step passed, function
        1,123 s, flow 572 s, early 295 s, floorplan 64 s, gate 137 s (the
        module proofs of mutant survivors included), equivalence 46 s
+     - layouts built in that clone
+   * - bist-probe-1
+     - the two BIST state benches built in the simulator with the lane RTL
+       of 2e1a64a and of 3a7f639, and with 2e1a64a's sequencer beside
+       3a7f639's soft store, run with the plusargs of the run record "BIST
+       while the lanes hold tones"
+     - RTL
+   * - fn-lane-2, fn-top-4
+     - ``signoff run ... --only lock,design,bench,coverage,mutants -j 3``
+       with the RTL and benches of 3a7f639: the lane passes (bench 15 of
+       15, coverage 7 of 7, mutants 2 of 2), the top passes its bench (17
+       of 17) and coverage and catches 25 of 30 in the draw over all
+       modules (the same five survivors as fn-top-2) and 15 of 20 in
+       control logic
+     - the RTL of 3a7f639
+   * - signoff-busy
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the working checkout at
+       8ac427d (later commits change documents and records only), on the
+       layouts already built there: the lane's sign-off beside the project
+       checks (gatesim-16, sta-handoff-19, power-10, the floorplan check,
+       the flow gate, the scan-enable proof, the hand-off check and the
+       pictures, each with its bad case; all 15 passed), then the top's.
+       The lane's gave SIGNOFF PASS (28 passed, 6 not applicable, setup
+       +47.6 ps, hold +9.2 ps, mutants 28 of 30 and 16 of 20), the top's
+       SIGNOFF PASS too (29 passed, 5 not applicable, setup +22.1 ps, hold
+       +10.0 ps, mutants 26 of 30 and 15 of 20, IR 1.241 / 1.297%, DRC clean
+       on 952 windows, which took about 95 minutes)
+     - lane-route-16 and top-route-27
+   * - ci-busy
+     - ``.ci/run`` in a fresh clone at 8ac427d with an empty HOME, at the
+       lowest priority beside signoff-busy: every step passed, function
+       1,188 s, flow 637 s, early 344 s, floorplan 91 s, gate 165 s (the
+       module proofs of mutant survivors included), equivalence 67 s; 41
+       minutes in all
      - layouts built in that clone
